@@ -524,6 +524,17 @@ module rx_unpacker
   always_ff @(posedge core_clk) begin
     if (beat_move) begin
       fab_rx_data <= beat_data;
+    end
+  end
+
+  // The beat's control fields leave reset at 0, so that no control output is unknown before the first beat
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      fab_rx_keep <= 2'b00;
+      fab_rx_last <= 1'b0;
+      fab_rx_type <= 4'd0;
+      fab_rx_error <= 1'b0;
+    end else if (beat_move) begin
       fab_rx_keep <= {beat_full, 1'b1};
       fab_rx_last <= beat_last;
       fab_rx_type <= beat_type;
