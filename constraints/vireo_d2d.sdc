@@ -89,7 +89,11 @@ if {$::sdc_mode eq "shift"} {
 }
 
 # Drivers and loads at every pin
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driver, since a timing model would add it to every arc and the
+# chip's own driver is counted again at the top.
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

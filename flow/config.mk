@@ -56,3 +56,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 # Density a fifth of the way from the design's uniform density to full, to leave room for timing-driven clustering
 export PLACE_DENSITY_LB_ADDON = 0.2
 export TNS_END_PERCENT = 100
+
+# Corners
+# Repair sees the slow corner for setup and both corners for hold. The register file macros have a typical view
+# only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The plan's structure is set up before the tree builder runs and finished after it, see clock_plan.tcl and
+# clock_finish.tcl. Timing repair waits until the constraints have been read again with propagated clocks.
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/clock_plan.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SDC := $(SDC_FILE)
+# The tree is built of large SLVT buffers, to keep core_clk's insertion at the slow corner under 350 ps with about
+# 9,000 sinks. They are a few hundred of some 50,000 cells.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 24 \
+  -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+export HOLD_SLACK_MARGIN = 10
+
+# Global route and finishing
+# The metrics reports time paths from every start point, which never ends where a clock mux selects the clock ahead
+# of a port delay's reference pin. Timing is reported by the project's own scripts instead.
+export SKIP_REPORT_METRICS = 1

@@ -26,15 +26,30 @@ ORFS = flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   VERILOG_FILES="$(FLOW_RTL)" SDC_FILE=$(FLOW_SDC)
 
+# From the clock tree on, stages run on twice the threads, again at a fixed count.
+FLOW_LATE_THREADS := 8
+ORFS_LATE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_LATE_THREADS),$(ORFS))
+
 GPL_ODB   = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
+CTS_ODB   = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB   = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan gpl place place-report flow-clean check-floorplan check-floorplan-fault unit-cells FORCE
+.PHONY: synth floorplan gpl place cts grt route final gds place-report flow-clean check-floorplan \
+  check-floorplan-fault unit-cells FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 gpl: $(GPL_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # Stage hashes
 # Each stamp holds a hash of its stage's inputs and is rewritten only when that hash changes, so a
@@ -47,16 +62,23 @@ $(FLOW_STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) inputs changed"; fi
 endef
 
+# The floorplan and placement hash the configuration up to the clock tree section, so that later settings keep them.
 SYNTH_SETTINGS   = sed -n '/^\# Synthesis/,/^\# Parasitics/p' $(FLOW_CONFIG);
+EARLY_SETTINGS   = sed '/^\# Clock tree/,$$$$d' $(FLOW_CONFIG);
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
-FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_place.tcl \
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_place.tcl \
                    pdn.tcl scan_swap.tcl netlist_trace.tcl parasitics.tcl)
-PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
+PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
                    supply_connect.tcl)
+CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
+                   netlist_trace.tcl parasitics.tcl)
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl)
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
-$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call stage_hash,place,$(PLACE_INPUTS)))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(EARLY_SETTINGS)))
+$(eval $(call stage_hash,place,$(PLACE_INPUTS),$(EARLY_SETTINGS)))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),echo $(FLOW_LATE_THREADS);))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),echo $(FLOW_LATE_THREADS);))
 
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
@@ -73,6 +95,24 @@ $(GPL_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.hash
 
 $(PLACE_ODB): $(GPL_ODB)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(CTS_ODB): $(PLACE_ODB) $(FLOW_STAMPS)/cts.hash
+	$(ORFS_LATE) clean_cts
+	$(ORFS_LATE) do-4_1_cts do-4_cts
+
+$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
+	$(ORFS_LATE) clean_route
+	$(ORFS_LATE) do-5_1_grt
+
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTE_ODB)
+	$(ORFS_LATE) clean_finish
+	$(ORFS_LATE) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS_LATE) do-gds
 
 # Functional timing, cell counts and a picture of the placed design
 PLACE_REPORTS = $(FLOW_WORK)/reports/place
@@ -134,3 +174,29 @@ unit-cells:
 	  | sed 's/\$$vireo_d2d[^ ]*//' \
 	  | awk '{c[$$1]+=$$2; a[$$1]+=$$3; k[$$1]++} END {for (x in c) printf "%-22s %2d %7d %9.1f\n", x, k[x], c[x], a[x]}' \
 	  | sort -k3 -n -r
+
+# Hand-off views
+# GDS, abstract, one timing model per corner (each from a session of its own), netlist, SPEF and the constraints
+VIEW_DIR = $(CURDIR)/build/views
+VIEW_CORNERS := SS TT FF
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEW_ENV = VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  VIEW_LEFS="$$($(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+  VIEW_PARASITICS=$(FLOW_SCRIPTS)/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR)
+VIEW_LIBS_SS = $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')
+VIEW_LIBS_TT = $$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p')
+VIEW_LIBS_FF = $$($(ORFS) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p')
+
+.PHONY: views
+views: $(FINAL_GDS)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/
+	cp constraints/vireo_d2d.sdc constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	$(VIEW_ENV) VIEW_CORNER=abstract openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/views.tcl > $(VIEW_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/$(corner).log; exit 1; };)
+	ls -l $(VIEW_DIR)

@@ -1,0 +1,208 @@
+# Clock structure after the tree builder: macros on the register tree, propagated constraints, cfg_clk balanced to
+# core_clk, then timing repair
+
+source $::env(FLOW_SCRIPTS)/netlist_trace.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tree as built, for a later run of this script alone
+if { [info exists ::macro_clock_pins] } {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+} else {
+  set file [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
+  set ::macro_clock_pins [split [string trim [read $file]] \n]
+  close $file
+}
+
+# Nets of a clock tree below its root, each with its polarity, through the tree's buffers and inverters. The TX
+# slice branches are left out, so that nothing else hangs on them.
+proc tree_nets { root } {
+  set nets [list [list $root 0]]
+  set pending $nets
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [is_sequential $master] || [string match tx_slice*_clock_branch* [$inst getName]] } {
+        continue
+      }
+      if { ![regexp {^(BUF|INV)} [$master getName]] } {
+        continue
+      }
+      set next [expr { [string match INV* [$master getName]] ? 1 - $parity : $parity }]
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [list [$output getNet] $next]
+          lappend pending [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc drives_registers { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [is_sequential [[$iterm getInst] getMaster]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Register file clock pins
+# Each pin joins the leaf net of its own tree and polarity whose driver is nearest, so that the macro is clocked
+# with the registers around it.
+if { ![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] != 24 } {
+  utl::error FLW 930 "Expected 24 macro clock pins set aside before the tree."
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin root_name polarity
+  set root [$block findNet $root_name]
+  if { $root == "NULL" } {
+    utl::error FLW 931 "Clock root $root_name of $inst_name/$pin is gone after the tree."
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lassign [center [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach item [tree_nets $root] {
+    lassign $item net parity
+    if { $parity != $polarity || ![drives_registers $net] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { [string match *dbBTerm* $driver] } {
+      continue
+    }
+    lassign [center [[$driver getInst] getBBox]] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 932 "No register net of polarity $polarity under $root_name for $inst_name/$pin."
+  }
+  $iterm connect $best
+  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
+    [expr { $best_distance / double($dbu) }]]
+}
+
+# Constraints with the tree
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(CLOCK_SDC)
+
+# With both corners in one session, OpenSTA mixes the corners in each strobe's latency, so the checks at the TX pins
+# compare the data of one corner against the strobe of the other: setup read 200 ps short and hold 400 ps short,
+# where one corner a session shows neither. The flow leaves these pins out, and their timing is judged one corner a
+# session by sign-off and by the project's target checks.
+set_false_path -to [get_ports {tx0_data[*] tx1_data[*] tx2_data[*] tx3_data[*]}]
+estimate_parasitics -placement
+
+# Delay chains
+# A chain grows at a clock pin's net, each new buffer right after the driver. Every chain in the list first gets
+# one buffer, which measures that buffer's delay, then three quarters of what is missing, then up to three more
+# rounds with the delay per buffer measured again. Each measure returns the delay still missing in ps.
+proc grow_chains { chains cell } {
+  set block [ord::get_db_block]
+  set missing {}
+  set step_delay {}
+  foreach chain $chains {
+    lassign $chain name driver measure
+    dict set missing $name [{*}$measure]
+    dict set step_delay $name 0
+  }
+  foreach round { probe bulk trim trim trim } {
+    set counts {}
+    foreach chain $chains {
+      lassign $chain name driver measure
+      set short [dict get $missing $name]
+      set step [dict get $step_delay $name]
+      if { $round == "probe" } {
+        set count [expr { $short > 0 ? 1 : 0 }]
+      } elseif { $step < 1 } {
+        set count 0
+      } elseif { $round == "bulk" } {
+        set count [expr { int(0.75 * $short / $step) }]
+      } else {
+        set count [expr { int($short / $step) }]
+        if { $count == 0 && $short > $step / 2 } {
+          set count 1
+        }
+      }
+      dict set counts $name $count
+      lassign [split $driver /] inst_name pin
+      set iterm [[$block findInst $inst_name] findITerm $pin]
+      for { set i 0 } { $i < $count } { incr i } {
+        insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -buffer_name ${name}_delay
+      }
+    }
+    if { [llength [lsearch -all -not -exact [dict values $counts] 0]] == 0 && $round != "probe" } {
+      break
+    }
+    estimate_parasitics -placement
+    foreach chain $chains {
+      lassign $chain name driver measure
+      set count [dict get $counts $name]
+      set short [{*}$measure]
+      if { $count > 0 } {
+        dict set step_delay $name [expr { ([dict get $missing $name] - $short) / $count }]
+      }
+      if { $round == "probe" && $count > 0 && [dict get $step_delay $name] < 1 } {
+        utl::warn FLW 935 "$name: the first buffer changed nothing measurable, 15 ps a buffer assumed."
+        dict set step_delay $name 15.0
+      }
+      dict set missing $name $short
+      puts [format "%s: %s round added %d, %.1f ps missing" $name $round $count $short]
+    }
+  }
+  return $missing
+}
+
+# cfg_clk against core_clk
+# The cfg tree is far smaller than the core tree. Buffers right after its clock mux bring its mean arrival to that of
+# core_clk at the slow corner, so that paths between the two related clocks see no skew beyond the trees' own.
+proc cfg_lag { } {
+  return [expr { [mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] }]
+}
+set lag [dict get [grow_chains [list [list cfg_clock u_cfg_clock_mux.u_clock_select/Y cfg_lag]] BUFx4f_ASAP7_75t_L] \
+  cfg_clock]
+if { abs($lag) > 15 } {
+  utl::warn FLW 933 [format "cfg_clk stays %.1f ps from core_clk's mean arrival." $lag]
+}
+
+# Hold misses by capturing clock and by unit, for the run's record
+proc report_hold_misses { } {
+  set counts {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set clock [get_name [get_property $path endpoint_clock]]
+    set unit [lindex [split $pin .] 0]
+    if { [string first / $unit] >= 0 || $unit == $pin } {
+      set unit port
+    }
+    dict incr counts "$clock $unit"
+  }
+  dict for { key count } $counts {
+    puts [format "Hold misses before repair: %-40s %6d" $key $count]
+  }
+}
+report_hold_misses
+
+# Timing repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
