@@ -7,28 +7,35 @@ CONFIG  := signoff/vireo_d2d.toml
 THREADS ?= 4
 
 include flow/flow.mk
+include tb/checks.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/targets/targets.mk
 
-.PHONY: help test test-function test-flow test-early check-floorplan signoff
+.PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run
 
 help:
-	@echo "make test       CI: lock, design, bench and mutants; flow to global placement; early sign-off; floorplan check"
+	@echo "make test       CI: lock, design, bench, coverage and mutants; flow to global placement; early sign-off;"
+	@echo "                floorplan and scan check; four-state reset simulation"
 	@echo "make bench-local  the testbench runs with Verilator, outside signoff"
 	@echo "make model      Murphi models of the credit protocol (outside CI)"
 	@echo "make place      synthesis, floorplan, scan swap, placement"
-	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off"
+	@echo "make gds        clock trees, routing, finishing and the GDS"
+	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off and the own target checks"
+	@echo "make views      hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC"
+	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
+	@echo "make reset-sim  four-state reset simulation of the RTL in Icarus"
 
 # Function checks: the bench, then mutants once it passes
 test-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Flow to global placement, then the constraints on the placed database
 test-flow: gpl
 	signoff run $(CONFIG) --early $(GPL_ODB) --out build/signoff-early
 
 # Every part runs even when an earlier one fails, and the last line counts them
-TEST_PARTS := test-function test-flow check-floorplan check-floorplan-fault
+TEST_PARTS := test-function test-flow check-floorplan check-floorplan-fault reset-sim reset-sim-fault
 
 test:
 	@passed=0; failed=0; \
@@ -42,3 +49,23 @@ test:
 # The README's picture, made from the placement report's image
 doc/images/placement.png: $(PLACE_REPORTS)/placement.png
 	convert $< -resize 600x $@
+
+# Whole sign-off
+# The command judges the routed design in both modes at every corner. The project's own checks then measure the
+# targets that it leaves out, and the scan chains of the final netlist. Every part runs, and the last line counts.
+SIGNOFF_OUT := build/signoff/vireo_d2d
+SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault
+
+signoff-run: $(FINAL_GDS)
+	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
+	status=$$?; tail -40 build/signoff.log; \
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff.log && [ $$status -eq 0 ]
+
+signoff: $(FINAL_GDS)
+	@passed=0; failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
