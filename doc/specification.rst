@@ -718,6 +718,54 @@ over one slice's capture flops. SLVT is at most 32% of cells, and LVT is the bas
 The fabric ports leave 941.2 - 376 - 28.2 = 537 ps inside the block for each path to or from the first register,
 and the AXI ports leave 1882.4 - 1035 - 56.5 = 791 ps.
 
+Tree structure
+--------------
+
+The structure is set up before the tree builder runs (flow/scripts/clock_plan.tcl) and finished after it
+(flow/scripts/clock_finish.tcl).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Structure
+   * - core_clk root
+     - The core clock mux, whose output is the root, is placed at the L's inner corner, at (79.3, 106.0) µm. The
+       centre of the sinks' bounding box, where the tree's top buffer goes, is next to it, so the trunk is short
+       and both legs hang from it at about the same distance.
+   * - Clock muxes
+     - All four clock muxes are swapped to SLVT, since each drives its tree's first buffer across the block.
+   * - TX slices
+     - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
+       at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
+   * - Register files
+     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins the leaf net of
+       its own tree and polarity whose driver is nearest. The macros are then clocked with the registers around
+       them, not on a tree of their own.
+   * - cfg_clk
+     - A chain of buffers right after the cfg clock mux brings cfg_clk's mean arrival at the registers to within
+       15 ps of core_clk's at the slow corner.
+   * - Buffers
+     - The trees use BUFx24 and BUFx12f in SLVT, with leaf clusters of at most 16 sinks within 25 µm and the M5
+       wire model.
+   * - TX strobes
+     - A chain of BUFx4f after each strobe's clock gate brings the worst setup slack at the slice's pins to about
+       60 ps at the slow corner, which is the plan's 40 to 50 ps of strobe lag after some 40 ps of derate. Without
+       it the strobe left 20 to 50 ps before the latest data bit (run R1), since a flop's clock-to-output path with
+       its inverter is longer than the clock gate's.
+
+Before the tree the strobes are ideal clocks, which leave out their own inverter, clock gate and port buffer. The
+constraints give them 50 ps of latency then, so that placement does not chase a TX setup miss that the tree
+removes.
+
+The flow repairs timing with the slow and the fast corner loaded in one session. There OpenSTA mixes the corners
+in a generated clock's latency, so the checks at the TX pins compare the data of one corner against the strobe of
+the other. In our first tree they read 200 ps short for setup and 400 ps short for hold, where a session with one
+corner showed the strobe 40 to 50 ps after the data, as planned. The flow therefore leaves the TX pins out of its
+own repair after the tree, and their timing is judged one corner a session by sign-off and by the project's
+target checks (make targets).
+
 TX strobe timing
 ----------------
 
@@ -748,7 +796,7 @@ Scan
 ====
 
 Scan uses muxed scan flops (SDFH). There are 16 chains, 13 on core_clk and one each on cfg_clk, rx_clk0 and
-rx_clk1, about 9,500 flops in all. No chain mixes clock domains. No chain ends on a synchroniser's first stage,
+rx_clk1, with 8,333 flops in all (run P3). No chain mixes clock domains. No chain ends on a synchroniser's first stage,
 because that stage's output must stay a short, lightly loaded net to give metastability time to resolve. Clock
 gates take scan_en on their test pin, so gated flops shift. In scan_mode the reset synchronisers are bypassed, all
 clock roots select scan_clk, and the asynchronous-reset flops (the RX write pointers and the reset synchronisers)

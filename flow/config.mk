@@ -72,10 +72,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC := $(SDC_FILE)
 # The tree is built of large SLVT buffers, to keep core_clk's insertion at the slow corner under 350 ps with about
-# 9,000 sinks. They are a few hundred of some 50,000 cells.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 24 \
-  -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
-export HOLD_SLACK_MARGIN = 10
+# 9,000 sinks. They are a few hundred of some 50,000 cells. Leaf clusters of 16 sinks within 25 um keep the last
+# stage, which took 84 ps with clusters of 24, short.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 25 -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+# Hold at the register file macros' inputs missed by 1 ps at the fast corner with 10 ps of margin, and the macros'
+# timing is a typical view with 10% derate
+export HOLD_SLACK_MARGIN = 15
 
 # Global route and finishing
 # The metrics reports time paths from every start point, which never ends where a clock mux selects the clock ahead

@@ -205,4 +205,58 @@ report_hold_misses
 # Timing repair
 repair_timing_helper
 detailed_placement
+
+# TX strobe delay
+# Each slice's strobe gets a chain of buffers after its clock gate that brings the worst setup slack at its pins to
+# about 60 ps at the slow corner, the plan's 40 to 50 ps of strobe lag after some 40 ps of derate. A session with
+# both corners mixes them in the strobe's latency, so a session of its own with the slow corner alone measures the
+# slack, and the chains are sized from its figures in up to three rounds.
+set strobe_odb $::env(RESULTS_DIR)/4_1_strobe.odb
+proc measure_strobes { odb } {
+  orfs_write_db $odb
+  set output [exec env STROBE_ODB=$odb $::env(OPENROAD_EXE) -no_init -no_splash -threads 4 -exit \
+    $::env(FLOW_SCRIPTS)/strobe_measure.tcl 2>@1]
+  set slacks {}
+  foreach line [split $output \n] {
+    if { [regexp {^STROBE (\d) (\S+)$} $line -> slice slack] } {
+      dict set slacks $slice $slack
+    }
+  }
+  if { [dict size $slacks] != 4 } {
+    utl::error FLW 936 "The strobe measurement gave [dict size $slacks] slices:\n$output"
+  }
+  return $slacks
+}
+
+set strobe_buffer BUFx4f_ASAP7_75t_L
+set buffer_delay 18.0
+for { set round 0 } { $round < 4 } { incr round } {
+  set slacks [measure_strobes $strobe_odb]
+  if { $round == 3 } {
+    break
+  }
+  set added 0
+  dict for { slice slack } $slacks {
+    set count [expr { int(round((60.0 - $slack) / $buffer_delay)) }]
+    puts [format "TX slice %d: setup slack %.1f ps at the slow corner, %d buffers added" $slice $slack \
+      [expr { max($count, 0) }]]
+    set gate [[ord::get_db_block] findInst u_tx_slice$slice.strobe_gate.u_icg]
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell $strobe_buffer -net [[[$gate findITerm GCLK] getNet] getName] \
+        -buffer_name tx_slice${slice}_strobe_delay
+      incr added
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for { slice slack } $slacks {
+  if { $slack < 50 || $slack > 80 } {
+    utl::warn FLW 937 [format "TX slice %d setup slack %.1f ps at the slow corner, not 50 to 80 ps." $slice $slack]
+  }
+}
+file delete $strobe_odb
 check_placement -verbose

@@ -19,10 +19,10 @@ proc clock_root_net { mux } {
 }
 
 # Core clock root
-# The core clock mux, whose output is the root of the tree, moves to the middle of the corner square where the
-# two legs meet. Both legs then hang from it at about the same distance.
-set root_x [expr { ($notch_x2 + $core_x2) / 2.0 }]
-set root_y [expr { ($core_y1 + $notch_y1) / 2.0 }]
+# The core clock mux, whose output is the root of the tree, sits at the L's inner corner, just inside the core. The
+# centre of the sinks' bounding box, where the tree's top buffer goes, is next to it, so the trunk is short.
+set root_x [expr { $notch_x2 + 1.5 }]
+set root_y [expr { $notch_y1 - 1.5 }]
 foreach name { u_core_clock_mux.u_clock_select u_core_clock_mux.u_select_inverter } {
   set inst [$block findInst $name]
   $inst setLocation [expr { round($root_x * $dbu) }] [expr { round($root_y * $dbu) }]
