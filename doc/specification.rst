@@ -735,7 +735,8 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
        centre of the sinks' bounding box, where the tree's top buffer goes, is next to it, so the trunk is short
        and both legs hang from it at about the same distance.
    * - Clock muxes
-     - All four clock muxes are swapped to SLVT, since each drives its tree's first buffer across the block.
+     - All four clock muxes are swapped to SLVT. The core mux drives a BUFx16f right beside it, which drives the
+       tree's first buffers, since the mux alone took 62 ps with a slew of 105 ps there (run C2).
    * - TX slices
      - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
        at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
@@ -754,6 +755,9 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
        60 ps at the slow corner, which is the plan's 40 to 50 ps of strobe lag after some 40 ps of derate. Without
        it the strobe left 20 to 50 ps before the latest data bit (run R1), since a flop's clock-to-output path with
        its inverter is longer than the clock gate's.
+   * - RX write clocks
+     - The flow clones each RX write clock inverter next to its loads. The clones are swapped to SLVT INVx8, since
+       the LVT INVx2 left 127 ps of slew at the write pointer flops at the typical corner (run R1).
 
 Before the tree the strobes are ideal clocks, which leave out their own inverter, clock gate and port buffer. The
 constraints give them 50 ps of latency then, so that placement does not chase a TX setup miss that the tree

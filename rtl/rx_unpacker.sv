@@ -119,7 +119,7 @@ module rx_unpacker
   logic [5:0]  remaining_next;
   logic [2:0]  residue_count_next;
   logic        flush_pending_next;
-  logic [31:0] residue [8];
+  logic [7:0][31:0] residue;
   logic        flush_pending;
   logic        frame_first;
   logic [3:0]  frame_type;

@@ -100,6 +100,16 @@ foreach entry $::macro_clock_pins {
     [expr { $best_distance / double($dbu) }]]
 }
 
+# RX write clock inverters
+# The flow clones each RX write clock inverter next to its loads, the write pointer flops and the macro pair, and
+# the LVT INVx2 clones left 127 ps of slew at their clock pins at the typical corner, against sign-off's 60 ps. They
+# go to a strong SLVT inverter.
+foreach inst [$block getInsts] {
+  if { [string match u_rx_capture*.u_write_clock.u_inverter* [$inst getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  }
+}
+
 # Constraints with the tree
 # The port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -36,7 +36,28 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
   }
 }
-set core_root [clock_root_net u_core_clock_mux]
+# Core root buffer
+# Even in SLVT the mux took 62 ps to drive the first buffers of the tree with a slew of 105 ps, which cost the next
+# buffer 48 ps more. A BUFx16f right at the mux drives them instead. Its cell is not in the tree builder's list,
+# which would otherwise take the root net for a finished tree.
+set mux_net [clock_root_net u_core_clock_mux]
+set loads {}
+foreach iterm [$mux_net getITerms] {
+  if { ![$iterm isOutputSignal] } {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$mux_net getName] -load_pins $loads \
+  -location [list $root_x $root_y] -buffer_name core_clock_root_buffer -net_name core_clock_root
+set core_root ""
+foreach iterm [$mux_net getITerms] {
+  if { ![$iterm isOutputSignal] } {
+    set core_root [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if { $core_root == "" || [llength [$mux_net getITerms]] != 2 } {
+  utl::error FLW 924 "The core root buffer did not take the mux's loads."
+}
 puts [format "Core clock root %s at (%.2f, %.2f)" [$core_root getName] $root_x $root_y]
 
 # The clock mux output behind a net, and whether the net carries it inverted
