@@ -741,9 +741,10 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
      - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
        at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
    * - Register files
-     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins the leaf net of
-       its own tree and polarity whose driver is nearest. The macros are then clocked with the registers around
-       them, not on a tree of their own.
+     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins its own tree and
+       polarity near the registers around it, not a tree of its own. A core_clk pin hangs one level above the leaf
+       whose driver is nearest, since on the leaf itself the macro's pin and wire made it the latest sink (run R2).
+       The RX write clock pins hang on the write clock inverter nearest to them.
    * - cfg_clk
      - A chain of buffers right after the cfg clock mux brings cfg_clk's mean arrival at the registers to within
        15 ps of core_clk's at the slow corner.
