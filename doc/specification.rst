@@ -618,6 +618,37 @@ synthesis of run P1 gave 47,638 cells with DESKEW_DEPTH at 6 and 9,582 µm², wh
 of that core, and placed cells, taps and macros fill 52.7%. The notch is narrower than the first estimate so that the east leg is 62.6 µm wide and takes the
 two RX macro pairs with their channels beside the strip for the RX logic.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit 1610bef (run R2 and later). Its synthesis gives 47,769 cells and 9,580.2 µm², of
+which 3,370.8 µm² are the 12 macros. The scan swap replaces 8,333 DFFHQNx1 (0.2916 µm²) with SDFHx1 (0.3645 µm²),
+which adds 607.5 µm². The outline then follows from 52% utilization of the L:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells and macros of the frozen netlist, with scan
+     - 9,580.2 + 607.5 = 10,187.7 µm²
+   * - L core needed at 52%
+     - 10,187.7 / 0.52 = 19,591.7 µm²
+   * - Bounding box (die)
+     - 140.4 x 195.75 µm = 27,483.3 µm²
+   * - Notch
+     - 77.76 x 88.29 µm = 6,865.4 µm²
+   * - Die area of the L (box less notch)
+     - 20,617.9 µm²
+   * - L core inside the 1.08 µm margin
+     - 19,896 µm², so the frozen netlist fills 51.2%
+
+The outline of the trial netlist is kept. At 52% exactly the core would be 304 µm² (1.5%) smaller, about 2.2 µm
+off the east leg, which is the leg that carries the PHY pins, the RX macro pairs and the strip for the RX logic.
+The die area that joins the limits is the bounding box, 140.4 x 195.75 µm = 27,483.3 µm², with the notch of
+77.76 x 88.29 µm at its northwest corner.
+
 Regions
 -------
 
@@ -741,10 +772,9 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
      - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
        at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
    * - Register files
-     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins its own tree and
-       polarity near the registers around it, not a tree of its own. A core_clk pin hangs one level above the leaf
-       whose driver is nearest, since on the leaf itself the macro's pin and wire made it the latest sink (run R2).
-       The RX write clock pins hang on the write clock inverter nearest to them.
+     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins the leaf net of
+       its own tree and polarity whose driver is nearest. The macros are then clocked with the registers around
+       them, not on a tree of their own. Hanging them one level higher made a whole subtree 140 ps late (run R3).
    * - cfg_clk
      - A chain of buffers right after the cfg clock mux brings cfg_clk's mean arrival at the registers to within
        15 ps of core_clk's at the slow corner.

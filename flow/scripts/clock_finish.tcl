@@ -61,10 +61,8 @@ proc center { box } {
 }
 
 # Register file clock pins
-# Each pin joins the tree of its own clock and polarity near the registers around it. On core_clk it hangs one level
-# above the leaf whose driver is nearest: on the leaf itself, the macro's pin and wire made it the latest sink of
-# the tree, 352 ps at the slow corner against a limit of 350 ps (run R2), while one level up it comes early within
-# the registers' spread, which also eases hold at its inputs.
+# Each pin joins the leaf net of its own tree and polarity whose driver is nearest, so that the macro is clocked
+# with the registers around it.
 if { ![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] != 24 } {
   utl::error FLW 930 "Expected 24 macro clock pins set aside before the tree."
 }
@@ -96,15 +94,6 @@ foreach entry $::macro_clock_pins {
   }
   if { $best == "" } {
     utl::error FLW 932 "No register net of polarity $polarity under $root_name for $inst_name/$pin."
-  }
-  set leaf_driver [[net_driver $best] getInst]
-  if { [string match BUF* [[$leaf_driver getMaster] getName]] } {
-    set parent [[$leaf_driver findITerm A] getNet]
-    set parent_driver [net_driver $parent]
-    if { ![string match *dbBTerm* $parent_driver]
-         && [string match BUF* [[[$parent_driver getInst] getMaster] getName]] } {
-      set best $parent
-    }
   }
   $iterm connect $best
   puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
