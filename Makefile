@@ -47,16 +47,16 @@ test:
 	[ $$failed -eq 0 ]
 
 # The README's picture of the routed block
-LAYOUT_IMAGE := build/flow/reports/final/layout.png
+LAYOUT_IMAGE := $(CURDIR)/build/flow/reports/final/layout.png
 
 $(LAYOUT_IMAGE): $(FINAL_ODB) scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FINAL_ODB) IMAGE_FILE=$@ \
-	  openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1 \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1 \
 	  || { tail -20 $(@D)/layout_image.log; exit 1; }
 
 doc/images/layout.png: $(LAYOUT_IMAGE)
-	convert $< -resize 600x $@
+	convert $< -resize 500x -colors 64 $@
 
 # Whole sign-off
 # The command judges the routed design in both modes at every corner. The project's own checks then measure the

@@ -78,3 +78,63 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - \-
      - 10,478
      - P2-placement.rst
+   * - P3
+     - 3f39bd5
+     - detailed placement, both corners loaded
+     - -34.9
+     - -380.5
+     - not repaired
+     - 0 (trial route)
+     - \-
+     - not measured
+     - P3-placement.rst
+   * - C1
+     - 3ef9e7c to 5f5c78a
+     - clock tree trials on P2's placement
+     - \-
+     - \-
+     - 4,745 buffers
+     - \-
+     - \-
+     - \-
+     - C1-clock-tree-trials.rst
+   * - R1
+     - 5f5c78a
+     - GDS, whole sign-off, own checks
+     - -6.2 (TX pins)
+     - \-
+     - -1.0 at FF
+     - 0
+     - 0
+     - 7,623
+     - R1-first-route.rst
+   * - C2
+     - 852642b
+     - clock tree with the root at the inner corner
+     - \-
+     - \-
+     - 8,054 buffers
+     - \-
+     - \-
+     - \-
+     - C2-clock-tree-inner-corner.rst
+   * - R2
+     - 1610bef (sign-off on 0dad4f5)
+     - GDS, whole sign-off, own checks, views
+     - +4.9
+     - \-
+     - -3.2 at FF
+     - 0
+     - 0
+     - 7,684
+     - R2-route-and-signoff.rst
+   * - R3
+     - 17878cd
+     - GDS, part of the sign-off run
+     - \-
+     - \-
+     - -0.5 at FF
+     - 0
+     - 0
+     - \-
+     - R3-macro-pins-up.rst
