@@ -80,6 +80,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -si
 export HOLD_SLACK_MARGIN = 10
 
 # Global route and finishing
+# Slew and hold margins apply from global route on, see route_margins.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_margins.tcl
 # The metrics reports time paths from every start point, which never ends where a clock mux selects the clock ahead
 # of a port delay's reference pin. Timing is reported by the project's own scripts instead.
 export SKIP_REPORT_METRICS = 1

@@ -62,7 +62,9 @@ proc center { box } {
 
 # Register file clock pins
 # Each pin joins the leaf net of its own tree and polarity whose driver is nearest, so that the macro is clocked
-# with the registers around it.
+# with the registers around it. On core_clk the macro's pins get a buffer of their own beside the macro, driven from
+# that leaf's parent net: hung on the leaf itself, two macro pins took one leaf's clock-pin slew to 71.6 ps at TT
+# against 60 ps (run R2), and hung on the parent they gave it 0.41 ns (run R3).
 if { ![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] != 24 } {
   utl::error FLW 930 "Expected 24 macro clock pins set aside before the tree."
 }
@@ -94,6 +96,20 @@ foreach entry $::macro_clock_pins {
   }
   if { $best == "" } {
     utl::error FLW 932 "No register net of polarity $polarity under $root_name for $inst_name/$pin."
+  }
+  set leaf_driver [[net_driver $best] getInst]
+  if { [string match BUF* [[$leaf_driver getMaster] getName]] } {
+    set buffer_name ${inst_name}_clock_buffer
+    set buffer [$block findInst $buffer_name]
+    if { $buffer == "NULL" } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $buffer_name]
+      $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+      [$buffer findITerm Y] connect [odb::dbNet_create $block ${inst_name}_clock]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+    }
+    set best [[$buffer findITerm Y] getNet]
   }
   $iterm connect $best
   puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
