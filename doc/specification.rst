@@ -772,9 +772,12 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
      - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
        at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
    * - Register files
-     - The macros' clock pins leave their nets before the tree is built, and afterwards each joins the leaf net of
-       its own tree and polarity whose driver is nearest. The macros are then clocked with the registers around
-       them, not on a tree of their own. Hanging them one level higher made a whole subtree 140 ps late (run R3).
+     - The macros' clock pins leave their nets before the tree is built, and afterwards join the tree of their own
+       clock and polarity near the registers around them, not a tree of their own. A macro's core_clk pins get a
+       BUFx8 (SLVT) of their own beside the macro, driven from the parent of the leaf whose driver is nearest, so
+       that they come with that leaf's registers without loading it. On the leaf itself they took its clock-pin
+       slew to 72 ps at TT (run R2), and on the parent net itself to 0.41 ns (run R3). The RX write clock pins
+       hang on the nearest clone of the write clock inverter.
    * - cfg_clk
      - A chain of buffers right after the cfg clock mux brings cfg_clk's mean arrival at the registers to within
        15 ps of core_clk's at the slow corner.

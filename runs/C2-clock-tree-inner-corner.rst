@@ -1,6 +1,6 @@
-============================================
+================================================
 C2: clock tree with the root at the inner corner
-============================================
+================================================
 
 The clock tree stage alone (``make cts``, 8 threads) on the placed database of P3 with commit 852642b, in a build
 folder of its own, then ``make targets`` on its database with placement parasitics.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 P3: placement with both corners loaded
-=====================================
+======================================
 
 ``make place place-report`` on commit 3f39bd5, which resets the RX output beat's control fields and reads the slow
 and the fast corner in every stage from the floorplan on. Synthesis took 77 s, the floorplan 70 s and placement

@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 R1: first clock trees, route, GDS and whole sign-off
-=====================================================
+====================================================
 
 ``make gds`` from the placed database of P3 on commit 5f5c78a (8 threads from the tree on), then
 ``signoff run signoff/vireo_d2d.toml -j 8``, ``make targets`` and ``make scan-sim`` on its results. The tree took

@@ -1,6 +1,6 @@
-===========================================
+========================================
 R2: route, whole sign-off and RTL freeze
-===========================================
+========================================
 
 ``make gds`` from a clean flow folder on commit 1610bef (the frozen RTL), 4 threads to placement and 8 from the
 tree on: synthesis 74 s, floorplan 77 s, placement 10 minutes, tree 4.5, global route 5, detailed route 18, final

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 R3: register file clock pins one level up (failed)
-=================================================
+==================================================
 
 ``make cts`` and ``make gds`` in a build folder of their own from the placed database of R2, on commit 17878cd,
 whose only change to the flow's inputs against R2 hangs each register file's core_clk pin one level above its

@@ -138,3 +138,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - \-
      - R3-macro-pins-up.rst
+   * - R4
+     - 1c2776d
+     - GDS, whole sign-off, own checks, views
+     - +8.3
+     - \-
+     - +2.7 at FF
+     - 0
+     - 0
+     - 7,872
+     - R4-macro-clock-buffers.rst

@@ -10,69 +10,68 @@ L-shaped outline around the fabric router's notch.
 
 <img src="doc/images/layout.png" alt="Routed vireo_d2d: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300">
 
-The picture is the routed block of run R2 without the supply mesh above M7, made by `make doc/images/layout.png`.
+The picture is the routed block of run R4 without the supply mesh above M7, made by `make doc/images/layout.png`.
 
-The block is **not signed off**. It has been taken to GDS, and the whole sign-off run on that GDS is open on three
-items: 3.2 ps of hold at FF, clock-pin slew at TT on 7 pins, and data slew at FF on one net. The RTL is frozen.
+The block is **not signed off**. It has been taken to GDS, and the whole sign-off run on that GDS ends OPEN on two
+items: clock-pin slew at TT on one pin, and data slew at FF on the loads of one buffer. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the runs in [runs/](runs/README.rst). The layout figures are from run R2, whose flow and RTL are
-those of commit 1610bef and of every later commit; its whole sign-off run was made on commit 0dad4f5.
+Figures come from the runs in [runs/](runs/README.rst). The layout figures are from run R4 on commit 1c2776d (RTL
+frozen at 1610bef), with its whole sign-off run recorded in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | R2 |
-| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | R2 |
-| TX latency, idle link with credits | at most 11 core cycles | 9 | R2 |
-| Cell count | about 48,000 | 47,769 after synthesis (Yosys), 54,614 standard cells routed with the trees and repair | R2 |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +4.9 ps (func at SS) | R2 |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | -3.2 ps at FF on 5 endpoints (open) | R2 |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 343.0 ps and 66.2 ps | R2 |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 317.5 ps and 2.9 ps, mean 10.9 ps from core_clk's | R2 |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 208.4 and 209.4 ps; 12.5 and 14.2 ps | R2 |
-| TX per-slice output skew | at most 80 ps at SS and FF | 34.7 to 70.2 ps at SS, 17.6 to 39.3 ps at FF | R2 |
-| SLVT share of cells | at most 32% | 4.6% | R2 |
-| Utilization of the L at RTL freeze | 52% | 51.2% (10,187.7 of 19,896 µm²); 56.2% routed | R2 |
-| Static IR drop per rail | at most 3% | 2.41% (16.9 mV) at 139.0 mW | R2 |
-| Clock-pin slew at TT | at most 60 ps | 71.6 ps on 7 of 8,367 pins (open) | R2 |
-| Slew, capacitance, fanout | Liberty's limits | 0.328 ns against 0.32 ns at FF on 21 pins of one net (open) | R2 |
-| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | R2 |
-| Coverage | 90% of lines and branches | 100% and 100% | R2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | R2 |
+| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | R4 |
+| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | R4 |
+| TX latency, idle link with credits | at most 11 core cycles | 9 | R4 |
+| Cell count | about 48,000 | 47,769 after synthesis (Yosys), 57,187 standard cells routed with the trees and repair | R4 |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +8.3 ps (func at SS) | R4 |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +2.7 ps (at FF) | R4 |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 344.8 ps and 71.5 ps | R4 |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 317.4 ps and 3.4 ps, mean 13.8 ps from core_clk's | R4 |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 207.8 and 208.4 ps; 12.3 and 13.8 ps | R4 |
+| TX per-slice output skew | at most 80 ps at SS and FF | 33.4 to 69.8 ps at SS, 17.0 to 39.0 ps at FF | R4 |
+| SLVT share of cells | at most 32% | 4.4% | R4 |
+| Utilization of the L at RTL freeze | 52% | 51.2% (10,187.7 of 19,896 µm²); 57.1% routed | R2, R4 |
+| Static IR drop per rail | at most 3% | 2.42% (17.0 mV) at 139.6 mW | R4 |
+| Clock-pin slew at TT | at most 60 ps | 67.7 ps on 1 of 8,367 pins (open) | R4 |
+| Slew, capacitance, fanout | Liberty's limits | 0.3234 ns against 0.32 ns at FF on 12 pins of one net (open) | R4 |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | R4 |
+| Coverage | 90% of lines and branches | 100% and 100% | R4 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | R4 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the
 RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with the notch of 77.76 x 88.29 µm), the
 testbench, coverage, the constraints for both modes, and the flow to GDS with the project's own clock structure.
-The whole sign-off run passes every check but the three open items below, and the project's own target checks
+The whole sign-off run passes every check but the two open items below, and the project's own target checks
 (`make targets`), the scan shift simulation of the final netlist and the four-state reset simulation pass.
 
 Open:
 
-- Hold at FF misses by up to 3.2 ps on five frame builder write data paths into staging macro data inputs (six in
-  shift mode). The flow repairs hold with a 10 ps margin on global-route parasitics; 15 ps cost 3,300 more hold
-  buffers (run C2).
-- Clock-pin slew at TT reaches 71.6 ps on 7 staging read data flops, whose leaf also drives two register file
-  clock pins. Hanging the macros one level higher made things worse (run R3).
-- One placement buffer (BUFx10) drives 115 gates, and their inputs reach 0.328 ns of slew at FF against 0.32 ns.
-- The TX strobe comes 10 to 35 ps after the latest data bit, not the planned 40 to 50 ps. The chain after each
-  strobe is sized to 60 ps of setup slack at SS, and every slice keeps 56 ps or more of setup margin and 308 ps or
-  more of hold margin at both corners, with its skew within 80 ps.
-- The data bits of TX2 and TX3 spread over 35 ps at SS, against the plan's 25 ps.
-- Hold repair inserts about 4,700 buffers, and the frame builder has half of the misses before repair. The fabric
-  ports' minimum input delay of 0 counts from the mean clock arrival, so registers clocked later than the mean need
-  padding at every input.
+- Clock-pin slew at TT reaches 67.7 ps on one RX write pointer flop, on a clone of the write clock inverter whose
+  net also carries its macro pair's write clock pins 27 to 38 µm away (R4).
+- One placement buffer (BUFx10) drives 115 gates, and their inputs reach 0.3234 ns of slew at FF against 0.32 ns.
+  A 10% slew margin at global route did not split it (R4).
+- Hold repair inserts about 7,300 buffers, 3,000 of them at global route with its 15 ps margin, which closed hold
+  at FF (R4).
+- The TX strobe comes 7 to 36 ps after the latest data bit, not the planned 40 to 50 ps. The chain after each
+  strobe is sized to 60 ps of setup slack at SS, and every slice keeps 51 ps or more of setup margin and 308 ps or
+  more of hold margin at both corners, with its skew within 80 ps (R4).
+- The data bits of TX2 and TX3 spread over 34 ps at SS, against the plan's 25 ps.
+- The frame builder has half of the hold misses before repair. The fabric ports' minimum input delay of 0 counts
+  from the mean clock arrival, so registers clocked later than the mean need padding at every input.
 - One mutant survivor: the reset of the unpacker's frame flag (rx_unpacker line 386). The link going down clears
   the flag in the same cycle, so we believe it changes no output, but that is reasoning and not a proof (M2).
-- `make signoff` has not yet been run end to end from a clean checkout. Its parts were run stage by stage for R2.
+- `make signoff` has not yet been run end to end from a clean checkout. Its parts were run stage by stage for R4.
 - The hand-off SDC in build/views is the project's own, which sources the sign-off tool's sdc.tcl for the port
   delays' reference pins. A self-contained SDC for the chip's top is still to be written.
 
 The review table in doc/design_review.rst names a test or run for each finding. The bench runs named there pass,
-the Murphi models pass, R12's pin timing table is in doc/interface.rst (run R2), R13's hold at both corners holds
-for the RX capture flops (R2), and R14's crossing check passes in the whole sign-off run.
+the Murphi models pass, R12's pin timing table is in doc/interface.rst (run R4), R13's hold at both corners holds
+for the RX capture flops (R4), and R14's crossing check passes in the whole sign-off run.
 
 ## Using the repository
 
