@@ -46,4 +46,7 @@ away. The slew margin at global route did not split the BUFx10 with 115 loads, w
     PASS utilization: standard cells (7996 um2 with 124 of taps) and macros (3371 um2) fill 57.1% of the L's core of 19896 um2, at most 75%
     PASS targets: 0 failed on 6_final.odb with 6_final.spef
 
-R4 replaces R2 as the design's result. The pending list keeps the two open items with R4's figures.
+R4 replaces R2 as the design's result. The pending list keeps the two open items with R4's figures, and the
+recorded whole run on commit 1c2776d ended::
+
+    SIGNOFF OPEN vireo_d2d (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
