@@ -69,8 +69,8 @@ Open:
 - The hand-off SDC in build/views is the project's own, which sources the sign-off tool's sdc.tcl for the port
   delays' reference pins. A self-contained SDC for the chip's top is still to be written.
 
-The review table in doc/design_review.rst names a test or run for each finding. The bench runs named there pass,
-the Murphi models pass, R12's pin timing table is in doc/interface.rst (run R4), R13's hold at both corners holds
+The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
+models pass, R12's pin timing table is in the interface document (run R4), R13's hold at both corners holds
 for the RX capture flops (R4), and R14's crossing check passes in the whole sign-off run.
 
 ## Using the repository
