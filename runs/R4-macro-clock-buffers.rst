@@ -46,6 +46,9 @@ away. The slew margin at global route did not split the BUFx10 with 115 loads, w
     PASS utilization: standard cells (7996 um2 with 124 of taps) and macros (3371 um2) fill 57.1% of the L's core of 19896 um2, at most 75%
     PASS targets: 0 failed on 6_final.odb with 6_final.spef
 
+The scan shift simulation passed on all 16 chains of R4's final netlist (60 s), and ``make views`` wrote the
+abstract and the three timing models from its database.
+
 R4 replaces R2 as the design's result. The pending list keeps the two open items with R4's figures, and the
 recorded whole run on commit 1c2776d ended::
 
