@@ -87,3 +87,9 @@ max = 2063
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: the L that 52% starting utilization of the frozen netlist gives, in its
+# 140.4 x 195.75 um bounding box with the router's notch at the northwest corner
+[[goal]]
+figure = "die_area_um2"
+max = 27484
