@@ -16,7 +16,7 @@ include scripts/targets/targets.mk
 
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutants; flow to global placement; early sign-off;"
-	@echo "                floorplan and scan check; four-state reset simulation"
+	@echo "                unpacker reset proof; floorplan and scan check; four-state reset simulation"
 	@echo "make bench-local  the testbench runs with Verilator, outside signoff"
 	@echo "make model      Murphi models of the credit protocol (outside CI)"
 	@echo "make place      synthesis, floorplan, scan swap, placement"
@@ -35,7 +35,8 @@ test-flow: gpl
 	signoff run $(CONFIG) --early $(GPL_ODB) --out build/signoff-early
 
 # Every part runs even when an earlier one fails, and the last line counts them
-TEST_PARTS := test-function test-flow check-floorplan check-floorplan-fault reset-sim reset-sim-fault
+TEST_PARTS := test-function unpacker-proof unpacker-proof-fault test-flow check-floorplan check-floorplan-fault \
+              reset-sim reset-sim-fault
 
 test:
 	@passed=0; failed=0; \

@@ -2,7 +2,7 @@
 
 SIMCHECK_DIR := build/simcheck
 
-.PHONY: scan-sim scan-sim-fault scan-place-netlist reset-sim reset-sim-fault
+.PHONY: scan-sim scan-sim-fault scan-place-netlist reset-sim reset-sim-fault unpacker-proof unpacker-proof-fault
 
 # Scan shift through every chain of a gate netlist, by default the final one
 SCAN_NETLIST       ?= $(FLOW_RESULTS)/6_final.v
@@ -36,3 +36,12 @@ reset-sim:
 
 reset-sim-fault:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_sim.sh faults $(SIMCHECK_DIR)/reset-fault $(RESET_FAULTS)
+
+# Induction proof that the unpacker's frame flag needs no reset, and copies with a visible lost reset that it rejects
+UNPACKER_FAULTS := tests/cases/unpacker_reset_faults.txt
+
+unpacker-proof:
+	FLOW_HOME=$(FLOW_HOME) scripts/unpacker_reset_proof.sh check $(SIMCHECK_DIR)/unpacker-proof
+
+unpacker-proof-fault:
+	FLOW_HOME=$(FLOW_HOME) scripts/unpacker_reset_proof.sh faults $(SIMCHECK_DIR)/unpacker-proof-fault $(UNPACKER_FAULTS)

@@ -48,6 +48,10 @@ RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with
 testbench, coverage, the constraints for both modes, and the flow to GDS with the project's own clock structure.
 The whole sign-off run passes every check but the two open items below, and the project's own target checks
 (`make targets`), the scan shift simulation of the final netlist and the four-state reset simulation pass.
+The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
+induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
+one cycle later while the unpacker is held idle. Sign-off still counts it as a survivor, because its own proof
+does not finish in time.
 
 Open:
 
@@ -63,8 +67,6 @@ Open:
 - The data bits of TX2 and TX3 spread over 34 ps at SS, against the plan's 25 ps.
 - The frame builder has half of the hold misses before repair. The fabric ports' minimum input delay of 0 counts
   from the mean clock arrival, so registers clocked later than the mean need padding at every input.
-- One mutant survivor: the reset of the unpacker's frame flag (rx_unpacker line 386). The link going down clears
-  the flag in the same cycle, so we believe it changes no output, but that is reasoning and not a proof (M2).
 - `make signoff` has not yet been run end to end from a clean checkout. Its parts were run stage by stage for R4.
 - The hand-off SDC in build/views is the project's own, which sources the sign-off tool's sdc.tcl for the port
   delays' reference pins. A self-contained SDC for the chip's top is still to be written.
@@ -77,7 +79,7 @@ for the RX capture flops (R4), and R14's crossing check passes in the whole sign
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: signoff's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check and its fault cases; the four-state reset simulation and its fault cases |
+| `make test` | The CI test: signoff's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the unpacker reset proof, the floorplan and scan check, and the four-state reset simulation, each with its fault cases |
 | `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes |
@@ -85,19 +87,21 @@ for the RX capture flops (R4), and R14's crossing check passes in the whole sign
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
 | `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF (one session each, without the driving cell), netlist, SPEF and SDC |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
+| `make unpacker-proof` | Induction proof in SymbiYosys that the unpacker's frame flag needs no reset (about 70 s) |
 
 The build folder is `build/`. It can be a link to a cache folder, and it is never committed.
 
 Tools: the installed `signoff` command is the project's sign-off and is needed for `make test`. The flow needs
 OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD and OpenSTA. The bench needs
-Verilator, and the reset and scan simulations Icarus Verilog 13. The models need Rumur (Debian package rumur) and a
-C compiler. The documents are reStructuredText.
+Verilator, the reset and scan simulations Icarus Verilog 13, and the unpacker proof SymbiYosys with Yices. The
+models need Rumur (Debian package rumur) and a C compiler. The documents are reStructuredText.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the design, one module per file; `vireo_d2d.sv` is the top |
 | sim/ | the simulation model of the register-file macro |
 | tb/ | the testbench, the far-die model, the reference model, the reset and scan simulation benches |
+| formal/ | the harness of the unpacker reset proof |
 | model/ | Murphi models of the credit protocol |
 | constraints/ | the SDC for the flow and for each mode |
 | flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock structure included |
