@@ -96,6 +96,12 @@ if {!([info exists ::timing_view] && $::timing_view)} {
 }
 set_load 4 [all_outputs]
 
+# Fanout
+# The unpacker's rotate amount selects across its whole barrel rotator: one of its bits reached 115 gates behind
+# a single placement buffer, whose loads saw 0.3234 ns of slew at FF against Liberty's 0.32 ns (run R4). Repair
+# splits every net above 48 loads, and sign-off holds the same limit.
+set_max_fanout 48 [current_design]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

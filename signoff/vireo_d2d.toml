@@ -12,6 +12,10 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# Fanout limit, set in the SDC as well
+[timing]
+max_fanout = 48
+
 # Modes
 [[mode]]
 name = "func"
