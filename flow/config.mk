@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tx_output_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 # Density a fifth of the way from the design's uniform density to full, to leave room for timing-driven clustering
 export PLACE_DENSITY_LB_ADDON = 0.2
