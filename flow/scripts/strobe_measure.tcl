@@ -1,4 +1,4 @@
-# Worst setup slack at each TX slice's pins with the slow corner alone, for clock_finish.tcl
+# Strobe lag after each TX slice's latest data bit with the slow corner alone, for clock_finish.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -8,10 +8,16 @@ set ::sdc_mode func
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
 estimate_parasitics -placement
+
+# The strobe's rising edge at its pin counts from its own ideal edge, half a core_clk period after the edge that
+# launches the data, and each data bit from that launching edge.
 foreach slice { 0 1 2 3 } {
-  set worst inf
-  foreach path [find_timing_paths -to [get_ports tx${slice}_data*] -path_delay max] {
-    set worst [expr { min($worst, [get_property $path slack]) }]
+  set strobe [get_property [sta::find_pin tx_fwd_clk$slice] arrival_max_rise]
+  set strobe [expr { $strobe - [[sta::find_clock tx_fwd_clk$slice] time rise] * 1e12 }]
+  set latest -inf
+  foreach port [get_ports tx${slice}_data*] {
+    set pin [sta::find_pin [get_full_name $port]]
+    set latest [expr { max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
   }
-  puts "STROBE $slice $worst"
+  puts "STROBE $slice [expr { $strobe - $latest }]"
 }
