@@ -1,6 +1,7 @@
 # Repair margins at global route
-# After extraction one placement buffer's 115 loads reached 0.328 ns of slew at FF against 0.32 ns, and five write
-# data inputs of the staging macros missed hold at FF by up to 3.2 ps, where global-route parasitics had shown them
-# met (run R2). Repair here keeps 10% of slew and 15 ps of hold in hand. The tree's repair keeps its 10 ps.
+# Slew repair keeps 10% in hand, because extraction after detailed routing read up to 3% more slew than the
+# global-route estimate (run R2). Hold keeps the tree's 10 ps. A 15 ps margin here cleared five endpoints that
+# extraction showed 3.2 ps short at FF, but cost 2,998 hold buffers (run R4); such endpoints are now repaired by the
+# ECO stage on the routed database.
 set ::env(SLEW_MARGIN) 10
-set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 10
