@@ -30,15 +30,21 @@ ORFS = flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 FLOW_LATE_THREADS := 8
 ORFS_LATE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_LATE_THREADS),$(ORFS))
 
+# Hold margin of the repair after detailed route, and the setup slack that a cell slowed for hold keeps, in ps
+ECO_HOLD_MARGIN ?= 3
+ECO_SETUP_GUARD ?= 20
+
 GPL_ODB   = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 CTS_ODB   = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB   = $(FLOW_RESULTS)/5_1_grt.odb
+FILL_ODB  = $(FLOW_RESULTS)/5_3_fillcell.odb
+ECO_ODB   = $(FLOW_RESULTS)/5_4_eco.odb
 ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan gpl place cts grt route final gds place-report flow-clean check-floorplan \
+.PHONY: synth floorplan gpl place cts grt route eco do-eco final gds place-report flow-clean check-floorplan \
   check-floorplan-fault unit-cells FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -48,6 +54,7 @@ place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ROUTE_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -69,16 +76,18 @@ SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_place.tcl \
                    pdn.tcl scan_swap.tcl netlist_trace.tcl parasitics.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
-                   supply_connect.tcl)
+                   supply_connect.tcl tx_output_place.tcl)
 CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
                    netlist_trace.tcl parasitics.tcl)
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl)
+ECO_INPUTS       = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl parasitics.tcl)
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(EARLY_SETTINGS)))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(EARLY_SETTINGS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),echo $(FLOW_LATE_THREADS);))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),echo $(FLOW_LATE_THREADS);))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),echo $(FLOW_LATE_THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD);))
 
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
@@ -104,8 +113,28 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/route.hash
 	$(ORFS_LATE) clean_route
 	$(ORFS_LATE) do-5_1_grt
 
-$(ROUTE_ODB): $(GRT_ODB)
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FILL_ODB): $(GRT_ODB)
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell
+
+# Repair after detailed route
+# Hold, slew, capacitance and setup misses left on the extracted routing are repaired by Vt swaps, which need no
+# routing. Misses that remain stop the flow. With nothing to repair, 5_4_eco.odb is a copy of 5_3_fillcell.odb.
+# do-eco runs the stage alone.
+define ECO_RUN
+	rm -f $(ECO_ODB) $(FLOW_REPORTS)/5_4_eco.rpt
+	$(ORFS_LATE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
+	grep -q '^After repair' $(FLOW_REPORTS)/5_4_eco.rpt
+	cat $(FLOW_REPORTS)/5_4_eco.rpt
+	cp $(ECO_ODB) $(ROUTE_ODB)
+	$(ORFS_LATE) do-5_route.sdc
+endef
+
+$(ROUTE_ODB): $(FILL_ODB) $(FLOW_STAMPS)/eco.hash
+	$(ECO_RUN)
+
+do-eco:
+	$(ECO_RUN)
 
 $(FINAL_ODB): $(ROUTE_ODB)
 	$(ORFS_LATE) clean_finish

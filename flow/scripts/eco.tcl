@@ -1,0 +1,394 @@
+# Vt-swap repair of timing and design rules on the routed database
+set start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_guard $::env(ECO_SETUP_GUARD)
+
+# The extraction rules have a single model, and each corner reads the SPEF on its own. Read once, without
+# -corner, the SPEF left hold at the fast corner 6 ps off sign-off.
+proc extract_corners { spef_file } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+proc hold_endpoints { margin } {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000] {
+    if { [sta::time_sta_ui [$path_end slack]] < $margin } {
+      lappend pins [$path_end pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc setup_endpoints {} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000] {
+    if { [$path_end slack] < 0 } {
+      lappend pins [$path_end pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc report_misses { title report_file } {
+  set figures [dict create]
+  dict set figures setup [worst_slack -max -corner slow]
+  foreach corner $::env(CORNERS) {
+    dict set figures hold_$corner [worst_slack -min -corner $corner]
+  }
+  dict set figures hold_endpoints [sta::endpoint_violation_count min]
+  dict set figures hold_margin_endpoints [hold_endpoints $::hold_margin]
+  dict set figures setup_endpoints [sta::endpoint_violation_count max]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  # Counting fanout violators crashes OpenSTA where no fanout limit is set, so that case is reported as such.
+  set fanout_limit [expr { [sta::max_fanout_check_limit] < 1e30 }]
+  dict set figures fanout 0
+  if { $fanout_limit } {
+    dict set figures fanout [sta::max_fanout_violation_count]
+  }
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0 } {
+      incr cells
+    }
+  }
+  dict set figures cells $cells
+
+  set out [open $report_file a]
+  puts $out $title
+  puts $out [format "  %-36s %10.2f" "worst setup slack, slow (ps)" [dict get $figures setup]]
+  foreach corner $::env(CORNERS) {
+    puts $out [format "  %-36s %10.2f" "worst hold slack, $corner (ps)" [dict get $figures hold_$corner]]
+  }
+  puts $out [format "  %-36s %10d" "setup endpoints below 0" [dict get $figures setup_endpoints]]
+  puts $out [format "  %-36s %10d" "hold endpoints below 0" [dict get $figures hold_endpoints]]
+  puts $out [format "  %-36s %10d" "hold endpoints below margin" [llength [dict get $figures hold_margin_endpoints]]]
+  puts $out [format "  %-36s %10d" "max slew violators" [dict get $figures slew]]
+  puts $out [format "  %-36s %10d" "max capacitance violators" [dict get $figures capacitance]]
+  if { $fanout_limit } {
+    puts $out [format "  %-36s %10d" "max fanout violators" [dict get $figures fanout]]
+  } else {
+    puts $out [format "  %-36s %10s" "max fanout violators" "no limit"]
+  }
+  puts $out [format "  %-36s %10d" "cells without fillers" $cells]
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return $figures
+}
+
+# Vt swaps
+# The R, L and SL flavours of a cell share footprint and pins, so a swap needs no routing.
+proc next_flavour { master direction } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] } {
+    return ""
+  }
+  set order {SL L R}
+  set index [lsearch -exact $order $vt]
+  if { $direction eq "slower" } {
+    incr index
+  } else {
+    incr index -1
+  }
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if { [get_lib_cells -quiet */$name] eq "" } {
+    return ""
+  }
+  return $name
+}
+
+proc swappable { inst } {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if { [[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch] } {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if { [$pin is_driver] && [get_property $pin clocks] ne "" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc instance_slack { inst min_max } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_$min_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Path groups come out one after the other, so the worst path to a pin is found only when sorted by slack.
+proc worst_path { pin min_max } {
+  if { $min_max eq "min" } {
+    return [lindex [find_timing_paths -path_delay min -sort_by_slack -to $pin] 0]
+  }
+  return [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -to $pin] 0]
+}
+
+proc endpoint_slack { pin min_max } {
+  set path_end [worst_path $pin $min_max]
+  if { $path_end eq "" } {
+    return 1e30
+  }
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+# Cells on the data part of the worst path, from the endpoint back to the launching register
+proc data_path_cells { pin min_max } {
+  set path_end [worst_path $pin $min_max]
+  if { $path_end eq "" } {
+    return {}
+  }
+  set pins [[$path_end path] pins]
+  if { [lindex $pins 0] ne [$path_end pin] } {
+    set pins [lreverse $pins]
+  }
+  set cells {}
+  foreach pin $pins {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    if { [get_property $pin clocks] ne "" } {
+      break
+    }
+    if { [$pin is_driver] && [swappable [$pin instance]] } {
+      lappend cells [$pin instance]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# A swap stays only if the worst slack of the other kind through the cell keeps its limit.
+proc swap_if { kind inst master min_max limit } {
+  set old [[$inst liberty_cell] name]
+  replace_cell $inst $master
+  if { [instance_slack $inst $min_max] < $limit } {
+    replace_cell $inst $old
+    return 0
+  }
+  lappend ::swaps [list $kind [get_full_name $inst] $old $master]
+  return 1
+}
+
+proc undo_last_swap {} {
+  lassign [lindex $::swaps end] kind name old master
+  replace_cell [sta::find_instance $name] $old
+  set ::swaps [lrange $::swaps 0 end-1]
+}
+
+# Driver cells of the pins that break a slew or capacitance limit
+proc limit_drivers { check } {
+  with_output_to_variable text { report_check_types -$check -violators }
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      continue
+    }
+    if { ![$pin is_driver] && [$pin net] ne "NULL" } {
+      foreach other [get_pins -of_objects [$pin net]] {
+        if { [$other is_driver] } {
+          set pin $other
+        }
+      }
+    }
+    if { [$pin is_driver] && ![$pin is_top_level_port] && [swappable [$pin instance]] } {
+      lappend drivers [$pin instance]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# Misses before repair
+file delete $report_file
+define_process_corner -ext_model_index 0 X
+extract_corners $spef_file
+set before [report_misses "Before repair (5_3_fillcell.odb, hold margin $hold_margin ps)" $report_file]
+set swaps {}
+
+proc has_misses { figures } {
+  expr { [llength [dict get $figures hold_margin_endpoints]] > 0 || [dict get $figures setup] < 0
+         || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0 }
+}
+
+if { ![has_misses $before] } {
+  puts "ECO: nothing to repair, 5_4_eco.odb is a copy of 5_3_fillcell.odb"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  report_misses "After repair (no repair needed, database copied)" $report_file
+  set out [open $report_file a]
+  puts $out [format "  %-36s %10d" "Vt swaps" 0]
+  puts $out [format "  %-36s %10.1f" "run time (min)" [expr { ([clock seconds] - $start) / 60.0 }]]
+  close $out
+  exit
+}
+
+# Vt swaps mend a few endpoints at a time. With hundreds below the margin the stage would run for hours and
+# still fail, so it stops before any swap.
+set hold_endpoint_limit 200
+set hold_count [llength [dict get $before hold_margin_endpoints]]
+if { $hold_count > $hold_endpoint_limit } {
+  error "ECO: $hold_count hold endpoints below $hold_margin ps, more than the $hold_endpoint_limit that Vt swaps\
+    can serve. See $report_file"
+}
+
+# Hold
+# Each round gives every endpoint below the margin at most one swap towards a slower flavour, on the cell of its
+# worst path with the most setup slack.
+set rejected [dict create]
+while { 1 } {
+  set endpoints [hold_endpoints $hold_margin]
+  set progress 0
+  foreach endpoint $endpoints {
+    if { [endpoint_slack $endpoint min] >= $hold_margin } {
+      continue
+    }
+    set candidates {}
+    foreach inst [data_path_cells $endpoint min] {
+      set master [next_flavour [[$inst liberty_cell] name] slower]
+      if { $master eq "" || [dict exists $rejected $inst $master] } {
+        continue
+      }
+      set slack [instance_slack $inst max]
+      if { $slack > $setup_guard } {
+        lappend candidates [list $inst $master $slack]
+      }
+    }
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      lassign $candidate inst master
+      if { [swap_if hold $inst $master max $setup_guard] } {
+        set progress 1
+        break
+      }
+      dict set rejected $inst $master 1
+    }
+  }
+  puts "ECO: hold round, [llength $endpoints] endpoints below $hold_margin ps, [llength $swaps] swaps in all"
+  if { !$progress } {
+    break
+  }
+}
+
+# Slew and capacitance
+foreach check {max_slew max_capacitance} {
+  set rejected [dict create]
+  while { 1 } {
+    set progress 0
+    foreach inst [limit_drivers $check] {
+      set master [next_flavour [[$inst liberty_cell] name] faster]
+      if { $master eq "" || [dict exists $rejected $inst $master] } {
+        continue
+      }
+      if { [swap_if $check $inst $master min $hold_margin] } {
+        set progress 1
+      } else {
+        dict set rejected $inst $master 1
+      }
+    }
+    if { !$progress } {
+      break
+    }
+  }
+}
+
+# Setup
+set rejected [dict create]
+while { 1 } {
+  set endpoints [setup_endpoints]
+  set progress 0
+  foreach endpoint $endpoints {
+    set slack [endpoint_slack $endpoint max]
+    if { $slack >= 0 } {
+      continue
+    }
+    set candidates {}
+    foreach inst [data_path_cells $endpoint max] {
+      set master [next_flavour [[$inst liberty_cell] name] faster]
+      if { $master eq "" || [dict exists $rejected $inst $master] } {
+        continue
+      }
+      set hold [instance_slack $inst min]
+      if { $hold >= $hold_margin } {
+        lappend candidates [list $inst $master $hold]
+      }
+    }
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      lassign $candidate inst master
+      if { [swap_if setup $inst $master min $hold_margin] } {
+        if { [endpoint_slack $endpoint max] > $slack } {
+          set progress 1
+          break
+        }
+        undo_last_swap
+      }
+      dict set rejected $inst $master 1
+    }
+  }
+  puts "ECO: setup round, [llength $endpoints] endpoints below 0 ps, [llength $swaps] swaps in all"
+  if { !$progress } {
+    break
+  }
+}
+
+# Misses after repair
+# Routing is unchanged, but the design is extracted again so that the report after repair reads the SPEF as
+# sign-off does.
+extract_corners $spef_file
+set after [report_misses "After repair" $report_file]
+set out [open $report_file a]
+puts $out [format "  %-36s %10d" "Vt swaps" [llength $swaps]]
+foreach kind {hold max_slew max_capacitance setup} {
+  puts $out [format "  %-36s %10d" "  for $kind" [llength [lsearch -all -index 0 $swaps $kind]]]
+}
+puts $out [format "  %-36s %10.1f" "run time (min)" [expr { ([clock seconds] - $start) / 60.0 }]]
+puts $out "Vt swaps (kind, instance, old master, new master)"
+foreach swap $swaps {
+  puts $out "  [join $swap { }]"
+}
+close $out
+
+# Misses that Vt swaps cannot repair stop the flow: there is no buffering on the routed database.
+if { [has_misses $after] } {
+  set misses {}
+  set hold_pins [dict get $after hold_margin_endpoints]
+  if { [llength $hold_pins] > 0 } {
+    set names {}
+    foreach pin [lrange $hold_pins 0 9] {
+      lappend names [get_full_name $pin]
+    }
+    lappend misses "[llength $hold_pins] hold endpoints below $hold_margin ps ([join $names {, }])"
+  }
+  if { [dict get $after setup] < 0 } {
+    lappend misses "setup [format %.2f [dict get $after setup]] ps at [dict get $after setup_endpoints] endpoints"
+  }
+  foreach check {slew capacitance fanout} {
+    if { [dict get $after $check] > 0 } {
+      lappend misses "[dict get $after $check] max $check violators"
+    }
+  }
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "ECO: Vt swaps left misses: [join $misses {; }]. See $report_file"
+}
+# The extracted networks stay out of the database, as after detailed route
+$block destroyParasitics
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
