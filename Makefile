@@ -12,7 +12,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/targets/targets.mk
 
-.PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run
+.PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes
 
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutants; flow to global placement; early sign-off;"
@@ -20,8 +20,9 @@ help:
 	@echo "make bench-local  the testbench runs with Verilator, outside signoff"
 	@echo "make model      Murphi models of the credit protocol (outside CI)"
 	@echo "make place      synthesis, floorplan, scan swap, placement"
-	@echo "make gds        clock trees, routing, finishing and the GDS"
-	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off and the own target checks"
+	@echo "make gds        clock trees, routing, the ECO stage on the routed database, finishing and the GDS"
+	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off, the own target checks,"
+	@echo "                scan and reset simulations and the hold buffers by class (SIGNOFF_ARGS=--record records)"
 	@echo "make views      hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC"
 	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
 	@echo "make reset-sim  four-state reset simulation of the RTL in Icarus"
@@ -62,13 +63,26 @@ doc/images/layout.png: $(LAYOUT_IMAGE)
 # Whole sign-off
 # The command judges the routed design in both modes at every corner. The project's own checks then measure the
 # targets that it leaves out, and the scan chains of the final netlist. Every part runs, and the last line counts.
+# SIGNOFF_ARGS passes flags to the command, such as --record for the signing run.
 SIGNOFF_OUT := build/signoff/vireo_d2d
-SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes
 
 signoff-run: $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
+	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
 	status=$$?; tail -40 build/signoff.log; \
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff.log && [ $$status -eq 0 ]
+	grep -q '^SIGNOFF PASS' build/signoff.log && [ $$status -eq 0 ]
+
+# Hold buffers by class, in the final database and those that global route added to the tree's
+HOLD_CLASSES := build/hold-classes
+
+hold-classes: $(FINAL_ODB)
+	@mkdir -p $(HOLD_CLASSES)
+	HOLD_ODB=$(FINAL_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/hold_classes.tcl \
+	  > $(HOLD_CLASSES)/final.txt
+	HOLD_ODB=$(GRT_ODB) HOLD_BASE_ODB=$(CTS_ODB) openroad -no_init -no_splash -threads 2 -exit \
+	  scripts/hold_classes.tcl > $(HOLD_CLASSES)/global_route.txt
+	@cat $(HOLD_CLASSES)/final.txt
 
 signoff: $(FINAL_GDS)
 	@passed=0; failed=0; \
