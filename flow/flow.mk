@@ -30,9 +30,11 @@ ORFS = flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 FLOW_LATE_THREADS := 8
 ORFS_LATE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_LATE_THREADS),$(ORFS))
 
-# Hold margin of the repair after detailed route, and the setup slack that a cell slowed for hold keeps, in ps
+# Hold and setup margins of the repair after detailed route, and the setup slack that a cell slowed for hold
+# keeps, in ps
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_GUARD ?= 20
+ECO_SETUP_MARGIN ?= 5
 
 GPL_ODB   = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -87,7 +89,8 @@ $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(EARLY_SETTINGS)))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(EARLY_SETTINGS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),echo $(FLOW_LATE_THREADS);))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),echo $(FLOW_LATE_THREADS);))
-$(eval $(call stage_hash,eco,$(ECO_INPUTS),echo $(FLOW_LATE_THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD);))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),echo $(FLOW_LATE_THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD) \
+  $(ECO_SETUP_MARGIN);))
 
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
@@ -123,7 +126,8 @@ $(FILL_ODB): $(GRT_ODB)
 define ECO_RUN
 	rm -f $(ECO_ODB) $(FLOW_REPORTS)/5_4_eco.rpt
 	$(ORFS_LATE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	grep -q '^After repair' $(FLOW_REPORTS)/5_4_eco.rpt
 	cat $(FLOW_REPORTS)/5_4_eco.rpt
 	cp $(ECO_ODB) $(ROUTE_ODB)

@@ -9,6 +9,7 @@ set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_guard $::env(ECO_SETUP_GUARD)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # The extraction rules have a single model, and each corner reads the SPEF on its own. Read once, without
 # -corner, the SPEF left hold at the fast corner 6 ps off sign-off.
@@ -31,10 +32,10 @@ proc hold_endpoints { margin } {
   return [lsort -unique $pins]
 }
 
-proc setup_endpoints {} {
+proc setup_endpoints { margin } {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000] {
-    if { [$path_end slack] < 0 } {
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 100000] {
+    if { [sta::time_sta_ui [$path_end slack]] < $margin } {
       lappend pins [$path_end pin]
     }
   }
@@ -224,15 +225,16 @@ proc limit_drivers { check } {
 file delete $report_file
 define_process_corner -ext_model_index 0 X
 extract_corners $spef_file
-set before [report_misses "Before repair (5_3_fillcell.odb, hold margin $hold_margin ps)" $report_file]
+set before [report_misses "Before repair (5_3_fillcell.odb, hold margin $hold_margin ps, setup margin $setup_margin ps)" \
+  $report_file]
 set swaps {}
 
-proc has_misses { figures } {
-  expr { [llength [dict get $figures hold_margin_endpoints]] > 0 || [dict get $figures setup] < 0
+proc has_misses { figures setup_bound } {
+  expr { [llength [dict get $figures hold_margin_endpoints]] > 0 || [dict get $figures setup] < $setup_bound
          || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0 }
 }
 
-if { ![has_misses $before] } {
+if { ![has_misses $before $setup_margin] } {
   puts "ECO: nothing to repair, 5_4_eco.odb is a copy of 5_3_fillcell.odb"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   report_misses "After repair (no repair needed, database copied)" $report_file
@@ -314,11 +316,11 @@ foreach check {max_slew max_capacitance} {
 # Setup
 set rejected [dict create]
 while { 1 } {
-  set endpoints [setup_endpoints]
+  set endpoints [setup_endpoints $setup_margin]
   set progress 0
   foreach endpoint $endpoints {
     set slack [endpoint_slack $endpoint max]
-    if { $slack >= 0 } {
+    if { $slack >= $setup_margin } {
       continue
     }
     set candidates {}
@@ -344,7 +346,7 @@ while { 1 } {
       dict set rejected $inst $master 1
     }
   }
-  puts "ECO: setup round, [llength $endpoints] endpoints below 0 ps, [llength $swaps] swaps in all"
+  puts "ECO: setup round, [llength $endpoints] endpoints below $setup_margin ps, [llength $swaps] swaps in all"
   if { !$progress } {
     break
   }
@@ -367,8 +369,9 @@ foreach swap $swaps {
 }
 close $out
 
-# Misses that Vt swaps cannot repair stop the flow: there is no buffering on the routed database.
-if { [has_misses $after] } {
+# Misses that Vt swaps cannot repair stop the flow: there is no buffering on the routed database. Setup short of
+# its margin but not negative stands.
+if { [has_misses $after 0] } {
   set misses {}
   set hold_pins [dict get $after hold_margin_endpoints]
   if { [llength $hold_pins] > 0 } {
@@ -390,5 +393,5 @@ if { [has_misses $after] } {
   error "ECO: Vt swaps left misses: [join $misses {; }]. See $report_file"
 }
 # The extracted networks stay out of the database, as after detailed route
-$block destroyParasitics
+$block destroyParasitics [$block getNets]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
