@@ -392,6 +392,18 @@ if { [has_misses $after 0] } {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
   error "ECO: Vt swaps left misses: [join $misses {; }]. See $report_file"
 }
-# The extracted networks stay out of the database, as after detailed route
-$block destroyParasitics [$block getNets]
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# Extraction rewrites the nets' wires in this session, which lost pin patches on M2 in the GDS (run R6). The swaps
+# go onto the routed database in a session of its own instead.
+set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set final_masters [dict create]
+foreach swap $swaps {
+  lassign $swap kind name old master
+  dict set final_masters [[sta::sta_to_db_inst [sta::find_instance $name]] getName] $master
+}
+set out [open $swap_file w]
+dict for { name master } $final_masters {
+  puts $out "$name\t$master"
+}
+close $out
+exec env ECO_SWAPS=$swap_file ECO_IN=$::env(RESULTS_DIR)/5_3_fillcell.odb ECO_OUT=$::env(RESULTS_DIR)/5_4_eco.odb \
+  $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_apply.tcl >@stdout 2>@stderr
