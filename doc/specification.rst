@@ -767,17 +767,19 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
        and both legs hang from it at about the same distance.
    * - Clock muxes
      - All four clock muxes are swapped to SLVT. The core mux drives a BUFx16f right beside it, which drives the
-       tree's first buffers, since the mux alone took 62 ps with a slew of 105 ps there (run C2).
+       tree's first buffers, since the mux alone took 62 ps with a slew of 105 ps there (run C2). The tree builder
+       starts its register tree and the TX branches' tree each with a buffer that drives one buffer. Both are
+       bypassed after the tree, which takes about 18 ps off core_clk's insertion (run R5).
    * - TX slices
      - Each slice's 128 output flops, its strobe enable flop and its strobe inverter share one BUFx16f branch buffer
        at the slice's middle. The tree builder treats the branch as one sink and builds a small tree below it.
    * - Register files
      - The macros' clock pins leave their nets before the tree is built, and afterwards join the tree of their own
        clock and polarity near the registers around them, not a tree of their own. A macro's core_clk pins get a
-       BUFx8 (SLVT) of their own beside the macro, driven from the parent of the leaf whose driver is nearest, so
-       that they come with that leaf's registers without loading it. On the leaf itself they took its clock-pin
-       slew to 72 ps at TT (run R2), and on the parent net itself to 0.41 ns (run R3). The RX write clock pins
-       hang on the nearest clone of the write clock inverter.
+       BUFx24 (SLVT) of their own beside the driver of the nearest leaf, driven from that leaf's parent, so that
+       they come with that leaf's registers without loading it. On the leaf itself they took its clock-pin slew to
+       72 ps at TT (run R2), and on the parent net itself to 0.41 ns (run R3). Placed at the macro, the buffer
+       stretched the parent net by up to 84 µm (run R4). Each clock pin loads 25 fF, too much for a BUFx8.
    * - cfg_clk
      - A chain of buffers right after the cfg clock mux brings cfg_clk's mean arrival at the registers to within
        15 ps of core_clk's at the slow corner.
@@ -785,13 +787,20 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
      - The trees use BUFx24 and BUFx12f in SLVT, with leaf clusters of at most 16 sinks within 25 µm and the M5
        wire model.
    * - TX strobes
-     - A chain of BUFx4f after each strobe's clock gate brings the worst setup slack at the slice's pins to about
-       60 ps at the slow corner, which is the plan's 40 to 50 ps of strobe lag after some 40 ps of derate. Without
-       it the strobe left 20 to 50 ps before the latest data bit (run R1), since a flop's clock-to-output path with
-       its inverter is longer than the clock gate's.
+     - A chain of BUFx4f after each strobe's clock gate brings the strobe 45 ps after the slice's latest data bit
+       at the slow corner, measured in a session with that corner alone. Each buffer adds about 18 ps, and swaps
+       of chain buffers to the next faster or slower Vt then trim the lag by about 5 ps at a time. Without the
+       chain the strobe left 20 to 50 ps before the latest data bit (run R1), since a flop's clock-to-output path
+       with its inverter is longer than the clock gate's.
    * - RX write clocks
-     - The flow clones each RX write clock inverter next to its loads. The clones are swapped to SLVT INVx8, since
-       the LVT INVx2 left 127 ps of slew at the write pointer flops at the typical corner (run R1).
+     - The tree builder clones each RX write clock inverter once per load. After the tree the clones are replaced
+       by two SLVT INVx8 fed from one rx_clk leaf: one at the centre of the 15 write pointer flops, and one
+       between the macro pair's write clock pins, which face east on both macros. A clone that carried both the
+       macro pins and a flop 27 to 38 µm away left 67.7 ps of clock-pin slew at TT (run R4).
+   * - TX output cells
+     - Each data bit's output flop, its QN inverter (an INVx3 held against resizing) and its port buffer are placed
+       in the row of the bit's pin before detailed placement, the flops in two columns by bit parity. Flops left up
+       to 25 µm from their pins spread a slice's data bits over 34 ps at SS (run R4).
 
 Before the tree the strobes are ideal clocks, which leave out their own inverter, clock gate and port buffer. The
 constraints give them 50 ps of latency then, so that placement does not chase a TX setup miss that the tree
