@@ -80,9 +80,10 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_pla
 PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
                    supply_connect.tcl tx_output_place.tcl)
 CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
-                   netlist_trace.tcl parasitics.tcl)
+                   strobe_measure.tcl netlist_trace.tcl parasitics.tcl)
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl)
-ECO_INPUTS       = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl parasitics.tcl)
+ECO_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl strobe_measure.tcl \
+                   parasitics.tcl)
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(EARLY_SETTINGS)))

@@ -229,12 +229,64 @@ set before [report_misses "Before repair (5_3_fillcell.odb, hold margin $hold_ma
   $report_file]
 set swaps {}
 
+# TX strobe lag
+# The tree stage sizes each strobe chain on placement estimates, which put the lag after the slice's latest data bit
+# up to 8 ps off the routed one (run R6). Here it is measured on the extracted routing, in a session with the slow
+# corner alone because a generated clock's latency mixes the corners otherwise, and chain buffers are swapped to the
+# next faster or slower Vt, about 5 ps each, to bring it within 3 ps of 45 ps.
+set strobe_odb $::env(RESULTS_DIR)/5_4_strobe.odb
+proc strobe_lags {} {
+  write_db $::strobe_odb
+  set output [exec env STROBE_ODB=$::strobe_odb STROBE_SPEF=$::spef_file $::env(OPENROAD_EXE) -no_init -no_splash \
+    -threads 4 -exit $::env(FLOW_SCRIPTS)/strobe_measure.tcl 2>@1]
+  file delete $::strobe_odb
+  set lags {}
+  foreach line [split $output \n] {
+    if { [regexp {^STROBE (\d) (\S+)$} $line -> slice lag] } {
+      dict set lags $slice $lag
+    }
+  }
+  if { [dict size $lags] != 4 } {
+    error "ECO: the strobe measurement gave [dict size $lags] slices:\n$output"
+  }
+  return $lags
+}
+
+proc strobe_swaps { lags } {
+  set flavours { SL L R }
+  set planned {}
+  dict for { slice lag } $lags {
+    set count [expr { int(round(abs($lag - 45.0) / 5.0)) }]
+    set step [expr { $lag > 45.0 ? -1 : 1 }]
+    foreach inst [get_cells tx_slice${slice}_strobe_delay*] {
+      if { $count == 0 } {
+        break
+      }
+      set master [[$inst liberty_cell] name]
+      set index [lsearch -exact $flavours [regsub {^.*_75t_} $master {}]]
+      set next [lindex $flavours [expr { $index + $step }]]
+      if { $index >= 0 && $next ne "" } {
+        lappend planned [list $inst [regsub {_75t_[A-Z]+$} $master _75t_$next]]
+        incr count -1
+      }
+    }
+  }
+  return $planned
+}
+
+set strobe_before [strobe_lags]
+set out [open $report_file a]
+dict for { slice lag } $strobe_before {
+  puts $out [format "  %-36s %10.1f" "TX$slice strobe lag, slow (ps)" $lag]
+}
+close $out
+
 proc has_misses { figures setup_bound } {
   expr { [llength [dict get $figures hold_margin_endpoints]] > 0 || [dict get $figures setup] < $setup_bound
          || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0 }
 }
 
-if { ![has_misses $before $setup_margin] } {
+if { ![has_misses $before $setup_margin] && [llength [strobe_swaps $strobe_before]] == 0 } {
   puts "ECO: nothing to repair, 5_4_eco.odb is a copy of 5_3_fillcell.odb"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   report_misses "After repair (no repair needed, database copied)" $report_file
@@ -352,14 +404,33 @@ while { 1 } {
   }
 }
 
+# Strobe lag
+set strobe_lags $strobe_before
+for { set round 0 } { $round < 3 } { incr round } {
+  set planned [strobe_swaps $strobe_lags]
+  if { [llength $planned] == 0 } {
+    break
+  }
+  foreach item $planned {
+    lassign $item inst master
+    lappend swaps [list strobe [get_full_name $inst] [[$inst liberty_cell] name] $master]
+    replace_cell $inst $master
+  }
+  set strobe_lags [strobe_lags]
+  puts "ECO: strobe round, [llength $planned] swaps, lags [dict values $strobe_lags] ps"
+}
+
 # Misses after repair
 # Routing is unchanged, but the design is extracted again so that the report after repair reads the SPEF as
 # sign-off does.
 extract_corners $spef_file
 set after [report_misses "After repair" $report_file]
 set out [open $report_file a]
+dict for { slice lag } $strobe_lags {
+  puts $out [format "  %-36s %10.1f" "TX$slice strobe lag, slow (ps)" $lag]
+}
 puts $out [format "  %-36s %10d" "Vt swaps" [llength $swaps]]
-foreach kind {hold max_slew max_capacitance setup} {
+foreach kind {hold max_slew max_capacitance setup strobe} {
   puts $out [format "  %-36s %10d" "  for $kind" [llength [lsearch -all -index 0 $swaps $kind]]]
 }
 puts $out [format "  %-36s %10.1f" "run time (min)" [expr { ([clock seconds] - $start) / 60.0 }]]

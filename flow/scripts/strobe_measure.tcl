@@ -1,4 +1,4 @@
-# Strobe lag after each TX slice's latest data bit with the slow corner alone, for clock_finish.tcl
+# Strobe lag after each TX slice's latest data bit with the slow corner alone, for clock_finish.tcl and eco.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -7,7 +7,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::sdc_mode func
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
-estimate_parasitics -placement
+
+# Placement estimates at the tree, the extracted routing in the ECO stage
+if { [info exists ::env(STROBE_SPEF)] } {
+  read_spef $::env(STROBE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The strobe's rising edge at its pin counts from its own ideal edge, half a core_clk period after the edge that
 # launches the data, and each data bit from that launching edge.
