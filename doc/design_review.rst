@@ -91,7 +91,8 @@ must pass for the row to count as covered. The README lists which of them pass.
        which left about 24 ps of setup margin.
      - minor
      - Each slice's data stay within about 25 ps, and the strobe comes 40 to 50 ps after the latest bit, inside
-       the 80 ps spread.
+       the 80 ps spread. The lag is held at SS, where setup binds. It scales with the corner to 24 to 29 ps at FF
+       (run R6), and 40 ps at FF would need about 70 ps at SS, beyond the 80 ps spread there.
      - per-slice pin timing table
    * - R13
      - RX capture hold binds at SS, where 150 + 0.95 d must reach 1.05 x 200 ps and each input needs about 63 ps

@@ -823,7 +823,10 @@ strobe is a clock that leaves as data, and we take OCV as 5% of both whole paths
 part, which is 40 to 45 ps at about 300 ps of insertion.
 
 We therefore keep each slice's data bits within about 25 ps of each other and place the strobe 40 to 50 ps after
-the latest of them, so a slice spans at most 75 ps of the 80 ps allowed for its 129 outputs. Setup margin is then
+the latest of them at the slow corner, so a slice spans at most 75 ps of the 80 ps allowed for its 129 outputs.
+The lag is a difference of cell delays and scales with the corner, so at FF it is about 25 to 30 ps. Holding 40 ps
+at FF as well would need about 70 ps at SS, and the slice would then span more than 80 ps there. Setup binds at SS
+only, where the 40 to 50 ps hold. Setup margin is then
 66 + (40 to 50) - (40 to 45), about 60 to 75 ps. For hold, the next data leave at the next rising edge, 470.6 ps
 after the strobe's launching edge. Less the PHY's 60 ps, 10 ps of uncertainty, up to 75 ps of strobe lag over the
 earliest bit and 45 ps of OCV, at least about 280 ps of hold margin is left, and over 300 ps for the latest bits.

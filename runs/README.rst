@@ -148,3 +148,23 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,872
      - R4-macro-clock-buffers.rst
+   * - R5
+     - cb23f83 to 10ddb83
+     - GDS without ECO, timing and layout checks of sign-off, own checks
+     - +8.2
+     - \-
+     - -5.7 at FF
+     - 0
+     - 0
+     - 7,709
+     - R5-closure-trial.rst
+   * - R6
+     - e7c2cb6 (flow), 8df04c4 (ECO stage)
+     - GDS with the ECO stage, whole sign-off, own checks
+     - +12.4
+     - \-
+     - +3.0 at FF
+     - 0
+     - 0
+     - 7,703
+     - R6-eco-stage.rst
