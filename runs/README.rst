@@ -168,3 +168,14 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,703
      - R6-eco-stage.rst
+   * - R7
+     - 5a5931c (clean checkout)
+     - make signoff: GDS with the ECO stage, whole sign-off (SIGNOFF PASS, recorded), own checks, scan and
+       reset simulations
+     - +12.4
+     - \-
+     - +3.0 at FF
+     - 0
+     - 0
+     - 7,703
+     - R7-signing-run.rst
