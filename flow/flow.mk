@@ -210,27 +210,61 @@ unit-cells:
 	  | sort -k3 -n -r
 
 # Hand-off views
-# GDS, abstract, one timing model per corner (each from a session of its own), netlist, SPEF and the constraints
+# GDS, abstract with the L outline, one timing model per corner (each from a session of its own), netlist, SPEF and
+# self-contained constraints for each mode at SS and FF. Every view is then read back, and a view that fails stops the
+# rule. The faults in tests/cases break copies of the views, and each one must fail its view.
 VIEW_DIR = $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
+VIEW_SDC_CORNERS := SS FF
+VIEW_MODES := func shift
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEW_ENV = VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  VIEW_LEFS="$$($(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+  VIEW_LEFS="$$($(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') $$($(ORFS) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')" \
   VIEW_PARASITICS=$(FLOW_SCRIPTS)/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR)
 VIEW_LIBS_SS = $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')
 VIEW_LIBS_TT = $$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p')
 VIEW_LIBS_FF = $$($(ORFS) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p')
+VIEW_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+VIEW_AREAS = DIE_AREA="$$($(ORFS) print-DIE_AREA | sed -n 's/^DIE_AREA: //p')" \
+  NOTCH_AREA="$$($(ORFS) print-NOTCH_AREA | sed -n 's/^NOTCH_AREA: //p')"
+VIEW_READ_ENV = $(VIEW_ENV) $(VIEW_AREAS) VIEW_LIBS_SS="$(VIEW_LIBS_SS) $(VIEW_MACRO_LIB)" \
+  VIEW_LIBS_FF="$(VIEW_LIBS_FF) $(VIEW_MACRO_LIB)"
+VIEW_FAULTS = $(CURDIR)/tests/cases/read_views_faults.txt
 
-.PHONY: views
+.PHONY: views views-read views-read-fault
 views: $(FINAL_GDS)
-	rm -rf $(VIEW_DIR)
+	rm -rf $(VIEW_DIR) $(VIEW_DIR)-read
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/
-	cp constraints/vireo_d2d.sdc constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	$(VIEW_ENV) VIEW_CORNER=abstract openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) \
-	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	$(VIEW_AREAS); python3 scripts/lef_outline.py $(VIEW_DIR)/vireo_d2d.lef "$$DIE_AREA" "$$NOTCH_AREA"
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_MACRO_LIB)" \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/views.tcl > $(VIEW_DIR)/$(corner).log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/$(corner).log; exit 1; };)
+	$(foreach corner,$(VIEW_SDC_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_MODE=$(mode) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_MACRO_LIB)" \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(VIEW_DIR)/sdc_$(mode)_$(corner).log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$(mode)_$(corner).log; exit 1; };))
 	ls -l $(VIEW_DIR)
+	$(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)
+
+# Read the views again, without writing them
+views-read:
+	$(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)
+
+# Each fault line is VIEW | FILE | words that its FAIL line must hold | a filter that breaks a copy of FILE
+views-read-fault:
+	@rm -rf $(VIEW_DIR)-fault; mkdir -p $(VIEW_DIR)-fault; count=0; \
+	while IFS='|' read -r view file expect filter; do \
+	  view=$$(echo $$view); file=$$(echo $$file); case "$$view" in ''|'#'*) continue;; esac; \
+	  for each in $(VIEW_DIR)/*; do ln -sfn $$each $(VIEW_DIR)-fault/; done; \
+	  rm -f $(VIEW_DIR)-fault/$$file; sh -c "$$filter" < $(VIEW_DIR)/$$file > $(VIEW_DIR)-fault/$$file; \
+	  if cmp -s $(VIEW_DIR)/$$file $(VIEW_DIR)-fault/$$file; then echo "fault left $$file unchanged: $$filter"; exit 1; fi; \
+	  if $(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)-fault $$view > $(VIEW_DIR)-fault/result; then \
+	    echo "read check passed a broken view: $$view, $$filter"; exit 1; fi; \
+	  if ! grep -q "^READ $$view FAIL.*$$(echo $$expect)" $(VIEW_DIR)-fault/result; then \
+	    echo "$$view did not fail with '$$(echo $$expect)':"; cat $(VIEW_DIR)-fault/result; exit 1; fi; \
+	  cat $(VIEW_DIR)-fault/result; count=$$((count + 1)); \
+	done < $(VIEW_FAULTS); \
+	echo "views-read-fault: $$count faults caught"

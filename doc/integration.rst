@@ -1,0 +1,376 @@
+=============================
+Vireo-D2D integration notes
+=============================
+
+``vireo_d2d`` is one of the chiplet's two die-to-die links, delivered as a flat hard block in ASAP7. It sits with
+its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at
+the block's northwest corner. The hand-off views are GDS, a LEF abstract, one Liberty timing model per corner (SS,
+TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the interface document. They
+are built by ``make views`` from the routed block.
+
+The block is signed off: run R7 took commit 5a5931c from a clean checkout to GDS, and its whole sign-off run passed.
+Figures below are from run R7 unless another run is named.
+
+
+Outline and pins
+================
+
+The die is a 140.4 x 195.75 µm box (27,483.3 µm²) with its origin at the southwest corner. The notch takes the
+northwest corner, from x = 0 to 77.76 µm and from y = 107.46 µm to the top edge (77.76 x 88.29 µm). The block is
+therefore an L: a south leg 140.4 µm long and 107.46 µm high, and an east leg 62.64 µm wide that runs the full
+height. The core is inset 1.08 µm from the outer edges of the die.
+
+The notch belongs to the top. Inside the block it is under placement and routing blockage on every layer, and the
+block puts no cell, wire or supply strap there. The LEF abstract gives the L as a shape on the OVERLAP layer, and
+its obstructions cover the L alone, two rectangles on each layer from the implants to M9. The kit's technology LEF
+has its OVERLAP layer commented out, and a tool that reads it as it is drops the outline (OpenROAD warns with
+ODB-0176). There the top must keep its own cells out of the L, which the die box and the notch above define.
+Signals route on M2 to M7, and M8 and M9 carry the supply.
+
+.. table:: Pin sides
+
+   ====================================== ========================================= ===== ===== ==================
+   Edge                                   Ports                                     Pins  Layer Span (µm)
+   ====================================== ========================================= ===== ===== ==================
+   east edge (x = 140.4)                  TX0 to TX3, RX0, RX1                      774   M4    y = 1.1 to 194.6
+   notch, south inner edge (y = 107.46)   fabric TX                                 523   M5    x = 1.1 to 77.7
+   notch, east inner edge (x = 77.76)     fabric RX                                 266   M4    y = 107.5 to 194.6
+   south edge, under the south leg        scan_in, scan_out, scan_en, scan_mode     34    M5    x = 1.1 to 78.8
+   south edge, under the east leg         resets, clocks, AXI4-Lite                 111   M5    x = 78.8 to 139.3
+   ====================================== ========================================= ===== ===== ==================
+
+Pins are spread evenly over the routing tracks of their edge that are clear of the supply straps on the same
+layer. The notch pins lie just inside the block on its inner edges, so the router connects to them across the
+notch boundary.
+
+Along the notch's south inner edge the order is fab_tx_data[0] to [255] from west to east, then fab_tx_valid,
+fab_tx_ready, fab_tx_last, fab_tx_keep[3:0] and fab_tx_type[3:0] near the middle (x = 38.6 to 40.2 µm), then
+fab_tx_data[256] to [511]. The notch's east inner edge runs from south to north with fab_rx_data[0] to [127], then
+fab_rx_valid, fab_rx_ready, fab_rx_last, fab_rx_error, fab_rx_keep[1:0] and fab_rx_type[3:0] (y = 149.6 to
+152.6 µm), then fab_rx_data[128] to [255]. On the south edge the scan pins come first from the west, scan_in[i]
+and scan_out[i] in pairs from chain 0 to chain 15, then scan_en and scan_mode. East of them follow core_rst_n,
+cfg_rst_n, scan_clk, cfg_clk and core_clk, then the AXI4-Lite ports in alphabetical order.
+
+PHY slices
+----------
+
+The slices run south to north in the PHY's bump order. Within a slice, bit 0 is at the south end and the bits
+rise monotonically to the north, with the strobe or clock pin between bits 63 and 64. A row of the link puts word
+k on slice k/4, so a TX width of 1 uses TX0 alone, 2 uses TX0 and TX1, and 4 uses all four. An RX width of 1 uses
+RX0 alone.
+
+.. table:: East edge, south to north (pin centres from the abstract of run R7)
+
+   ====== ================ =================== ==================== ==============================
+   Slice  Data             Strobe or clock     Slice span, y (µm)   Strobe or clock pin, y (µm)
+   ====== ================ =================== ==================== ==============================
+   TX0    tx0_data[127:0]  tx_fwd_clk0 (out)   1.1 to 33.1          17.15
+   TX1    tx1_data[127:0]  tx_fwd_clk1 (out)   33.4 to 65.4         49.40
+   TX2    tx2_data[127:0]  tx_fwd_clk2 (out)   65.7 to 97.7         81.71
+   TX3    tx3_data[127:0]  tx_fwd_clk3 (out)   98.0 to 130.0        114.01
+   RX0    rx0_data[127:0]  rx_clk0 (in)        130.3 to 162.3       146.32
+   RX1    rx1_data[127:0]  rx_clk1 (in)        162.6 to 194.6       178.57
+   ====== ================ =================== ==================== ==============================
+
+Every PHY budget holds at the block's pins (the interface document, section Slice pin timing). Any mismatch that
+the top adds between the wires of one slice on their way to the PHY therefore comes out of the margins in the pin
+timing table, which are at least 71.9 ps of setup and 308.8 ps of hold on TX, and at least 27.1 ps of hold on RX.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Clock
+     - Period
+     - Source and relation
+   * - core_clk
+     - 941.176 ps (1.0625 GHz)
+     - Chiplet PLL. The reference for every other clock of the block.
+   * - cfg_clk
+     - 1882.353 ps (531.25 MHz)
+     - Chiplet clock unit, synchronous with core_clk at 2:1, rising edges aligned.
+   * - rx_clk0, rx_clk1
+     - 1882.353 ps nominal
+     - Forwarded by the PHY from the compute die, asynchronous to core_clk and to each other.
+   * - tx_fwd_clk0 .. 3
+     - 941.176 ps
+     - Generated on the output port, core_clk inverted and then gated per row.
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - Test clock, scan shift and capture only.
+
+core_clk and cfg_clk must reach the block's pins with their rising edges aligned. The block times paths between
+them as synchronous, and the core reads the cfg registers directly, so any skew between the two clocks at the
+pins comes straight out of those paths' margins. Inside the block the cfg_clk tree is balanced to core_clk's mean
+arrival at the slow corner. The constraints give cfg_clk a period of exactly twice core_clk's, 1 fs under the
+nominal value, so that the two waveforms never drift apart in analysis.
+
+The forwarded rx_clkN idles low and gives one rising edge per row. The rising edge captures the row, and the
+falling edge that follows writes it into the slice's macro pair, so the clock must return low after every row.
+It is timed as a 531.25 MHz clock with a 50% duty cycle. The rx_clk of an inactive slice may stay low.
+
+Each tx_fwd_clkN idles low, rises in the middle of its row, half a core_clk period after the data change, and
+falls at the end of the row. The strobe of an inactive slice stays low, and every strobe stays low during a core
+reset. In shift mode the clock muxes put scan_clk on every root, so the strobes then forward scan_clk, inverted and
+gated in the same way.
+
+At the slow corner in run R7 core_clk reaches its sinks 269.5 to 334.5 ps after the pin (skew 65.0 ps, mean
+292.0 ps), cfg_clk within 292.3 ps with 2.4 ps of skew and a mean 1.1 ps from core_clk's, and rx_clk0 and
+rx_clk1 within 164.4 and 193.1 ps with a capture spread of 14.7 and 12.1 ps.
+
+
+Resets
+======
+
+Both resets are asynchronous at the pins. Inside, each passes a two-flop reset synchroniser on its own clock that
+synchronises assertion as well as release, so the clock must run while the reset is low. The handshake outputs of
+the domain go low two or three clock edges after the pin falls and come back two or three edges after it rises.
+A master may raise valid in the first cycle after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - Reset
+     - Minimum low time
+     - Clock that must run
+     - What it clears
+   * - core_rst_n
+     - 8 core_clk cycles (7.53 ns)
+     - core_clk
+     - The core and the RX write pointers. fab_tx_ready and fab_rx_valid are held low. The RX write pointers reset
+       without an rx_clk edge.
+   * - cfg_rst_n
+     - 4 cfg_clk cycles (7.53 ns)
+     - cfg_clk
+     - The AXI4-Lite slave and the LINK_CTRL and CREDIT_LIMIT registers. The AXI ready and valid outputs are held
+       low.
+
+Either reset can be asserted alone or both together. After both, the block comes out as after power-up, with
+LINK_DOWN set and LINK_ENABLE clear. core_rst_n must be shared with the fabric, so that both restart at a frame
+boundary. After a core reset the link stays down whatever LINK_ENABLE says, and software brings both dies back by
+writing LINK_ENABLE to 0 and then 1 and training again. A cfg reset alone clears LINK_ENABLE, which takes the link
+down, and a frame cut off on the wire ends in a timeout at the far die. The exact behaviour of each reset alone is
+in the specification, section Reset of one domain.
+
+In scan_mode the reset synchronisers are bypassed, and each reset then acts directly on the registers behind it.
+
+
+Fabric ports
+============
+
+The fabric ports run on core_clk with 376 ps outside the block in each direction, which leaves 537 ps inside for
+each path to or from the first register. Inputs have a minimum delay of 0 ps and outputs a hold requirement of 0
+ps. Both budgets count from the clock edge as it arrives at the block's registers, not at the core_clk pin, so the
+router's registers must see core_clk with the block's mean insertion for the budgets to hold as written. The
+AXI4-Lite ports work the same way on cfg_clk with 1035 ps outside. The beat format and the handshake rules are in
+the interface document, sections Fabric TX beats and Fabric RX beats.
+
+The fabric must not make fab_rx_ready wait on fab_tx progress of the same link. Credit returns for our TX come
+back in the frame headers sent by the far die, in the same RX FIFO as its data. While fab_rx_ready is low those
+returns sit behind the stalled frame. A router that held fab_rx_ready low until a TX frame went out would
+therefore wait on credits that can only arrive once it takes RX beats, and the link would deadlock. The block
+cannot break this cycle itself, because a full RX FIFO accepts no further row. The router may still stall RX for
+its own reasons. Our TX then slows down once its credits are spent and picks up again when RX beats are taken.
+End-to-end flow control belongs to the protocol above the link. The design review lists this case as row R3,
+covered by the testbench's RX stall run and the Murphi message model.
+
+The block checks none of the integration rules (the interface document, section Integration rules). In addition
+to the rule above, the fabric sends no frame longer than two beats, fab_tx_keep is contiguous from flit 0 and not
+zero, and the first beat of a two-beat frame is full.
+
+
+The far die
+===========
+
+The far die must run the same link format and credit protocol (the specification, sections Link format and
+Credits). Its rows of one frame go out on consecutive strobe edges, since our RX frame timeout of 64 core cycles
+relies on it. The widths of the two dies must match crosswise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - This die
+     - Far die
+   * - TX width
+     - TX_WIDTH: 1, 2 or 4 slices
+     - equal to our RX_WIDTH, so at most 2 slices
+   * - RX width
+     - RX_WIDTH: 1 or 2 slices
+     - equal to our TX_WIDTH
+   * - RX FIFO
+     - 128 rows per slice
+     - 128 rows assumed by our limit
+   * - Credit limit
+     - CREDIT_LIMIT, 16 to 120 rows of the far FIFO, 120 after reset
+     - 16 to 120 rows of our FIFO
+   * - Return threshold
+     - a return-only row after 8 freed rows
+     - 2 to 8, so that our lowest limit of 16 stays at least 8 above it
+
+The upper limit of 120 leaves 8 rows of a 128-row FIFO free, one for the reserve row and seven for ALIGN rows still
+queued when traffic starts. The lower limit of 16 follows from the largest frame (9 rows at width 1) and the
+threshold of 8, as derived in the specification, section Deadlock freedom. The widths and the limit are sampled
+when the link starts and held while it is active.
+
+To bring the link up, software writes CREDIT_LIMIT if needed and LINK_CTRL with LINK_ENABLE, TRAIN and the widths on
+both dies, waits until RX_ALIGNED is set on both, and then clears TRAIN on both in either order. The interface
+document, section Software bring-up, gives the full sequence and the recovery after LINK_DOWN.
+
+
+Scan
+====
+
+Scan uses muxed scan flops (SDFH) in 16 chains, each in one clock domain, with 8,333 flops in all. Chain i runs from
+scan_in[i] to scan_out[i]. The chains are stitched by location after placement, and the lengths below are those of run R7.
+
+================= ============= ================= =======
+Chains            Clock domain  Flops per chain   Flops
+================= ============= ================= =======
+0 to 6, 8 to 13   core_clk      614 or 615        7,989
+7                 cfg_clk       88                88
+14                rx_clk1       128               128
+15                rx_clk0       128               128
+================= ============= ================= =======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Port
+     - Functional mode
+     - Test mode
+   * - scan_mode
+     - 0
+     - 1, held for the whole test. Every clock root selects scan_clk and the reset synchronisers are bypassed.
+   * - scan_en
+     - 0
+     - 1 to shift, 0 to capture. Timed as a data input on scan_clk with 4.0 ns outside the block.
+   * - scan_clk
+     - unused
+     - 100 MHz shift and capture clock.
+   * - scan_in[15:0]
+     - don't care
+     - 4.0 ns outside the block on scan_clk.
+   * - scan_out[15:0]
+     - last flop of each chain, unused
+     - 4.0 ns outside the block on scan_clk.
+
+In test mode every other data port is also timed on scan_clk with the 4.0 ns budget, so the capture cycle is
+timed at the pins. Clock gates take scan_en on their test pin, so gated flops shift. Every SDFH passes on its QN
+output, so a bit inverts at each stage, and the falling-edge flops of a chain come ahead of its rising-edge ones.
+The RX capture flops are on the chains. The RX write pointers and the reset synchronisers have asynchronous
+resets and stay off them. No chain ends on a synchroniser's first stage. The order of every chain is written with
+the placement results, and it is not yet among the hand-off views.
+
+
+Power
+=====
+
+The supplies are VDD and VSS. The grid has rails on M1 and M2, straps on M5 and M6 over the logic and across the
+macros' M4 supply pins, steps on M7, and the main mesh on M8 and M9. The M8 and M9 straps are the block's supply
+pins.
+
+====== ============ =========== ============= =========== =====================================================
+Layer  Direction    Width (µm)  Spacing (µm)  Pitch (µm)  Straps, lower or left edge (µm)
+====== ============ =========== ============= =========== =====================================================
+M8     horizontal   1.6         1.6           10.8        VSS at y = 2.28 + 10.8 k, VDD at y = 5.48 + 10.8 k
+M9     vertical     1.6         1.6           10.8        VSS at x = 2.28 + 10.8 k, VDD at x = 5.48 + 10.8 k
+====== ============ =========== ============= =========== =====================================================
+
+The straps end at the core boundary, 1.08 µm inside the die edge. The M9 straps over the south leg stop at
+y = 106.46 µm, just below the notch, and the M8 straps north of the notch start at about x = 78.4 µm. There are 13 M9
+straps for each net, of which those east of x = 80 µm run the full height. The top can connect its own grid to the
+M9 straps from above, or run its M8 and M9 straps on the same 10.8 µm grid up to the strap ends. The block's
+drop below was computed with every M9 strap held at the supply over its whole length. A feed at the strap ends
+alone gives a larger drop inside the block, which must then be analysed at the top.
+
+The static drop of the block is 2.42% (16.9 mV) on VDD and 2.36% (16.5 mV) on VSS at 0.7 V, with 139.5 mW in
+all, at the typical corner with the testbench's switching activity. The 12 register files are counted at 2.5 mW
+each (30 mW), as the specification sets. The limit of 3% per rail holds for the chip as a whole, and the drops of
+its levels add, so the block's share leaves the rest to the levels above its M9 straps.
+
+.. table:: Static drop budget per rail (run R7)
+
+   ===== =========================== ======= ================================
+   Rail  Block, from its M9 straps   Limit   Left for the levels above
+   ===== =========================== ======= ================================
+   VDD   2.42% (16.9 mV)             3%      0.58% (about 4.1 mV at 0.7 V)
+   VSS   2.36% (16.5 mV)             3%      0.64% (about 4.5 mV at 0.7 V)
+   ===== =========================== ======= ================================
+
+
+Timing model and constraints
+============================
+
+There is one Liberty model per corner (vireo_d2d_SS, vireo_d2d_TT and vireo_d2d_FF). Each is written in a session
+of its own with only that corner loaded, because with several corners loaded the fast model would take the slow
+corner's clock-to-output delays. The top uses one model per analysis corner. The models are written from the
+routed block in functional mode, with propagated clocks and its extracted parasitics.
+
+The models are written without the driving cell. An input arc therefore starts at the block's pin, and the top
+counts its own driver once, where a model with the block's BUFx4 driver would count it twice. Output arcs are
+tables over the load on the pin. The clock pins carry the block's insertion as clock tree path arcs, so the top
+sees the latency of each clock into the block. The fabric and AXI inputs have setup and hold checks against
+core_clk and cfg_clk, the RX data inputs against their own rx_clkN, and the TX data outputs have
+clock-to-output arcs from core_clk.
+
+Each strobe output tx_fwd_clkN has one negative-unate arc from core_clk, since the strobe is core_clk inverted
+and gated per row, and the top declares the strobe as a generated clock on that pin. The models are written with
+the strobes' generated clocks removed, and a script (scripts/finish_timing_model.py) merges each strobe's two real
+tables into that arc. The setup and hold checks of the inputs carry the block's 5% derates, which the model writer
+leaves out and the top cannot add to a check. There is no model of the shift mode, which is timed with the netlist
+and the shift constraints.
+
+Against the routed block timed flat (run R7), the models read pessimistic at the PHY pins. TX setup slack is 9 to
+13 ps lower and TX hold slack 10 to 16 ps lower, because the model cannot credit the part of the core_clk tree that
+the strobe and its data share (30 ps at SS, 20 ps at FF) and because its output tables put the port load at the
+driver. RX setup and hold agree within 2 ps. One difference is not corrected: each arc is a single table from the
+late analysis, so the early arrivals of the TX data and strobes read 17 to 32 ps later than flat. Alone that would
+be optimistic for the top's hold checks on those pins, but there the lost path credit outweighs it. The pin timing
+table is the reference for the PHY interface.
+
+The constraints for the top are self-contained files, one per mode (func, shift) and corner (SS, FF), made by
+scripts/handoff_sdc.tcl from the routed block. Every port delay counts from the clock edge at the block's own clock
+pin. Where the block's budget is set against its registers (the fabric, AXI and scan ports), the block's mean
+clock insertion at that corner is added to the input delays and taken from the output delays, and each file states
+the insertion it used (for core_clk 248.8 ps at SS). The RX and TX ports keep their pin timing against rx_clkN and
+the strobes. The files name no file outside themselves. The top adds its own drivers and loads, the uncertainty of
+its own clocks up to the block's pins, and its own derates.
+
+The block's own SDC (constraints/vireo_d2d.sdc) is what the flow and sign-off read. It sets the fabric and AXI
+budgets against the register nearest the clock's mean arrival, with a procedure of the sign-off tool's constraint
+library, so it is not meant for the top.
+
+A flat analysis of the block inside the top must keep its exceptions:
+
+* From rx_clkN to core_clk only the Gray write pointers cross, into their synchronisers. These paths get at most
+  one core_clk period and no hold check.
+* The assertion of core_rst_n and cfg_rst_n reaches every register within one core_clk period. The raw pins get
+  no hold or removal check, since the synchronisers time the release.
+* In functional mode scan_out is bounded to one core_clk period.
+* Fanout is at most 48, OCV is 5% on cells and nets, and 10% on the register files.
+
+
+Estimates on the register file model
+====================================
+
+All 12 macros are fakeregfile_128x64, whose Liberty is typical only. The slow and the fast sessions read that same
+model, and the constraints derate its delays by 10% either way instead of the 5% used elsewhere. Every figure that
+rests on it is an estimate:
+
+* Setup and hold at SS and FF on paths into and out of the macros. These are the staging writes and reads on
+  core_clk, the RX macro writes on the falling edge of rx_clkN, and the RX reads into the deskew stage, whose data
+  appear about 218 ps after the read clock (typical).
+* The load of the macros' clock pins (25 fF each), and with it the clock insertion and skew figures that include
+  them. In run R7 core_clk's latest sink is a staging macro's read clock pin, at 334.5 ps.
+* The macro arcs inside each corner's Liberty model of the block.
+* The static drop, in which each macro is counted at an assumed 2.5 mW rather than a modelled power.
+
+A register file model for each corner would replace these estimates with figures.

@@ -76,8 +76,10 @@ Open:
   location, not by clock leaf.
 - The strobe lag of 40 to 50 ps holds at SS. At FF it is 24 to 29 ps, since the lag is a difference of cell
   delays; holding 40 ps at FF would take the SS skew past 80 ps (review row R12).
-- The hand-off views: the Liberty models of R4 carry no arc from core_clk to the strobe ports, and the hand-off SDC
-  in build/views still sources the sign-off tool's sdc.tcl. Neither has been rebuilt from R7.
+- The Liberty models give each arc one table from the late analysis, so the early arrivals of the TX data and
+  strobes read 17 to 32 ps later than the routed block timed flat. The models' TX slacks still read 9 to 16 ps
+  worse than flat, because they cannot credit the clock path that the strobe and its data share. An early-analysis
+  model per corner is not written (run R7's views record).
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R7), R13's hold at both corners holds
@@ -93,7 +95,7 @@ for the RX capture flops (R7), and R14's crossing check passes in the whole sign
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist and the four-state reset simulation, each with its fault cases, and the hold buffers by class; `SIGNOFF_ARGS=--record` records the figures |
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
-| `make views` | Hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF (one session each, without the driving cell), netlist, SPEF and SDC |
+| `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; Liberty at SS, TT and FF (one session each, without the driving cell, strobe arcs from core_clk, derated checks); netlist; SPEF; self-contained SDCs for func and shift at SS and FF. Every view is then read back (scripts/read_views.sh), and `make views-read-fault` checks that broken copies fail |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
 | `make hold-classes` | The hold buffers of the final database by class of path, and those that global route added (scripts/hold_classes.tcl) |
 | `make unpacker-proof` | Induction proof in SymbiYosys that the unpacker's frame flag needs no reset (about 70 s) |
@@ -116,6 +118,6 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock structure included |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, the recorded sign-off figures and a record of each run that decided something |
 | tests/cases/ | inputs that the project's own checks are tested with |
