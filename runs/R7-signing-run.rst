@@ -148,3 +148,15 @@ Before and after
 
 Not closed by this run: the fabric input registers still take 2,698 hold buffers (see run R5's record for the
 cause), and the ECO stage repairs by Vt swaps alone, so a miss that swaps cannot mend stops the flow.
+
+Release run
+-----------
+
+``signoff run signoff/vireo_d2d.toml --release -j 10`` on a clean checkout of the release commit 7e3ff79, reading
+this run's build folder, 13 minutes::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commits from 5a5931c to 7e3ff79 change documents, run records and the view scripts only, so the release run
+judges the same databases and its figures equal this run's.

@@ -179,3 +179,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,703
      - R7-signing-run.rst
+   * - R7 release
+     - 7e3ff79 (clean checkout, R7's build)
+     - signoff run --release (SIGNOFF PASS, 29 passed, record within 2%)
+     - +12.4
+     - \-
+     - +3.0 at FF
+     - 0
+     - 0
+     - 7,703
+     - R7-signing-run.rst

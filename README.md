@@ -16,7 +16,8 @@ The picture is the routed block of the signing run R7 without the supply mesh ab
 The block is **signed off**: one `make signoff` from a clean checkout of commit 5a5931c (run R7) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
 target checks, the scan shift simulation of the final netlist and the four-state reset simulation passed in the
-same run, each with its fault cases. The RTL is frozen at commit 1610bef.
+same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.0 (commit 7e3ff79) hands the
+block to chip integration with the views of that run.
 
 ## Targets and results
 
@@ -52,7 +53,8 @@ Figures marked as estimates rest on the register files' Liberty, which is typica
 Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the
 RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with the notch of 77.76 x 88.29 µm), the
 testbench, coverage, the constraints for both modes, the flow to GDS with the project's own clock structure and
-an ECO stage on the routed database, and the sign-off of run R7. signoff/pending is empty.
+an ECO stage on the routed database, the sign-off of run R7, the hand-off views built from it with their read-back
+check, and the integration notes. signoff/pending is empty.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -84,6 +86,26 @@ Open:
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R7), R13's hold at both corners holds
 for the RX capture flops (R7), and R14's crossing check passes in the whole sign-off run.
+
+## Release 1.0
+
+Release 1.0 is commit 7e3ff79 (tag v1.0). Its design is that of the signing run R7 on commit 5a5931c; the commits
+between them change documents, run records and the view scripts, and nothing that `make signoff` builds, so the
+signing run was not repeated. `signoff run signoff/vireo_d2d.toml --release` on a clean checkout of 7e3ff79,
+reading R7's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record (runs/README.rst,
+row R7 release).
+
+`make views` builds the hand-off views from R7's final database into build/views (runs/R7-views.rst):
+
+| View | Files |
+|---|---|
+| Layout | `6_final.gds` |
+| Abstract | `vireo_d2d.lef`, with the L as an OVERLAP shape and obstructions over the L alone |
+| Timing models | `vireo_d2d_SS.lib`, `vireo_d2d_TT.lib`, `vireo_d2d_FF.lib`, each from a session with its corner alone, without the driving cell |
+| Netlist and parasitics | `6_final.v`, `6_final.spef` |
+| Constraints for the top | `vireo_d2d_func_SS.sdc`, `vireo_d2d_func_FF.sdc`, `vireo_d2d_shift_SS.sdc`, `vireo_d2d_shift_FF.sdc` |
+| Pin timing table | the interface document, section Slice pin timing (run R7) |
+| Integration notes | doc/integration.rst |
 
 ## Using the repository
 
