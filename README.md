@@ -92,10 +92,10 @@ for the RX capture flops (R7), and R14's crossing check passes in the whole sign
 Release 1.0 is commit 7e3ff79 (tag v1.0). Its design is that of the signing run R7 on commit 5a5931c; the commits
 between them change documents, run records and the view scripts, and nothing that `make signoff` builds, so the
 signing run was not repeated. `signoff run signoff/vireo_d2d.toml --release` on a clean checkout of 7e3ff79,
-reading R7's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record (runs/README.rst,
+reading R7's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record (the run table,
 row R7 release).
 
-`make views` builds the hand-off views from R7's final database into build/views (runs/R7-views.rst):
+`make views` builds the hand-off views from R7's final database into build/views (the record of R7's views):
 
 | View | Files |
 |---|---|
@@ -105,7 +105,7 @@ row R7 release).
 | Netlist and parasitics | `6_final.v`, `6_final.spef` |
 | Constraints for the top | `vireo_d2d_func_SS.sdc`, `vireo_d2d_func_FF.sdc`, `vireo_d2d_shift_SS.sdc`, `vireo_d2d_shift_FF.sdc` |
 | Pin timing table | the interface document, section Slice pin timing (run R7) |
-| Integration notes | doc/integration.rst |
+| Integration notes | the document Vireo-D2D integration notes, in doc/ |
 
 ## Using the repository
 
