@@ -23,7 +23,8 @@ help:
 	@echo "make gds        clock trees, routing, the ECO stage on the routed database, finishing and the GDS"
 	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off, the own target checks,"
 	@echo "                scan and reset simulations and the hold buffers by class (SIGNOFF_ARGS=--record records)"
-	@echo "make views      hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC"
+	@echo "make views      hand-off views: GDS, LEF, late and early Liberty per corner, netlist, SPEF and SDC, each read"
+	@echo "                back, and the models timed against the flat block on every port (views-compare)"
 	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
 	@echo "make reset-sim  four-state reset simulation of the RTL in Icarus"
 

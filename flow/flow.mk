@@ -210,44 +210,95 @@ unit-cells:
 	  | sort -k3 -n -r
 
 # Hand-off views
-# GDS, abstract with the L outline, one timing model per corner (each from a session of its own), netlist, SPEF and
-# self-contained constraints for each mode at SS and FF. Every view is then read back, and a view that fails stops the
-# rule. The faults in tests/cases break copies of the views, and each one must fail its view.
+# GDS, abstract with the L outline, a late and an early timing model per corner, netlist, SPEF and self-contained
+# constraints for each mode at each corner. The three corners run side by side, each step in a session of its own
+# (scripts/corner_views.sh). Every view is then read back, and the models are timed against the flat block on every
+# port (views-compare); a view that fails stops the rule. The faults in tests/cases break copies of the views, and
+# each one must fail its check.
 VIEW_DIR = $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
-VIEW_SDC_CORNERS := SS FF
 VIEW_MODES := func shift
+VIEW_THREADS := 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEW_ENV = VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEW_DIR) VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   VIEW_LEFS="$$($(ORFS) print-SC_LEF | sed -n 's/^SC_LEF: //p') $$($(ORFS) print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p')" \
   VIEW_PARASITICS=$(FLOW_SCRIPTS)/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR)
-VIEW_LIBS_SS = $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')
-VIEW_LIBS_TT = $$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p')
-VIEW_LIBS_FF = $$($(ORFS) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p')
 VIEW_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+VIEW_LIBS_SS = $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p') $(VIEW_MACRO_LIB)
+VIEW_LIBS_TT = $$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $(VIEW_MACRO_LIB)
+VIEW_LIBS_FF = $$($(ORFS) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p') $(VIEW_MACRO_LIB)
 VIEW_AREAS = DIE_AREA="$$($(ORFS) print-DIE_AREA | sed -n 's/^DIE_AREA: //p')" \
   NOTCH_AREA="$$($(ORFS) print-NOTCH_AREA | sed -n 's/^NOTCH_AREA: //p')"
-VIEW_READ_ENV = $(VIEW_ENV) $(VIEW_AREAS) VIEW_LIBS_SS="$(VIEW_LIBS_SS) $(VIEW_MACRO_LIB)" \
-  VIEW_LIBS_FF="$(VIEW_LIBS_FF) $(VIEW_MACRO_LIB)"
+VIEW_READ_ENV = $(VIEW_ENV) $(VIEW_AREAS) VIEW_LIBS_SS="$(VIEW_LIBS_SS)" VIEW_LIBS_TT="$(VIEW_LIBS_TT)" \
+  VIEW_LIBS_FF="$(VIEW_LIBS_FF)"
 VIEW_FAULTS = $(CURDIR)/tests/cases/read_views_faults.txt
+COMPARE_FAULTS = $(CURDIR)/tests/cases/model_compare_faults.txt
 
-.PHONY: views views-read views-read-fault
+# The model side of the comparison in a wrapper: CORNER, late model, early model (empty: the late one for both),
+# 1 where the instance takes no derate of the top's, output file, hand-off SDC
+view_model_timing = $(VIEW_ENV) VIEW_LIBS="$(VIEW_LIBS_$(1))" COMPARE_SIDE=model COMPARE_LATE=$(2) COMPARE_EARLY=$(3) \
+  COMPARE_SDC=$(6) COMPARE_MODEL_DERATE=$(4) COMPARE_OUT=$(5) \
+  sta -no_init -no_splash -threads 2 -exit scripts/model_compare.tcl > $(basename $(5)).log 2>&1 \
+  || { echo "model timing at $(1) failed ($(basename $(5)).log):"; tail -20 $(basename $(5)).log; exit 1; }
+
+.PHONY: views views-read views-read-fault views-compare views-compare-fault views-compare-old
 views: $(FINAL_GDS)
-	rm -rf $(VIEW_DIR) $(VIEW_DIR)-read
+	rm -rf $(VIEW_DIR) $(VIEW_DIR)-read $(VIEW_DIR)-fault
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/
 	$(VIEW_ENV) VIEW_CORNER=abstract openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
 	$(VIEW_AREAS); python3 scripts/lef_outline.py $(VIEW_DIR)/vireo_d2d.lef "$$DIE_AREA" "$$NOTCH_AREA"
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_MACRO_LIB)" \
-	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/views.tcl > $(VIEW_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/$(corner).log; exit 1; };)
-	$(foreach corner,$(VIEW_SDC_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_MODE=$(mode) \
-	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_MACRO_LIB)" \
-	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_sdc.tcl \
-	  > $(VIEW_DIR)/sdc_$(mode)_$(corner).log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$(mode)_$(corner).log; exit 1; };))
+	@$(foreach corner,$(VIEW_CORNERS),{ $(VIEW_ENV) VIEW_THREADS=$(VIEW_THREADS) VIEW_SDC_MODES="$(VIEW_MODES)" \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner))" scripts/corner_views.sh $(corner) > $(VIEW_DIR)/views_$(corner).txt 2>&1; \
+	  echo $$? > $(VIEW_DIR)/views_$(corner).status; } & ) wait
+	@failed=0; for corner in $(VIEW_CORNERS); do cat $(VIEW_DIR)/views_$$corner.txt; \
+	  [ "$$(cat $(VIEW_DIR)/views_$$corner.status)" = 0 ] || failed=1; done; exit $$failed
+	rm -f $(VIEW_DIR)/*.raw $(VIEW_DIR)/*.status
 	ls -l $(VIEW_DIR)
 	$(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-compare
+
+# Each corner's models in a wrapper with its func hand-off SDC, against the flat timing that corner_views.sh wrote
+views-compare:
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_model_timing,$(corner),$(VIEW_DIR)/vireo_d2d_$(corner).lib,$(VIEW_DIR)/vireo_d2d_$(corner)_early.lib,1,$(VIEW_DIR)/compare/model_$(corner).txt,$(VIEW_DIR)/vireo_d2d_func_$(corner).sdc);) \
+	failed=0; for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)/compare/model_$$corner.txt \
+	    $$corner > $(VIEW_DIR)/compare/$$corner.rpt || failed=1; cat $(VIEW_DIR)/compare/$$corner.rpt; done; exit $$failed
+
+# An earlier release's views against the same flat timing, for the record: its model of each corner read for both
+# analyses and derated by the top like its own cells, as that release's notes had it, with its hand-off SDC.
+# Reports only: make views-compare-old OLD_VIEWS=DIR
+OLD_CORNERS := SS FF
+views-compare-old:
+	@test -n "$(OLD_VIEWS)" || { echo "name the earlier views: OLD_VIEWS=DIR"; exit 1; }
+	@$(foreach corner,$(OLD_CORNERS),$(call view_model_timing,$(corner),$(OLD_VIEWS)/vireo_d2d_$(corner).lib,,0,$(VIEW_DIR)/compare/old_model_$(corner).txt,$(OLD_VIEWS)/vireo_d2d_func_$(corner).sdc);) \
+	for corner in $(OLD_CORNERS); do \
+	  python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)/compare/old_model_$$corner.txt \
+	    $$corner > $(VIEW_DIR)/compare/old_$$corner.rpt; status=$$?; cat $(VIEW_DIR)/compare/old_$$corner.rpt; \
+	  [ $$status = 0 ] || [ $$status = 3 ] || exit 1; done; echo "views-compare-old: report only, $(OLD_VIEWS)"
+
+# Each fault line is CORNER | FILE | words that the comparison's failure must list | a filter that breaks a copy of FILE
+views-compare-fault:
+	@rm -rf $(VIEW_DIR)-fault; mkdir -p $(VIEW_DIR)-fault; count=0; \
+	while IFS='|' read -r corner file expect filter; do \
+	  corner=$$(echo $$corner); file=$$(echo $$file); expect=$$(echo $$expect); \
+	  case "$$corner" in ''|'#'*) continue;; esac; \
+	  sh -c "$$filter" < $(VIEW_DIR)/$$file > $(VIEW_DIR)-fault/$$file; \
+	  if cmp -s $(VIEW_DIR)/$$file $(VIEW_DIR)-fault/$$file; then echo "fault left $$file unchanged: $$filter"; exit 1; fi; \
+	  for model in vireo_d2d_$${corner}.lib vireo_d2d_$${corner}_early.lib; do \
+	    [ -f $(VIEW_DIR)-fault/$$model ] || ln -s $(VIEW_DIR)/$$model $(VIEW_DIR)-fault/$$model; done; \
+	  $(foreach corner,$(VIEW_CORNERS),if [ $$corner = $(corner) ]; then \
+	    $(call view_model_timing,$(corner),$(VIEW_DIR)-fault/vireo_d2d_$(corner).lib,$(VIEW_DIR)-fault/vireo_d2d_$(corner)_early.lib,1,$(VIEW_DIR)-fault/model_$(corner).txt,$(VIEW_DIR)/vireo_d2d_func_$(corner).sdc); fi;) \
+	  if python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)-fault/model_$$corner.txt \
+	    $$corner > $(VIEW_DIR)-fault/result; then echo "comparison passed a broken model: $$file, $$filter"; exit 1; fi; \
+	  if ! grep -qF "$$expect" $(VIEW_DIR)-fault/result; then \
+	    echo "the comparison did not list '$$expect':"; cat $(VIEW_DIR)-fault/result; exit 1; fi; \
+	  grep -A3 FAIL $(VIEW_DIR)-fault/result; count=$$((count + 1)); \
+	  rm -f $(VIEW_DIR)-fault/*; \
+	done < $(COMPARE_FAULTS); \
+	[ $$count -gt 0 ] || { echo "views-compare-fault: no fault case"; exit 1; }; \
+	echo "views-compare-fault: $$count faults caught"
 
 # Read the views again, without writing them
 views-read:

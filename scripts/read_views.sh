@@ -1,6 +1,7 @@
 #!/bin/sh
 # Read every hand-off view back, each in a fresh session: read_views.sh VIEW_DIR [VIEW]
-# Needs VIEW_TECH_LEF, VIEW_LEFS, VIEW_LIBS_SS, VIEW_LIBS_FF, VIEW_PARASITICS, PLATFORM_DIR, DIE_AREA and NOTCH_AREA.
+# Needs VIEW_TECH_LEF, VIEW_LEFS, VIEW_LIBS_SS, VIEW_LIBS_TT, VIEW_LIBS_FF, VIEW_PARASITICS, PLATFORM_DIR, DIE_AREA and
+# NOTCH_AREA.
 
 dir=$1
 only=$2
@@ -20,7 +21,8 @@ file_of() {
   esac
 }
 
-for view in gds lef lib_SS lib_TT lib_FF netlist spef sdc_func_SS sdc_func_FF sdc_shift_SS sdc_shift_FF; do
+for view in gds lef lib_SS lib_SS_early lib_TT lib_TT_early lib_FF lib_FF_early netlist spef sdc_func_SS sdc_func_TT \
+  sdc_func_FF sdc_shift_SS sdc_shift_TT sdc_shift_FF; do
   [ -n "$only" ] && [ "$view" != "$only" ] && continue
   file=$(file_of $view)
   log=$work/$view.log

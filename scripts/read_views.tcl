@@ -133,42 +133,20 @@ if {[string match lib_* $view]} {
   }
 
   # A wrapper of the model alone, for the arcs' values
+  source [file dirname [info script]]/model_wrapper.tcl
   set wrapper $::env(READ_WORK)/model_$corner.v
-  set out [open $wrapper w]
-  set ports {}
-  set declarations {}
-  set connections {}
+  write_model_wrapper $cell $wrapper model_check
   set scalars 0
   set buses 0
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
-    set port [$iterator next]
-    set name [$port name]
-    set direction [expr {[sta::liberty_port_direction $port] eq "output" ? "output" : "input"}]
-    lappend ports $name
-    lappend connections ".$name\($name\)"
-    if {[$port is_bus]} {
-      set bits {}
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        regexp {\[(\d+)\]$} [[$members next] name] -> bit
-        lappend bits $bit
-      }
-      $members finish
-      set bits [lsort -integer $bits]
-      lappend declarations "  $direction \[[lindex $bits end]:[lindex $bits 0]\] $name;"
+    if {[[$iterator next] is_bus]} {
       incr buses
     } else {
-      lappend declarations "  $direction $name;"
       incr scalars
     }
   }
   $iterator finish
-  puts $out "module model_check ([join $ports ", "]);"
-  puts $out [join $declarations "\n"]
-  puts $out "  vireo_d2d block ([join $connections ", "]);"
-  puts $out "endmodule"
-  close $out
   read_verilog $wrapper
   link_design model_check
   set_load 4 [all_outputs]
