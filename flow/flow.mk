@@ -241,7 +241,7 @@ view_model_timing = $(VIEW_ENV) VIEW_LIBS="$(VIEW_LIBS_$(1))" COMPARE_SIDE=model
   sta -no_init -no_splash -threads 2 -exit scripts/model_compare.tcl > $(basename $(5)).log 2>&1 \
   || { echo "model timing at $(1) failed ($(basename $(5)).log):"; tail -20 $(basename $(5)).log; exit 1; }
 
-.PHONY: views views-read views-read-fault views-compare views-compare-fault views-compare-old
+.PHONY: views views-read views-read-fault views-compare views-compare-fault views-compare-old views-tx-crpr
 views: $(FINAL_GDS)
 	rm -rf $(VIEW_DIR) $(VIEW_DIR)-read $(VIEW_DIR)-fault
 	mkdir -p $(VIEW_DIR)
@@ -277,6 +277,12 @@ views-compare-old:
 	  python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)/compare/old_model_$$corner.txt \
 	    $$corner > $(VIEW_DIR)/compare/old_$$corner.rpt; status=$$?; cat $(VIEW_DIR)/compare/old_$$corner.rpt; \
 	  [ $$status = 0 ] || [ $$status = 3 ] || exit 1; done; echo "views-compare-old: report only, $(OLD_VIEWS)"
+
+# The reconvergence credit that flat timing gives the TX data pins at each corner, which a model cannot carry
+views-tx-crpr:
+	@$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/tx_crpr.tcl > $(VIEW_DIR)/compare/tx_crpr_$(corner).log 2>&1 \
+	  || { tail -5 $(VIEW_DIR)/compare/tx_crpr_$(corner).log; exit 1; }; grep '^TX CRPR' $(VIEW_DIR)/compare/tx_crpr_$(corner).log;)
 
 # Each fault line is CORNER | FILE | words that the comparison's failure must list | a filter that breaks a copy of FILE
 views-compare-fault:
