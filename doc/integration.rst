@@ -4,9 +4,10 @@ Vireo-D2D integration notes
 
 ``vireo_d2d`` is one of the chiplet's two die-to-die links, delivered as a flat hard block in ASAP7. It sits with
 its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at
-the block's northwest corner. The hand-off views are GDS, a LEF abstract, one Liberty timing model per corner (SS,
-TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the interface document. They
-are built by ``make views`` from the routed block.
+the block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing
+model per corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the
+interface document. They are built by ``make views`` from the routed block; release 1.0.1 holds the views of run
+R7 as ``make views`` builds them at that release.
 
 The block is signed off: run R7 took commit 5a5931c from a clean checkout to GDS, and its whole sign-off run passed.
 Figures below are from run R7 unless another run is named.
@@ -306,47 +307,350 @@ its levels add, so the block's share leaves the rest to the levels above its M9 
    ===== =========================== ======= ================================
 
 
-Timing model and constraints
-============================
+Timing models and constraints
+=============================
 
-There is one Liberty model per corner (vireo_d2d_SS, vireo_d2d_TT and vireo_d2d_FF). Each is written in a session
-of its own with only that corner loaded, because with several corners loaded the fast model would take the slow
-corner's clock-to-output delays. The top uses one model per analysis corner. The models are written from the
-routed block in functional mode, with propagated clocks and its extracted parasitics.
+Each corner has two Liberty models of the block, a late one for the top's max analysis and an early one for its
+min analysis. They have the same pins and arcs and differ only in their delays and slews:
 
-The models are written without the driving cell. An input arc therefore starts at the block's pin, and the top
-counts its own driver once, where a model with the block's BUFx4 driver would count it twice. Output arcs are
-tables over the load on the pin. The clock pins carry the block's insertion as clock tree path arcs, so the top
-sees the latency of each clock into the block. The fabric and AXI inputs have setup and hold checks against
-core_clk and cfg_clk, the RX data inputs against their own rx_clkN, and the TX data outputs have
-clock-to-output arcs from core_clk.
+=========== ============================ ===================================
+Corner      Late model (library)         Early model (library)
+=========== ============================ ===================================
+SS          vireo_d2d_SS.lib             vireo_d2d_SS_early.lib
+TT          vireo_d2d_TT.lib             vireo_d2d_TT_early.lib
+FF          vireo_d2d_FF.lib             vireo_d2d_FF_early.lib
+=========== ============================ ===================================
 
-Each strobe output tx_fwd_clkN has one negative-unate arc from core_clk, since the strobe is core_clk inverted
-and gated per row, and the top declares the strobe as a generated clock on that pin. The models are written with
-the strobes' generated clocks removed, and a script (scripts/finish_timing_model.py) merges each strobe's two real
-tables into that arc. The setup and hold checks of the inputs carry the block's 5% derates, which the model writer
-leaves out and the top cannot add to a check. There is no model of the shift mode, which is timed with the netlist
-and the shift constraints.
+Each library is named as its file, and the cell is vireo_d2d in all six. Each corner is written in a session of its
+own with only that corner loaded, because with several corners loaded the fast model would take the slow corner's
+clock-to-output delays. There is no model of the shift mode, which is timed with the netlist and the shift
+constraints.
 
-Against the routed block timed flat (run R7), the models read pessimistic at the PHY pins. TX setup slack is 9 to
-13 ps lower and TX hold slack 10 to 16 ps lower, because the model cannot credit the part of the core_clk tree that
-the strobe and its data share (30 ps at SS, 20 ps at FF) and because its output tables put the port load at the
-driver. RX setup and hold agree within 2 ps. One difference is not corrected: each arc is a single table from the
-late analysis, so the early arrivals of the TX data and strobes read 17 to 32 ps later than flat. Alone that would
-be optimistic for the top's hold checks on those pins, but there the lost path credit outweighs it. The pin timing
-table is the reference for the PHY interface.
+How the models are made
+-----------------------
 
-The constraints for the top are self-contained files, one per mode (func, shift) and corner (SS, FF), made by
-scripts/handoff_sdc.tcl from the routed block. Every port delay counts from the clock edge at the block's own clock
-pin. Where the block's budget is set against its registers (the fabric, AXI and scan ports), the block's mean
-clock insertion at that corner is added to the input delays and taken from the output delays, and each file states
-the insertion it used (for core_clk 248.8 ps at SS). The RX and TX ports keep their pin timing against rx_clkN and
-the strobes. The files name no file outside themselves. The top adds its own drivers and loads, the uncertainty of
-its own clocks up to the block's pins, and its own derates.
+write_timing_model gives the pins, the arcs and the input pin capacitances. Every number in the models is then
+measured on the routed block timed as it was signed off: func mode, propagated clocks, the extracted parasitics,
+the block's derates (5%, and 10% on the register files) and its SDC's BUFx4_ASAP7_75t_L driver on every input and
+4 fF on every output (scripts/views.tcl). scripts/finish_timing_model.py writes both models from the measurements:
 
-The block's own SDC (constraints/vireo_d2d.sdc) is what the flow and sign-off read. It sets the fabric and AXI
-budgets against the register nearest the clock's mean arrival, with a procedure of the sign-off tool's constraint
-library, so it is not meant for the top.
+* A clock-to-output arc is the output's arrival from the clock's ideal edge, the latest in the late model and the
+  earliest in the early one, less the delay that a top computes for the same driver into the model's clock pin
+  (scripts/pin_drive.tcl). Its table runs over the load outside the block, on an axis of 1.44 to 92.16 fF that
+  holds the 4 fF of sign-off. An output pin has no capacitance of its own in the models, since its wire is inside
+  the tables. The output slew is the largest in the late model and the smallest in the early one.
+* Each strobe output tx_fwd_clkN has one negative-unate arc from core_clk, since the strobe is core_clk inverted
+  and gated per row. The top declares the strobe as a generated clock on that pin and traces it through the arc.
+* A setup or hold check of an input is the worst, over the registers that the input reaches, of data delay less
+  clock latency plus the library's check, with the block's derates, both delays counted at the model's pins in the
+  same way. The resets' checks are their set_max_delay -ignore_clock_latency bounds from the pin. Both models carry
+  the same checks.
+* The clock pins carry the earliest and latest arrival over each clock's sinks, macros included, as min and max
+  clock tree path arcs.
+
+The driver matters most at core_clk, whose pin is joined to the clock mux by 106 µm of wire (16.9 fF). In the
+flat analysis with the extracted wire the driver's delay into the pin reads 42.0 ps (late, SS); into the model's
+pin, a lumped 17.4 fF, a top computes 26.6 ps. The difference is inside the arcs, so the models are exact for the
+sign-off driver. A top that drives a clock pin with another cell gets that cell's delay into the lumped pin and the
+sign-off driver's share of the wire's effect; how far that moves the arcs has not been measured.
+
+Reading the models in OpenSTA
+-----------------------------
+
+Read each corner's late model for the max analysis and its early model for the min analysis, and take the top's
+own derates off the instance, since the block's are inside the models::
+
+    read_liberty -max vireo_d2d_SS.lib
+    read_liberty -min vireo_d2d_SS_early.lib
+    # with several corners: read_liberty -corner ss -max ..., read_liberty -corner ss -min ...
+    read_verilog top.v
+    link_design top
+    read_sdc top.sdc
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_vireo_d2d]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_vireo_d2d]
+
+OpenSTA then takes the early model's tables in the min analysis: in the comparison below the earliest arrivals
+through the models equal the flat ones, which they could not with a single late table (release 1.0's models read
+them up to 191 ps late, on fab_tx_ready at SS, and 28 ps late on the TX data). A top that leaves its own derates on the instance times the block more pessimistically than sign-off,
+never less, as long as its late derate is at least 1 and its early derate at most 1; the checks are not derated
+either way.
+
+Model against flat timing
+-------------------------
+
+``make views`` times every port both ways at each corner, one corner per session, and fails where a model gives
+the top more than 1 ps of credit (views-compare; scripts/model_compare.tcl and scripts/model_compare.py). Flat is
+6_final.odb with its SPEF and the block's own func SDC; the model side is the late and early models in a wrapper
+with the hand-off SDC of the same corner, with the same BUFx4_ASAP7_75t_L drivers and 4 fF loads, and derate 1.0 on
+the instance. ``make views-compare-fault`` makes one early table 5 ps late and checks that the comparison fails and
+names the pin. The table gives model minus flat over every port of each class, in ps, from the views run of
+release 1.0.1 on run R7's database (run record R7 views 1.0.1): the largest credit that the top would get (an early
+arrival later than flat, a late arrival earlier, a slack larger), and the largest pessimism (the reverse). A
+negative credit means that every port of the class reads worse than flat by at least that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Value
+     - SS credit
+     - SS pessimism
+     - TT credit
+     - TT pessimism
+     - FF credit
+     - FF pessimism
+   * - fabric in (522)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - fabric in (522)
+     - hold
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - fabric out (266)
+     - early
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - fabric out (266)
+     - late
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - fabric out (266)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - fabric out (266)
+     - hold
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI in (37)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI in (37)
+     - hold
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI out (37)
+     - early
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI out (37)
+     - late
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI out (37)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - AXI out (37)
+     - hold
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - RX data (256)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - RX data (256)
+     - hold
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - TX data (512)
+     - early
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - TX data (512)
+     - late
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - TX data (512)
+     - setup
+     - -29.76
+     - 37.37
+     - -23.13
+     - 29.27
+     - -19.92
+     - 25.31
+   * - TX data (512)
+     - hold
+     - -29.76
+     - 37.37
+     - -23.13
+     - 29.27
+     - -19.92
+     - 25.31
+   * - strobes (4)
+     - early
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - strobes (4)
+     - late
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - resets (2)
+     - setup
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan out (16)
+     - early
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan out (16)
+     - late
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan out (16)
+     - setup
+     - -109.40
+     - 299.72
+     - -89.05
+     - 250.32
+     - -79.67
+     - 226.96
+
+The fabric, AXI and RX ports, the TX data and strobe arrivals and the resets agree within 0.01 ps at every corner.
+Three classes read pessimistic, and none gives credit:
+
+* TX setup and hold slack read 20 to 37 ps worse. The strobe and its data share the core_clk tree up to the slice's
+  branch, and flat timing credits that shared path's early-late spread (clock reconvergence pessimism, 29.8 to 37.4 ps at SS, 23.1 to 29.3 ps at TT and 19.9 to 25.3 ps
+  at FF over the 512 TX data pins, exactly the pessimism in the table).
+  The model gives the strobe and the data separate arcs from the core_clk pin, so the top cannot credit it. The pin
+  timing table of the interface document, section Slice pin timing, gives the block's own margins at the PHY pins.
+* scan_out is bounded in func mode by set_max_delay -ignore_clock_latency, which leaves the clock tree out, while
+  the model's arc from the clock pin includes it: 80 to 300 ps of pessimism on a pin that nobody reads in func mode.
+* The reset bounds read as flat within 0.01 ps.
+
+Constraints for the top
+-----------------------
+
+The constraints are self-contained files, one per mode (func, shift) and corner (SS, TT, FF), made by
+scripts/handoff_sdc.tcl from the routed block. They name no file outside themselves. The RX and TX ports keep their
+pin timing against rx_clkN and the strobes.
+
+The block's own SDC (constraints/vireo_d2d.sdc) sets the fabric, AXI and scan budgets against the register nearest
+its clock's mean arrival, with a procedure of the sign-off tool's constraint library (-reference_pin). OpenSTA then
+adds that register's late clock arrival to every -max port delay and its early arrival to every -min one, counted
+from the clock's ideal edge, with the derates and with the sign-off driver at the clock pin. The hand-off files
+write those two numbers in place of the reference pin, and state them in their header:
+
+.. list-table:: Reference registers' clock arrival from the ideal edge, early and late, in ps (run R7)
+   :header-rows: 1
+
+   * - Clock
+     - Ports
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - fabric
+     - 250.98, 291.60
+     - 201.17, 233.41
+     - 175.56, 203.53
+   * - cfg_clk
+     - AXI4-Lite
+     - 250.53, 290.88
+     - 186.35, 215.23
+     - 149.36, 171.89
+   * - scan_clk
+     - scan, and every data port in shift mode
+     - 313.81, 362.75
+     - 252.54, 290.91
+     - 221.03, 254.44
+
+Release 1.0's files moved every delay by one number instead, the mean insertion over the registers midway between
+early and late, measured without the driver (248.8 ps for core_clk at SS). Against sign-off that made the fabric
+and AXI -max inputs 42.8 ps early (setup credit at the top) and the -min outputs 2.2 ps early (hold credit). The
+292.0 ps of the target check is yet another mean: the late arrival over every sink of core_clk, the register files'
+clock pins included, with the driver. The reference register's own late and early arrivals are what sign-off uses,
+so the hand-off files use them, and the comparison above shows the fabric and AXI slacks equal to sign-off's.
+
+The top adds its own drivers and loads, the uncertainty of its own clocks up to the block's pins and its own
+derates. Where its clock reaches a clock pin later or earlier than the sign-off driver does, the delays move with
+it.
 
 A flat analysis of the block inside the top must keep its exceptions:
 
@@ -370,7 +674,7 @@ rests on it is an estimate:
   appear about 218 ps after the read clock (typical).
 * The load of the macros' clock pins (25 fF each), and with it the clock insertion and skew figures that include
   them. In run R7 core_clk's latest sink is a staging macro's read clock pin, at 334.5 ps.
-* The macro arcs inside each corner's Liberty model of the block.
+* The macro arcs inside each corner's Liberty models of the block.
 * The static drop, in which each macro is counted at an assumed 2.5 mW rather than a modelled power.
 
 A register file model for each corner would replace these estimates with figures.

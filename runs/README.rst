@@ -189,3 +189,14 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,703
      - R7-signing-run.rst
+   * - R7 views 1.0.1
+     - 99953f6 (view scripts), R7's build
+     - make views: late and early models, hand-off SDCs, model comparison at SS, TT and FF (4,948 values each,
+       no credit above 1 ps), read and comparison faults
+     - +12.4
+     - \-
+     - +3.0 at FF
+     - 0
+     - 0
+     - 7,703
+     - R7-views-1.0.1.rst

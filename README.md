@@ -16,8 +16,9 @@ The picture is the routed block of the signing run R7 without the supply mesh ab
 The block is **signed off**: one `make signoff` from a clean checkout of commit 5a5931c (run R7) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
 target checks, the scan shift simulation of the final netlist and the four-state reset simulation passed in the
-same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.0 (commit 7e3ff79) hands the
-block to chip integration with the views of that run.
+same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.0 (commit 7e3ff79) handed the
+block to chip integration with the views of that run; release 1.0.1 replaces its timing models and hand-off
+constraints, built from the same database (section Release 1.0.1).
 
 ## Targets and results
 
@@ -54,7 +55,8 @@ Closed: the specification, interface document and review table, the Murphi model
 RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with the notch of 77.76 x 88.29 µm), the
 testbench, coverage, the constraints for both modes, the flow to GDS with the project's own clock structure and
 an ECO stage on the routed database, the sign-off of run R7, the hand-off views built from it with their read-back
-check, and the integration notes. signoff/pending is empty.
+check and the comparison of the timing models with the flat block on every port, and the integration notes.
+signoff/pending is empty.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -78,14 +80,51 @@ Open:
   location, not by clock leaf.
 - The strobe lag of 40 to 50 ps holds at SS. At FF it is 24 to 29 ps, since the lag is a difference of cell
   delays; holding 40 ps at FF would take the SS skew past 80 ps (review row R12).
-- The Liberty models give each arc one table from the late analysis, so the early arrivals of the TX data and
-  strobes read 17 to 32 ps later than the routed block timed flat. The models' TX slacks still read 9 to 16 ps
-  worse than flat, because they cannot credit the clock path that the strobe and its data share. An early-analysis
-  model per corner is not written (run R7's views record).
+- Through the timing models the TX setup and hold slacks read 20 to 37 ps worse than the routed block timed flat,
+  because separate arcs for the strobe and its data cannot carry the reconvergence credit of the core_clk path
+  that they share (views-tx-crpr gives the same ranges). scan_out reads 80 to 300 ps worse, because its func-mode
+  bound leaves the clock tree out and the model's arc includes it. Both are pessimism, never credit (run record
+  R7 views 1.0.1).
+- The models are exact for the sign-off driver, a BUFx4_ASAP7_75t_L at each input: core_clk's 106 µm pin wire
+  makes that driver's delay 42.0 ps flat against 26.6 ps into the model's lumped pin (late, SS), and the
+  difference sits in the arcs. How far another driver at a clock pin moves them has not been measured.
+- The models carry the block's derates, so the top sets derate 1.0 on the instance; a top that does not times the
+  block more pessimistically than sign-off.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R7), R13's hold at both corners holds
 for the RX capture flops (R7), and R14's crossing check passes in the whole sign-off run.
+
+## Release 1.0.1
+
+Release 1.0.1 is a release of views only. Its design and databases are those of the signing run R7 (commit
+5a5931c); the commits since change the view scripts, documents and run records, and nothing that `make signoff`
+builds, so the signing run was not repeated. What changed against release 1.0 (run record R7 views 1.0.1):
+
+- Two timing models per corner, a late one for the top's max analysis and an early one for its min analysis, each
+  measured on the routed block as it was signed off, with the derates and the sign-off driver and load.
+- Hand-off SDCs at TT too, whose fabric, AXI and scan delays move by the reference register's late clock arrival
+  (-max) and early arrival (-min), as at sign-off, in place of one mean insertion measured without the driver.
+- `make views` times the models in a wrapper with the hand-off SDC against the flat block on every port, at SS, TT
+  and FF, and fails where a model gives the top more than 1 ps of credit; `make views-compare-fault` breaks one
+  early table and checks that the comparison fails. On R7 every fabric, AXI, RX, reset, TX-arrival and strobe
+  value agrees with flat within 0.01 ps at all three corners, and only the TX slacks and scan_out read pessimistic.
+- Timed the same way, release 1.0's views gave the top up to 193 ps of hold credit (fab_tx_ready at SS), 52 ps of
+  setup credit on the fabric inputs and 2.3 ps on RX setup; use release 1.0.1's views instead.
+
+| View | Files |
+|---|---|
+| Layout | `6_final.gds` |
+| Abstract | `vireo_d2d.lef`, with the L as an OVERLAP shape and obstructions over the L alone |
+| Timing models | `vireo_d2d_SS.lib`, `vireo_d2d_TT.lib`, `vireo_d2d_FF.lib` (late, `read_liberty -max`) and `vireo_d2d_SS_early.lib`, `vireo_d2d_TT_early.lib`, `vireo_d2d_FF_early.lib` (early, `-min`) |
+| Netlist and parasitics | `6_final.v`, `6_final.spef` |
+| Constraints for the top | `vireo_d2d_func_SS.sdc`, `vireo_d2d_func_TT.sdc`, `vireo_d2d_func_FF.sdc`, `vireo_d2d_shift_SS.sdc`, `vireo_d2d_shift_TT.sdc`, `vireo_d2d_shift_FF.sdc` |
+| Model comparison | `compare/SS.rpt`, `compare/TT.rpt`, `compare/FF.rpt` |
+| Pin timing table | the interface document, section Slice pin timing (run R7) |
+| Integration notes | the document Vireo-D2D integration notes, in doc/ |
+
+`signoff run signoff/vireo_d2d.toml --release` runs on a clean checkout of the release commit, reading R7's build,
+and `make views` is repeated there; both are recorded after the tag (the run table, row R7 release 1.0.1).
 
 ## Release 1.0
 
@@ -95,17 +134,8 @@ signing run was not repeated. `signoff run signoff/vireo_d2d.toml --release` on 
 reading R7's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record (the run table,
 row R7 release).
 
-`make views` builds the hand-off views from R7's final database into build/views (the record of R7's views):
-
-| View | Files |
-|---|---|
-| Layout | `6_final.gds` |
-| Abstract | `vireo_d2d.lef`, with the L as an OVERLAP shape and obstructions over the L alone |
-| Timing models | `vireo_d2d_SS.lib`, `vireo_d2d_TT.lib`, `vireo_d2d_FF.lib`, each from a session with its corner alone, without the driving cell |
-| Netlist and parasitics | `6_final.v`, `6_final.spef` |
-| Constraints for the top | `vireo_d2d_func_SS.sdc`, `vireo_d2d_func_FF.sdc`, `vireo_d2d_shift_SS.sdc`, `vireo_d2d_shift_FF.sdc` |
-| Pin timing table | the interface document, section Slice pin timing (run R7) |
-| Integration notes | the document Vireo-D2D integration notes, in doc/ |
+Its views were built by the view scripts of that commit from R7's final database (the record of R7's views): one
+timing model per corner from the late analysis, and hand-off SDCs at SS and FF. Release 1.0.1 replaces both.
 
 ## Using the repository
 
@@ -117,7 +147,7 @@ row R7 release).
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist and the four-state reset simulation, each with its fault cases, and the hold buffers by class; `SIGNOFF_ARGS=--record` records the figures |
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
-| `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; Liberty at SS, TT and FF (one session each, without the driving cell, strobe arcs from core_clk, derated checks); netlist; SPEF; self-contained SDCs for func and shift at SS and FF. Every view is then read back (scripts/read_views.sh), and `make views-read-fault` checks that broken copies fail |
+| `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
 | `make hold-classes` | The hold buffers of the final database by class of path, and those that global route added (scripts/hold_classes.tcl) |
 | `make unpacker-proof` | Induction proof in SymbiYosys that the unpacker's frame flag needs no reset (about 70 s) |
