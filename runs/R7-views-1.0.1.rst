@@ -268,3 +268,21 @@ the -max input delays by 248.8 ps where sign-off moves them by 291.6 ps; its RX 
 missing driver; and the resets' credit from write_timing_model's recovery checks against their bound.
 
 Not done in this run: the models were not read by a tool other than OpenSTA, and no top was timed with them.
+
+Release run
+-----------
+
+On a clean checkout of the release commit 412aee9 (tag v1.0.1), with a copy of run R7's build folder:
+``signoff run signoff/vireo_d2d.toml --release -j 8`` took 11 minutes and ended::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal R7's: setup +12.4 ps, hold +3.0 ps, cell area 7,703.2 µm², 139.53 mW. Beside it ``make views
+VIEW_THREADS=2`` on the same checkout passed the read check and ended ``MODEL SS ok``, ``MODEL TT ok`` and ``MODEL
+FF ok`` as above. Its six SDCs, the LEF and the three comparison reports are byte for byte those of the views run
+above. Its six models differ only in the order of two arcs of core_rst_n, its checks against rx_clk0 and rx_clk1,
+whose values are equal (134.69 ps at SS), since write_timing_model does not keep the order of a pin's clocks.
+
+The commits from 5a5931c to 412aee9 change the view scripts, documents and run records, and no input of ``make
+signoff``, so the signing run was not repeated.

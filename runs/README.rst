@@ -200,3 +200,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,703
      - R7-views-1.0.1.rst
+   * - R7 release 1.0.1
+     - 412aee9 (clean checkout, R7's build)
+     - signoff run --release (SIGNOFF PASS, 29 passed, record within 2%); make views with its comparison
+     - +12.4
+     - \-
+     - +3.0 at FF
+     - 0
+     - 0
+     - 7,703
+     - R7-views-1.0.1.rst

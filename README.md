@@ -123,8 +123,11 @@ builds, so the signing run was not repeated. What changed against release 1.0 (r
 | Pin timing table | the interface document, section Slice pin timing (run R7) |
 | Integration notes | the document Vireo-D2D integration notes, in doc/ |
 
-`signoff run signoff/vireo_d2d.toml --release` runs on a clean checkout of the release commit, reading R7's build,
-and `make views` is repeated there; both are recorded after the tag (the run table, row R7 release 1.0.1).
+Release 1.0.1 is commit 412aee9 (tag v1.0.1). `signoff run signoff/vireo_d2d.toml --release` on a clean checkout
+of it, reading R7's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record. `make
+views` on the same checkout passed its read check and its comparison at SS, TT and FF, and gave the same SDCs,
+LEF and comparison reports as the views run; its models differ from that run's only in the order of two equal
+reset checks (the run table, row R7 release 1.0.1).
 
 ## Release 1.0
 
