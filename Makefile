@@ -12,7 +12,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/targets/targets.mk
 
-.PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes
+.PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes hold-classes-fault
 
 help:
 	@echo "make test       CI: lock, design, bench, coverage and mutants; flow to global placement; early sign-off;"
@@ -22,7 +22,8 @@ help:
 	@echo "make place      synthesis, floorplan, scan swap, placement"
 	@echo "make gds        clock trees, routing, the ECO stage on the routed database, finishing and the GDS"
 	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off, the own target checks,"
-	@echo "                scan and reset simulations and the hold buffers by class (SIGNOFF_ARGS=--record records)"
+	@echo "                scan and reset simulations and the hold buffers by class against their bounds"
+	@echo "                (SIGNOFF_ARGS=--record records)"
 	@echo "make views      hand-off views: GDS, LEF, late and early Liberty per corner, netlist, SPEF and SDC, each read"
 	@echo "                back, and the models timed against the flat block on every port (views-compare)"
 	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
@@ -67,7 +68,8 @@ doc/images/layout.png: $(LAYOUT_IMAGE)
 # SIGNOFF_ARGS passes flags to the command, such as --record for the signing run.
 SIGNOFF_OUT := build/signoff/vireo_d2d
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes
+SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes \
+  hold-classes-fault
 
 signoff-run: $(FINAL_GDS)
 	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
@@ -77,13 +79,28 @@ signoff-run: $(FINAL_GDS)
 # Hold buffers by class, in the final database and those that global route added to the tree's
 HOLD_CLASSES := build/hold-classes
 
+# The final count is held to release 1.1's bounds, half of run R7's 4,626 buffers and 337.2 um2.
+HOLD_MAX_BUFFERS := 2313
+HOLD_MAX_AREA := 168.6
+HOLD_CHECK = openroad -no_init -no_splash -threads 2 -exit scripts/hold_classes.tcl
+
 hold-classes: $(FINAL_ODB)
 	@mkdir -p $(HOLD_CLASSES)
-	HOLD_ODB=$(FINAL_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/hold_classes.tcl \
-	  > $(HOLD_CLASSES)/final.txt
-	HOLD_ODB=$(GRT_ODB) HOLD_BASE_ODB=$(CTS_ODB) openroad -no_init -no_splash -threads 2 -exit \
-	  scripts/hold_classes.tcl > $(HOLD_CLASSES)/global_route.txt
-	@cat $(HOLD_CLASSES)/final.txt
+	HOLD_ODB=$(GRT_ODB) HOLD_BASE_ODB=$(CTS_ODB) $(HOLD_CHECK) > $(HOLD_CLASSES)/global_route.txt
+	HOLD_ODB=$(FINAL_ODB) HOLD_MAX_BUFFERS=$(HOLD_MAX_BUFFERS) HOLD_MAX_AREA=$(HOLD_MAX_AREA) $(HOLD_CHECK) \
+	  > $(HOLD_CLASSES)/final.txt; status=$$?; cat $(HOLD_CLASSES)/final.txt; exit $$status
+
+# The same database against bounds just below its own count and area, each of which must fail
+hold-classes-fault: hold-classes
+	@count=$$(awk '$$1 == "total" { print $$2 }' $(HOLD_CLASSES)/final.txt); \
+	area=$$(awk '$$1 == "total" { print $$3 }' $(HOLD_CLASSES)/final.txt); \
+	[ -n "$$count" ] && [ -n "$$area" ] || { echo "hold-classes-fault: no total in $(HOLD_CLASSES)/final.txt"; exit 1; }; \
+	below=$$(awk -v a=$$area 'BEGIN { printf "%.2f", a - 0.01 }'); \
+	for bound in "HOLD_MAX_BUFFERS=$$((count - 1))" "HOLD_MAX_AREA=$$below"; do \
+	  if env HOLD_ODB=$(FINAL_ODB) $$bound $(HOLD_CHECK) > $(HOLD_CLASSES)/fault.txt; then \
+	    echo "hold-classes-fault: passed with $$bound"; exit 1; fi; \
+	  grep '^FAIL hold buffers' $(HOLD_CLASSES)/fault.txt || { echo "hold-classes-fault: no FAIL line with $$bound"; exit 1; }; \
+	done; echo "hold-classes-fault: 2 faults caught"
 
 signoff: $(FINAL_GDS)
 	@passed=0; failed=0; \

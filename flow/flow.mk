@@ -80,8 +80,9 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_pla
 PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
                    supply_connect.tcl tx_output_place.tcl)
 CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
-                   strobe_measure.tcl netlist_trace.tcl parasitics.tcl)
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl)
+                   strobe_measure.tcl netlist_trace.tcl parasitics.tcl scan_order.tcl hold_cells.tcl)
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl \
+                   hold_cells.tcl)
 ECO_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl strobe_measure.tcl \
                    parasitics.tcl)
 

@@ -457,3 +457,31 @@ if { [info exists ::env(HOLD_LIST)] } {
   }
   close $file
 }
+
+# Bounds on the hold buffers, when given: HOLD_MAX_BUFFERS and HOLD_MAX_AREA (um2)
+set bounds {}
+foreach { variable figure unit } [list HOLD_MAX_BUFFERS [llength $holds] buffers HOLD_MAX_AREA $total_area um2] {
+  if { ![info exists ::env($variable)] || $::env($variable) == "" } {
+    continue
+  }
+  if { ![string is double -strict $::env($variable)] } {
+    fail "$variable is not a number: $::env($variable)"
+  }
+  lappend bounds [list [format [expr { $unit == "buffers" ? "%d" : "%.2f" }] $figure] $::env($variable) $unit]
+}
+if { [llength $bounds] > 0 } {
+  puts ""
+  set failed 0
+  foreach bound $bounds {
+    lassign $bound figure limit unit
+    if { $figure > $limit } {
+      puts "FAIL hold buffers: $figure $unit, at most $limit"
+      set failed 1
+    } else {
+      puts "PASS hold buffers: $figure $unit, at most $limit"
+    }
+  }
+  if { $failed } {
+    exit 1
+  }
+}

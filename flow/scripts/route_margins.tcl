@@ -5,3 +5,8 @@
 # ECO stage on the routed database.
 set ::env(SLEW_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 10
+
+# After the tree's repair, hold misses at global route lie within 17 ps of the margin, and one HB4xp67 on each took
+# 26.3 um2 for 258 of them. The smallest hold cell, HB1xp67 (13 ps at FF for 0.058 um2), covers most of them alone.
+source $::env(FLOW_SCRIPTS)/hold_cells.tcl
+use_hold_cells HB1xp67
