@@ -212,10 +212,10 @@ unit-cells:
 
 # Hand-off views
 # GDS, abstract with the L outline, a late and an early timing model per corner, netlist, SPEF and self-contained
-# constraints for each mode at each corner. The three corners run side by side, each step in a session of its own
-# (scripts/corner_views.sh). Every view is then read back, and the models are timed against the flat block on every
-# port (views-compare); a view that fails stops the rule. The faults in tests/cases break copies of the views, and
-# each one must fail its check.
+# constraints for each mode at each corner. The three corners run side by side (scripts/make_views.sh), each step in
+# a session of its own (scripts/corner_views.sh). Every view is then read back, and the models are timed against the
+# flat block on every port (views-compare); a view that fails stops the rule. The faults in tests/cases break copies
+# of the views, and each one must fail its check.
 VIEW_DIR = $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -230,42 +230,18 @@ VIEW_LIBS_TT = $$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES
 VIEW_LIBS_FF = $$($(ORFS) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p') $(VIEW_MACRO_LIB)
 VIEW_AREAS = DIE_AREA="$$($(ORFS) print-DIE_AREA | sed -n 's/^DIE_AREA: //p')" \
   NOTCH_AREA="$$($(ORFS) print-NOTCH_AREA | sed -n 's/^NOTCH_AREA: //p')"
-VIEW_READ_ENV = $(VIEW_ENV) $(VIEW_AREAS) VIEW_LIBS_SS="$(VIEW_LIBS_SS)" VIEW_LIBS_TT="$(VIEW_LIBS_TT)" \
-  VIEW_LIBS_FF="$(VIEW_LIBS_FF)"
+VIEW_LIBS_ENV = VIEW_LIBS_SS="$(VIEW_LIBS_SS)" VIEW_LIBS_TT="$(VIEW_LIBS_TT)" VIEW_LIBS_FF="$(VIEW_LIBS_FF)"
+VIEW_READ_ENV = $(VIEW_ENV) $(VIEW_AREAS) $(VIEW_LIBS_ENV)
 VIEW_FAULTS = $(CURDIR)/tests/cases/read_views_faults.txt
 COMPARE_FAULTS = $(CURDIR)/tests/cases/model_compare_faults.txt
 
-# The model side of the comparison in a wrapper: CORNER, late model, early model (empty: the late one for both),
-# 1 where the instance takes no derate of the top's, output file, hand-off SDC
-view_model_timing = $(VIEW_ENV) VIEW_LIBS="$(VIEW_LIBS_$(1))" COMPARE_SIDE=model COMPARE_LATE=$(2) COMPARE_EARLY=$(3) \
-  COMPARE_SDC=$(6) COMPARE_MODEL_DERATE=$(4) COMPARE_OUT=$(5) \
-  sta -no_init -no_splash -threads 2 -exit scripts/model_compare.tcl > $(basename $(5)).log 2>&1 \
-  || { echo "model timing at $(1) failed ($(basename $(5)).log):"; tail -20 $(basename $(5)).log; exit 1; }
-
 .PHONY: views views-read views-read-fault views-compare views-compare-fault views-compare-old views-tx-crpr
 views: $(FINAL_GDS)
-	rm -rf $(VIEW_DIR) $(VIEW_DIR)-read $(VIEW_DIR)-fault
-	mkdir -p $(VIEW_DIR)
-	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/
-	$(VIEW_ENV) VIEW_CORNER=abstract openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }
-	$(VIEW_AREAS); python3 scripts/lef_outline.py $(VIEW_DIR)/vireo_d2d.lef "$$DIE_AREA" "$$NOTCH_AREA"
-	@$(foreach corner,$(VIEW_CORNERS),{ $(VIEW_ENV) VIEW_THREADS=$(VIEW_THREADS) VIEW_SDC_MODES="$(VIEW_MODES)" \
-	  VIEW_LIBS="$(VIEW_LIBS_$(corner))" scripts/corner_views.sh $(corner) > $(VIEW_DIR)/views_$(corner).txt 2>&1; \
-	  echo $$? > $(VIEW_DIR)/views_$(corner).status; } & ) wait
-	@failed=0; for corner in $(VIEW_CORNERS); do cat $(VIEW_DIR)/views_$$corner.txt; \
-	  [ "$$(cat $(VIEW_DIR)/views_$$corner.status)" = 0 ] || failed=1; done; exit $$failed
-	rm -f $(VIEW_DIR)/*.raw $(VIEW_DIR)/*.status
-	ls -l $(VIEW_DIR)
-	$(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-compare
+	$(VIEW_READ_ENV) VIEW_THREADS=$(VIEW_THREADS) VIEW_SDC_MODES="$(VIEW_MODES)" scripts/make_views.sh $(VIEW_CORNERS)
 
 # Each corner's models in a wrapper with its func hand-off SDC, against the flat timing that corner_views.sh wrote
 views-compare:
-	@$(foreach corner,$(VIEW_CORNERS),$(call view_model_timing,$(corner),$(VIEW_DIR)/vireo_d2d_$(corner).lib,$(VIEW_DIR)/vireo_d2d_$(corner)_early.lib,1,$(VIEW_DIR)/compare/model_$(corner).txt,$(VIEW_DIR)/vireo_d2d_func_$(corner).sdc);) \
-	failed=0; for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)/compare/model_$$corner.txt \
-	    $$corner > $(VIEW_DIR)/compare/$$corner.rpt || failed=1; cat $(VIEW_DIR)/compare/$$corner.rpt; done; exit $$failed
+	@$(VIEW_ENV) $(VIEW_LIBS_ENV) scripts/views_compare.sh $(VIEW_CORNERS)
 
 # An earlier release's views against the same flat timing, for the record: its model of each corner read for both
 # analyses and derated by the top like its own cells, as that release's notes had it, with its hand-off SDC.
@@ -273,56 +249,20 @@ views-compare:
 OLD_CORNERS := SS FF
 views-compare-old:
 	@test -n "$(OLD_VIEWS)" || { echo "name the earlier views: OLD_VIEWS=DIR"; exit 1; }
-	@$(foreach corner,$(OLD_CORNERS),$(call view_model_timing,$(corner),$(OLD_VIEWS)/vireo_d2d_$(corner).lib,,0,$(VIEW_DIR)/compare/old_model_$(corner).txt,$(OLD_VIEWS)/vireo_d2d_func_$(corner).sdc);) \
-	for corner in $(OLD_CORNERS); do \
-	  python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)/compare/old_model_$$corner.txt \
-	    $$corner > $(VIEW_DIR)/compare/old_$$corner.rpt; status=$$?; cat $(VIEW_DIR)/compare/old_$$corner.rpt; \
-	  [ $$status = 0 ] || [ $$status = 3 ] || exit 1; done; echo "views-compare-old: report only, $(OLD_VIEWS)"
+	@$(VIEW_ENV) $(VIEW_LIBS_ENV) scripts/views_compare.sh --old $(OLD_VIEWS) $(OLD_CORNERS)
 
 # The reconvergence credit that flat timing gives the TX data pins at each corner, which a model cannot carry
 views-tx-crpr:
-	@$(foreach corner,$(VIEW_CORNERS),$(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
-	  openroad -no_init -no_splash -threads 2 -exit scripts/tx_crpr.tcl > $(VIEW_DIR)/compare/tx_crpr_$(corner).log 2>&1 \
-	  || { tail -5 $(VIEW_DIR)/compare/tx_crpr_$(corner).log; exit 1; }; grep '^TX CRPR' $(VIEW_DIR)/compare/tx_crpr_$(corner).log;)
+	@$(VIEW_ENV) $(VIEW_LIBS_ENV) scripts/tx_crpr.sh $(VIEW_CORNERS)
 
-# Each fault line is CORNER | FILE | words that the comparison's failure must list | a filter that breaks a copy of FILE
+# Broken copies of the models from the cases in COMPARE_FAULTS, each of which the comparison must fail
 views-compare-fault:
-	@rm -rf $(VIEW_DIR)-fault; mkdir -p $(VIEW_DIR)-fault; count=0; \
-	while IFS='|' read -r corner file expect filter; do \
-	  corner=$$(echo $$corner); file=$$(echo $$file); expect=$$(echo $$expect); \
-	  case "$$corner" in ''|'#'*) continue;; esac; \
-	  sh -c "$$filter" < $(VIEW_DIR)/$$file > $(VIEW_DIR)-fault/$$file; \
-	  if cmp -s $(VIEW_DIR)/$$file $(VIEW_DIR)-fault/$$file; then echo "fault left $$file unchanged: $$filter"; exit 1; fi; \
-	  for model in vireo_d2d_$${corner}.lib vireo_d2d_$${corner}_early.lib; do \
-	    [ -f $(VIEW_DIR)-fault/$$model ] || ln -s $(VIEW_DIR)/$$model $(VIEW_DIR)-fault/$$model; done; \
-	  $(foreach corner,$(VIEW_CORNERS),if [ $$corner = $(corner) ]; then \
-	    $(call view_model_timing,$(corner),$(VIEW_DIR)-fault/vireo_d2d_$(corner).lib,$(VIEW_DIR)-fault/vireo_d2d_$(corner)_early.lib,1,$(VIEW_DIR)-fault/model_$(corner).txt,$(VIEW_DIR)/vireo_d2d_func_$(corner).sdc); fi;) \
-	  if python3 scripts/model_compare.py $(VIEW_DIR)/compare/flat_$$corner.txt $(VIEW_DIR)-fault/model_$$corner.txt \
-	    $$corner > $(VIEW_DIR)-fault/result; then echo "comparison passed a broken model: $$file, $$filter"; exit 1; fi; \
-	  if ! grep -qF "$$expect" $(VIEW_DIR)-fault/result; then \
-	    echo "the comparison did not list '$$expect':"; cat $(VIEW_DIR)-fault/result; exit 1; fi; \
-	  grep -A3 FAIL $(VIEW_DIR)-fault/result; count=$$((count + 1)); \
-	  rm -f $(VIEW_DIR)-fault/*; \
-	done < $(COMPARE_FAULTS); \
-	[ $$count -gt 0 ] || { echo "views-compare-fault: no fault case"; exit 1; }; \
-	echo "views-compare-fault: $$count faults caught"
+	@$(VIEW_ENV) $(VIEW_LIBS_ENV) scripts/views_compare_fault.sh $(COMPARE_FAULTS)
 
 # Read the views again, without writing them
 views-read:
 	$(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)
 
-# Each fault line is VIEW | FILE | words that its FAIL line must hold | a filter that breaks a copy of FILE
+# Broken copies of the views from the cases in VIEW_FAULTS, each of which the read check must fail
 views-read-fault:
-	@rm -rf $(VIEW_DIR)-fault; mkdir -p $(VIEW_DIR)-fault; count=0; \
-	while IFS='|' read -r view file expect filter; do \
-	  view=$$(echo $$view); file=$$(echo $$file); case "$$view" in ''|'#'*) continue;; esac; \
-	  for each in $(VIEW_DIR)/*; do ln -sfn $$each $(VIEW_DIR)-fault/; done; \
-	  rm -f $(VIEW_DIR)-fault/$$file; sh -c "$$filter" < $(VIEW_DIR)/$$file > $(VIEW_DIR)-fault/$$file; \
-	  if cmp -s $(VIEW_DIR)/$$file $(VIEW_DIR)-fault/$$file; then echo "fault left $$file unchanged: $$filter"; exit 1; fi; \
-	  if $(VIEW_READ_ENV) scripts/read_views.sh $(VIEW_DIR)-fault $$view > $(VIEW_DIR)-fault/result; then \
-	    echo "read check passed a broken view: $$view, $$filter"; exit 1; fi; \
-	  if ! grep -q "^READ $$view FAIL.*$$(echo $$expect)" $(VIEW_DIR)-fault/result; then \
-	    echo "$$view did not fail with '$$(echo $$expect)':"; cat $(VIEW_DIR)-fault/result; exit 1; fi; \
-	  cat $(VIEW_DIR)-fault/result; count=$$((count + 1)); \
-	done < $(VIEW_FAULTS); \
-	echo "views-read-fault: $$count faults caught"
+	@$(VIEW_READ_ENV) scripts/views_read_fault.sh $(VIEW_FAULTS)
