@@ -8,7 +8,8 @@
 #     link leaves its leaf only for the next leaf under the same parent where the chain allows;
 #   - within a leaf, nearest neighbour first, starting from the flop nearest the one before.
 # The chain file that the scan shift simulation reads is written again. Buffers that placement put on a link and that
-# drive nothing once the link is gone are removed.
+# drive nothing once the link is gone are removed, and each chain's first flop takes its scan input through a hold
+# cell.
 # Needs netlist_trace.tcl and the constraints with the tree.
 
 namespace eval scan_order {
@@ -289,6 +290,28 @@ proc scan_order::reorder { chain_count chain_file } {
     }
     $tail_input disconnect
     $tail_input connect $net
+    incr index
+  }
+
+  # A hold cell at each chain's first SI
+  # The scan_in link runs up to 230 um from the port to the chain's first flop. On scan_in[9] the hold slack before
+  # detailed routing read 9 ps more than extraction gave, which left 0.7 ps at FF with no cell on the path that a Vt
+  # swap could slow (run R8). Each first SI therefore takes its input through an HB4xp67 beside the flop, and hold
+  # repair sees the link with that cell in place.
+  set hold_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set index 0
+  foreach order $orders {
+    set first [lindex $order 0]
+    set si [$first findITerm SI]
+    set net [$si getNet]
+    set cell [odb::dbInst_create $block $hold_cell hold_scan_in$index]
+    $cell setLocation {*}[$first getLocation]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block scan_in${index}_held]
+    $si disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $si connect $output
     incr index
   }
 
