@@ -8,8 +8,8 @@
 #     link leaves its leaf only for the next leaf under the same parent where the chain allows;
 #   - within a leaf, nearest neighbour first, starting from the flop nearest the one before.
 # The chain file that the scan shift simulation reads is written again. Buffers that placement put on a link and that
-# drive nothing once the link is gone are removed, and each chain's first flop takes its scan input through a hold
-# cell.
+# drive nothing once the link is gone are removed, a link that leaves the leaf of a flop that drives an output port is
+# buffered, and each chain's first flop takes its scan input through a hold cell.
 # Needs netlist_trace.tcl and the constraints with the tree.
 
 namespace eval scan_order {
@@ -178,6 +178,31 @@ proc scan_order::nearest_walk { items x y } {
   return $order
 }
 
+# Whether a flop's QN reaches an output port through buffers and inverters
+proc scan_order::drives_port { inst } {
+  set pending [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $pending] > 0 } { incr depth } {
+    set next {}
+    foreach net $pending {
+      if { [llength [$net getBTerms]] > 0 } {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
+          foreach output [$load getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
+}
+
 # Links of a chain by how their two flops are clocked: one leaf, sibling leaves, or further apart
 proc scan_order::count_links { chains } {
   set counts {same 0 sibling 0 other 0}
@@ -275,11 +300,27 @@ proc scan_order::reorder { chain_count chain_file } {
   }
 
   # Stitch again: every SI from its predecessor's QN net, scan_out's port buffer from the last QN net
+  # A link that leaves the leaf of a flop that drives an output port takes its bit through a BUFx2 beside that flop.
+  # Wired straight to the QN, the far SI slowed the TX data outputs by up to 100 ps at SS and broke the slices' 80 ps
+  # skew (run R8b), and the flow does not repair the TX outputs.
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set link_buffers 0
   set index 0
   foreach chain $traced order $orders {
     lassign $chain flops head tail_input buffers
     set net $head
+    set previous ""
     foreach inst $order {
+      if { $previous != "" && [drives_port $previous] && \
+        [[$previous findITerm CLK] getNet] != [[$inst findITerm CLK] getNet] } {
+        set buffer [odb::dbInst_create $block $buffer_master scan_link_buffer$link_buffers]
+        $buffer setLocation {*}[$previous getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_link$link_buffers]
+        [$buffer findITerm Y] connect $net
+        incr link_buffers
+      }
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $net
@@ -287,6 +328,7 @@ proc scan_order::reorder { chain_count chain_file } {
       if { $net == "NULL" } {
         utl::error FLW 950 "[$inst getName] has no QN net."
       }
+      set previous $inst
     }
     $tail_input disconnect
     $tail_input connect $net
@@ -341,9 +383,9 @@ proc scan_order::reorder { chain_count chain_file } {
   }
 
   set after [count_links $orders]
-  puts [format "Scan order: links on one leaf %d before, %d after; on sibling leaves %d, %d; further %d, %d; %d link buffers removed" \
+  puts [format "Scan order: links on one leaf %d before, %d after; on sibling leaves %d, %d; further %d, %d; %d link buffers removed, %d added after port drivers" \
     [dict get $before same] [dict get $after same] [dict get $before sibling] [dict get $after sibling] \
-    [dict get $before other] [dict get $after other] $removed]
+    [dict get $before other] [dict get $after other] $removed $link_buffers]
 
   set file [open $chain_file w]
   puts $file "# Scan chains in shift order, scan input first. Every SDFH passes on QN, so the bit inverts at each stage."
