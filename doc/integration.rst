@@ -6,11 +6,11 @@ Vireo-D2D integration notes
 its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at
 the block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing
 model per corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the
-interface document. They are built by ``make views`` from the routed block; release 1.0.1 holds the views of run
-R7 as ``make views`` builds them at that release.
+interface document. They are built by ``make views`` from the routed block; release 1.1 holds the views of run
+R9 as ``make views`` builds them at that release.
 
-The block is signed off: run R7 took commit 5a5931c from a clean checkout to GDS, and its whole sign-off run passed.
-Figures below are from run R7 unless another run is named.
+The block is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
+Figures below are from run R9 unless another run is named.
 
 
 Outline and pins
@@ -60,7 +60,7 @@ rise monotonically to the north, with the strobe or clock pin between bits 63 an
 k on slice k/4, so a TX width of 1 uses TX0 alone, 2 uses TX0 and TX1, and 4 uses all four. An RX width of 1 uses
 RX0 alone.
 
-.. table:: East edge, south to north (pin centres from the abstract of run R7)
+.. table:: East edge, south to north (pin centres from the abstract of run R9)
 
    ====== ================ =================== ==================== ==============================
    Slice  Data             Strobe or clock     Slice span, y (µm)   Strobe or clock pin, y (µm)
@@ -119,9 +119,9 @@ falls at the end of the row. The strobe of an inactive slice stays low, and ever
 reset. In shift mode the clock muxes put scan_clk on every root, so the strobes then forward scan_clk, inverted and
 gated in the same way.
 
-At the slow corner in run R7 core_clk reaches its sinks 269.5 to 334.5 ps after the pin (skew 65.0 ps, mean
-292.0 ps), cfg_clk within 292.3 ps with 2.4 ps of skew and a mean 1.1 ps from core_clk's, and rx_clk0 and
-rx_clk1 within 164.4 and 193.1 ps with a capture spread of 14.7 and 12.1 ps.
+At the slow corner in run R9 core_clk reaches its sinks 270.4 to 331.6 ps after the pin (skew 61.2 ps, mean
+291.5 ps), cfg_clk within 293.1 ps with 2.6 ps of skew and a mean 0.3 ps from core_clk's, and rx_clk0 and
+rx_clk1 within 164.7 and 194.4 ps with a capture spread of 16.1 and 13.5 ps.
 
 
 Resets
@@ -229,7 +229,8 @@ Scan
 ====
 
 Scan uses muxed scan flops (SDFH) in 16 chains, each in one clock domain, with 8,333 flops in all. Chain i runs from
-scan_in[i] to scan_out[i]. The chains are stitched by location after placement, and the lengths below are those of run R7.
+scan_in[i] to scan_out[i]. The chains are stitched by location after placement and ordered again by clock leaf
+once the tree is built, so that neighbours on a chain share a leaf buffer. The lengths below are those of run R9.
 
 ================= ============= ================= =======
 Chains            Clock domain  Flops per chain   Flops
@@ -292,18 +293,18 @@ M9 straps from above, or run its M8 and M9 straps on the same 10.8 µm grid up t
 drop below was computed with every M9 strap held at the supply over its whole length. A feed at the strap ends
 alone gives a larger drop inside the block, which must then be analysed at the top.
 
-The static drop of the block is 2.42% (16.9 mV) on VDD and 2.36% (16.5 mV) on VSS at 0.7 V, with 139.5 mW in
+The static drop of the block is 2.42% (16.9 mV) on VDD and 2.35% (16.5 mV) on VSS at 0.7 V, with 138.6 mW in
 all, at the typical corner with the testbench's switching activity. The 12 register files are counted at 2.5 mW
 each (30 mW), as the specification sets. The limit of 3% per rail holds for the chip as a whole, and the drops of
 its levels add, so the block's share leaves the rest to the levels above its M9 straps.
 
-.. table:: Static drop budget per rail (run R7)
+.. table:: Static drop budget per rail (run R9)
 
    ===== =========================== ======= ================================
    Rail  Block, from its M9 straps   Limit   Left for the levels above
    ===== =========================== ======= ================================
    VDD   2.42% (16.9 mV)             3%      0.58% (about 4.1 mV at 0.7 V)
-   VSS   2.36% (16.5 mV)             3%      0.64% (about 4.5 mV at 0.7 V)
+   VSS   2.35% (16.5 mV)             3%      0.65% (about 4.5 mV at 0.7 V)
    ===== =========================== ======= ================================
 
 
@@ -348,9 +349,9 @@ the block's derates (5%, and 10% on the register files) and its SDC's BUFx4_ASAP
 * The clock pins carry the earliest and latest arrival over each clock's sinks, macros included, as min and max
   clock tree path arcs.
 
-The driver matters most at core_clk, whose pin is joined to the clock mux by 106 µm of wire (16.9 fF). In the
-flat analysis with the extracted wire the driver's delay into the pin reads 42.0 ps (late, SS); into the model's
-pin, a lumped 17.4 fF, a top computes 26.6 ps. The difference is inside the arcs, so the models are exact for the
+The driver matters most at core_clk, whose pin is joined to the clock mux by a long wire (20.8 fF in run R9). In
+the flat analysis with the extracted wire the driver's delay into the pin reads 42.2 ps (late, SS); into the
+model's pin, a lumped 21.3 fF, a top computes 32.0 ps. The difference is inside the arcs, so the models are exact for the
 sign-off driver. A top that drives a clock pin with another cell gets that cell's delay into the lumped pin and the
 sign-off driver's share of the wire's effect; how far that moves the arcs has not been measured.
 
@@ -384,7 +385,7 @@ the top more than 1 ps of credit (views-compare; scripts/model_compare.tcl and s
 with the hand-off SDC of the same corner, with the same BUFx4_ASAP7_75t_L drivers and 4 fF loads, and derate 1.0 on
 the instance. ``make views-compare-fault`` makes one early table 5 ps late and checks that the comparison fails and
 names the pin. The table gives model minus flat over every port of each class, in ps, from the views run of
-release 1.0.1 on run R7's database (run record R7 views 1.0.1): the largest credit that the top would get (an early
+release 1.1 on run R9's database (run record R9): the largest credit that the top would get (an early
 arrival later than flat, a late arrival earlier, a slack larger), and the largest pessimism (the reverse). A
 negative credit means that every port of the class reads worse than flat by at least that much.
 
@@ -412,7 +413,7 @@ negative credit means that every port of the class reads worse than flat by at l
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.00
      - 0.00
    * - fabric out (266)
@@ -443,14 +444,14 @@ negative credit means that every port of the class reads worse than flat by at l
      - hold
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
    * - AXI in (37)
      - setup
      - 0.00
-     - 0.00
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
@@ -481,7 +482,7 @@ negative credit means that every port of the class reads worse than flat by at l
      - 0.00
    * - AXI out (37)
      - setup
-     - 0.00
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
@@ -529,20 +530,20 @@ negative credit means that every port of the class reads worse than flat by at l
      - 0.00
    * - TX data (512)
      - setup
-     - -29.76
-     - 37.37
-     - -23.13
-     - 29.27
-     - -19.92
-     - 25.31
+     - -29.80
+     - 37.26
+     - -22.89
+     - 28.93
+     - -19.53
+     - 24.83
    * - TX data (512)
      - hold
-     - -29.76
-     - 37.37
-     - -23.13
-     - 29.27
-     - -19.92
-     - 25.31
+     - -29.80
+     - 37.26
+     - -22.89
+     - 28.93
+     - -19.53
+     - 24.83
    * - strobes (4)
      - early
      - 0.00
@@ -585,23 +586,24 @@ negative credit means that every port of the class reads worse than flat by at l
      - 0.00
    * - scan out (16)
      - setup
-     - -109.40
-     - 299.72
-     - -89.05
-     - 250.32
-     - -79.67
-     - 226.96
+     - -110.78
+     - 296.34
+     - -90.64
+     - 246.74
+     - -81.42
+     - 223.51
 
 The fabric, AXI and RX ports, the TX data and strobe arrivals and the resets agree within 0.01 ps at every corner.
 Three classes read pessimistic, and none gives credit:
 
 * TX setup and hold slack read 20 to 37 ps worse. The strobe and its data share the core_clk tree up to the slice's
-  branch, and flat timing credits that shared path's early-late spread (clock reconvergence pessimism, 29.8 to 37.4 ps at SS, 23.1 to 29.3 ps at TT and 19.9 to 25.3 ps
-  at FF over the 512 TX data pins, exactly the pessimism in the table).
+  branch, and flat timing credits that shared path's early-late spread (clock reconvergence pessimism, 29.8 to
+  37.3 ps at SS, 22.9 to 28.9 ps at TT and 19.5 to 24.8 ps at FF over the 512 TX data pins, exactly the pessimism
+  in the table).
   The model gives the strobe and the data separate arcs from the core_clk pin, so the top cannot credit it. The pin
   timing table of the interface document, section Slice pin timing, gives the block's own margins at the PHY pins.
 * scan_out is bounded in func mode by set_max_delay -ignore_clock_latency, which leaves the clock tree out, while
-  the model's arc from the clock pin includes it: 80 to 300 ps of pessimism on a pin that nobody reads in func mode.
+  the model's arc from the clock pin includes it: 81 to 296 ps of pessimism on a pin that nobody reads in func mode.
 * The reset bounds read as flat within 0.01 ps.
 
 Constraints for the top
@@ -617,7 +619,7 @@ adds that register's late clock arrival to every -max port delay and its early a
 from the clock's ideal edge, with the derates and with the sign-off driver at the clock pin. The hand-off files
 write those two numbers in place of the reference pin, and state them in their header:
 
-.. list-table:: Reference registers' clock arrival from the ideal edge, early and late, in ps (run R7)
+.. list-table:: Reference registers' clock arrival from the ideal edge, early and late, in ps (run R9)
    :header-rows: 1
 
    * - Clock
@@ -627,24 +629,24 @@ write those two numbers in place of the reference pin, and state them in their h
      - FF
    * - core_clk
      - fabric
-     - 250.98, 291.60
-     - 201.17, 233.41
-     - 175.56, 203.53
+     - 250.59, 291.14
+     - 199.32, 230.91
+     - 173.15, 200.08
    * - cfg_clk
      - AXI4-Lite
-     - 250.53, 290.88
-     - 186.35, 215.23
-     - 149.36, 171.89
+     - 251.32, 291.85
+     - 186.91, 215.92
+     - 149.81, 172.44
    * - scan_clk
      - scan, and every data port in shift mode
-     - 313.81, 362.75
-     - 252.54, 290.91
-     - 221.03, 254.44
+     - 312.75, 360.70
+     - 250.90, 288.44
+     - 219.25, 251.73
 
 Release 1.0's files moved every delay by one number instead, the mean insertion over the registers midway between
 early and late, measured without the driver (248.8 ps for core_clk at SS). Against sign-off that made the fabric
 and AXI -max inputs 42.8 ps early (setup credit at the top) and the -min outputs 2.2 ps early (hold credit). The
-292.0 ps of the target check is yet another mean: the late arrival over every sink of core_clk, the register files'
+291.5 ps of the target check is yet another mean: the late arrival over every sink of core_clk, the register files'
 clock pins included, with the driver. The reference register's own late and early arrivals are what sign-off uses,
 so the hand-off files use them, and the comparison above shows the fabric and AXI slacks equal to sign-off's.
 
@@ -673,7 +675,7 @@ rests on it is an estimate:
   core_clk, the RX macro writes on the falling edge of rx_clkN, and the RX reads into the deskew stage, whose data
   appear about 218 ps after the read clock (typical).
 * The load of the macros' clock pins (25 fF each), and with it the clock insertion and skew figures that include
-  them. In run R7 core_clk's latest sink is a staging macro's read clock pin, at 334.5 ps.
+  them. In run R9 core_clk's latest sink is a staging macro's read clock pin, at 331.6 ps.
 * The macro arcs inside each corner's Liberty models of the block.
 * The static drop, in which each macro is counted at an assumed 2.5 mW rather than a modelled power.
 

@@ -210,3 +210,65 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,703
      - R7-views-1.0.1.rst
+   * - R8 A, B
+     - 2233829 (scan order and hold cells), R7's placement
+     - tree and global route: 1,576 and 1,527 hold buffers at global route
+     - +3.2, +1.1 at global route
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - R8-hold-recovery.rst
+   * - R8
+     - 2233829, R7's placement
+     - GDS flow, stopped in the ECO stage on one scan_in link that swaps cannot mend
+     - +33.9 before the ECO
+     - \-
+     - -5.5 at FF before the ECO
+     - 0
+     - 0
+     - \-
+     - R8-hold-recovery.rst
+   * - R8b
+     - 8552d59 (first-link hold cells), R7's placement
+     - GDS with the ECO stage, whole sign-off (only the record failed), own checks (TX skew failed on slices 1 and 3)
+     - +30.9
+     - \-
+     - +3.2 at FF
+     - 0
+     - 0
+     - 7,505
+     - R8-hold-recovery.rst
+   * - R8c
+     - 4b9501e (port-driver link buffers), R7's placement
+     - GDS with the ECO stage, whole sign-off (only the record failed, not recorded), own checks
+     - +27.2
+     - \-
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,510
+     - R8-hold-recovery.rst
+   * - R9
+     - 4b9501e (clean checkout)
+     - make signoff: GDS with the ECO stage, whole sign-off (SIGNOFF PASS, recorded), own checks, scan and
+       reset simulations, hold-buffer bounds (1,537 buffers, 147.3 um2)
+     - +27.2
+     - \-
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,510
+     - R9-signing-run.rst
+   * - R9 views 1.1
+     - 4b9501e, R9's build
+     - make views: late and early models, hand-off SDCs, model comparison at SS, TT and FF (4,948 values each,
+       no credit above 1 ps), read and comparison faults, TX reconvergence credit
+     - +27.2
+     - \-
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,510
+     - R9-signing-run.rst

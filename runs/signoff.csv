@@ -2,16 +2,16 @@ name,figure,value
 vireo_d2d,bench_rx_cycles_per_1000_beats,2062
 vireo_d2d,bench_tx_cycles_per_1000_beats,1032
 vireo_d2d,bench_tx_latency_cycles,9
-vireo_d2d,cell_area_um2,7703.15
+vireo_d2d,cell_area_um2,7509.87
 vireo_d2d,core_area_um2,26761.9
 vireo_d2d,die_area_um2,27483.3
 vireo_d2d,excepted_endpoints,901
 vireo_d2d,exceptions,10
-vireo_d2d,hold_slack_ns,0.003016
+vireo_d2d,hold_slack_ns,0.003596
 vireo_d2d,max_delays_ns,5.88235
 vireo_d2d,period_ns,0.941176
-vireo_d2d,power_mw,139.529
-vireo_d2d,setup_slack_ns,0.012406
+vireo_d2d,power_mw,138.59
+vireo_d2d,setup_slack_ns,0.027156
 vireo_d2d,synth_cells,47757
 vireo_d2d,timed_endpoints,45378
-vireo_d2d,wire_length_um,389896
+vireo_d2d,wire_length_um,390268

@@ -10,53 +10,55 @@ L-shaped outline around the fabric router's notch.
 
 <img src="doc/images/layout.png" alt="Routed vireo_d2d: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300">
 
-The picture is the routed block of the signing run R7 without the supply mesh above M7, made by
+The picture is the routed block of the signing run R9 without the supply mesh above M7, made by
 `make doc/images/layout.png`.
 
-The block is **signed off**: one `make signoff` from a clean checkout of commit 5a5931c (run R7) took the frozen
+The block is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
-target checks, the scan shift simulation of the final netlist and the four-state reset simulation passed in the
-same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.0 (commit 7e3ff79) handed the
-block to chip integration with the views of that run; release 1.0.1 replaces its timing models and hand-off
-constraints, built from the same database (section Release 1.0.1).
+target checks, the scan shift simulation of the final netlist, the four-state reset simulation and the hold-buffer
+bounds passed in the same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.1 hands
+the block to chip integration with the views of run R9, whose hold repair takes a third of R7's buffers (section
+Release 1.1). Releases 1.0 and 1.0.1 carried the views of run R7.
 
 ## Targets and results
 
-Every figure below is from run R7 on commit 5a5931c, recorded in runs/signoff.csv, unless the row names another run.
+Every figure below is from run R9 on commit 4b9501e, recorded in runs/signoff.csv, unless the row names another run.
 Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it by 10%).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | R7 |
-| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | R7 |
-| TX latency, idle link with credits | at most 11 core cycles | 9 | R7 |
-| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 54,703 standard cells routed with the trees and repair | R7 |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +12.4 ps (func at SS) | R7 |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.0 ps (at FF) | R7 |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 334.5 ps and 65.0 ps | R7 |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 292.3 ps and 2.4 ps, mean 1.1 ps from core_clk's | R7 |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.4 and 193.1 ps; 14.7 and 12.1 ps | R7 |
-| TX per-slice output skew | at most 80 ps at SS and FF | 54.9 to 68.2 ps at SS, 30.2 to 40.2 ps at FF | R7 |
-| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 43.7 to 45.9 ps at SS; 23.8 to 29.2 ps at FF | R7 |
-| SLVT share of cells | at most 32% | 4.6% | R7 |
-| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | R7 |
-| Utilization of the L at RTL freeze | 52% | 51.2% (10,187.7 of 19,896 µm²); 56.3% routed | R2, R7 |
-| Static IR drop per rail | at most 3% | 2.42% (16.9 mV) at 139.5 mW, an estimate | R7 |
-| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | R7 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | R7 |
-| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | R7 |
-| Coverage | 90% of lines and branches | 100% and 100% | R7 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | R7 |
-| Hold buffers | as few as the design needs | 4,626 (337.2 µm²), 4,291 at the tree, 335 at global route, none in the ECO | R7 |
+| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | R9 |
+| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | R9 |
+| TX latency, idle link with credits | at most 11 core cycles | 9 | R9 |
+| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed with the trees and repair | R9 |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | R9 |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | R9 |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | R9 |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | R9 |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | R9 |
+| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | R9 |
+| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | R9 |
+| SLVT share of cells | at most 32% | 4.9% | R9 |
+| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | R9 |
+| Utilization of the L at RTL freeze | 52% | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | R2, R9 |
+| Static IR drop per rail | at most 3% | 2.42% (16.9 mV) at 138.6 mW, an estimate | R9 |
+| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | R9 |
+| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | R9 |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | R9 |
+| Coverage | 90% of lines and branches | 100% and 100% | R9 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | R9 |
+| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm², half of R7's | 1,537 (147.3 µm²): 1,318 HB4xp67 at the tree, 219 HB1xp67 at global route, none in the ECO | R9 |
+| Power at the workload (release 1.1's own bound) | at most R7's 139.53 mW | 138.59 mW | R9 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the
 RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with the notch of 77.76 x 88.29 µm), the
-testbench, coverage, the constraints for both modes, the flow to GDS with the project's own clock structure and
-an ECO stage on the routed database, the sign-off of run R7, the hand-off views built from it with their read-back
-check and the comparison of the timing models with the flat block on every port, and the integration notes.
-signoff/pending is empty.
+testbench, coverage, the constraints for both modes, the flow to GDS with the project's own clock structure, scan
+chains ordered by clock leaf after the tree, hold repair with the kit's hold cells and an ECO stage on the routed
+database, the sign-off of run R9 with release 1.1's hold-buffer and power bounds, the hand-off views built from it
+with their read-back check and the comparison of the timing models with the flat block on every port, and the
+integration notes. signoff/pending is empty.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -67,33 +69,75 @@ The ECO stage (flow/scripts/eco.tcl) repairs hold below 3 ps, slew, capacitance 
 extracted routing by swapping cells to another Vt of the same footprint, and trims the TX strobe lag the same
 way. It does not buffer. Incremental global routing after buffering crashed the detailed router on a net that
 repair had split, and a full re-route lost 36 ps of setup, so a miss that swaps cannot mend stops the flow with
-its name. In R7 it made 27 swaps (22 hold, 1 setup, 4 strobe).
+its name. In R9 it made 7 swaps (5 hold, 2 strobe).
+
+Hold repair takes the kit's hold cells, which the platform's dont-use list bars with every other *xp* cell. They
+are freed for hold repair alone (flow/scripts/hold_cells.tcl), and DRC and LVS pass with them in place (R9).
 
 Open:
 
-- The fabric input registers take 2,698 of the 4,626 hold buffers. The fabric ports' minimum input delay of 0
-  counts from the register clock pin at the mean arrival, whose clock path takes the early derate without
-  reconvergence credit against the capturing register's late path, so each fab_tx_data bit needs about 50 ps of
-  padding at FF. Clocking those registers earlier would move much of that padding to the staging macros' data
-  inputs, which they launch into; it was not tried (run R5).
-- Scan shift links take 1,461 hold buffers, about one for every SI pin that needs any; the chains are stitched by
-  location, not by clock leaf.
+- The fabric input registers still take 1,025 of the 1,537 hold cells (100.8 µm²), two HB4xp67 on most fab_tx_data
+  bits. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on the early
+  derate, against the capturing register's late clock path with no reconvergence credit, so each bit needs about
+  42 ps of padding at FF. Clocking those registers earlier would move that padding to the staging macros' data
+  inputs, which they launch into; it was not tried (runs R5 and R8).
 - The strobe lag of 40 to 50 ps holds at SS. At FF it is 24 to 29 ps, since the lag is a difference of cell
   delays; holding 40 ps at FF would take the SS skew past 80 ps (review row R12).
 - Through the timing models the TX setup and hold slacks read 20 to 37 ps worse than the routed block timed flat,
   because separate arcs for the strobe and its data cannot carry the reconvergence credit of the core_clk path
-  that they share (views-tx-crpr gives the same ranges). scan_out reads 80 to 300 ps worse, because its func-mode
+  that they share (views-tx-crpr gives the same ranges). scan_out reads 81 to 296 ps worse, because its func-mode
   bound leaves the clock tree out and the model's arc includes it. Both are pessimism, never credit (run record
-  R7 views 1.0.1).
-- The models are exact for the sign-off driver, a BUFx4_ASAP7_75t_L at each input: core_clk's 106 µm pin wire
-  makes that driver's delay 42.0 ps flat against 26.6 ps into the model's lumped pin (late, SS), and the
+  R9, views of release 1.1).
+- The models are exact for the sign-off driver, a BUFx4_ASAP7_75t_L at each input: core_clk's pin wire (20.8 fF)
+  makes that driver's delay 42.2 ps flat against 32.0 ps into the model's lumped pin (late, SS), and the
   difference sits in the arcs. How far another driver at a clock pin moves them has not been measured.
 - The models carry the block's derates, so the top sets derate 1.0 on the instance; a top that does not times the
   block more pessimistically than sign-off.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
-models pass, R12's pin timing table is in the interface document (run R7), R13's hold at both corners holds
-for the RX capture flops (R7), and R14's crossing check passes in the whole sign-off run.
+models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
+for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run.
+
+## Release 1.1
+
+Release 1.1 recovers hold-repair area and power with the RTL frozen, and hands over the views of the new signing run
+R9. The changes against release 1.0.1 (run records R8 and R9):
+
+- The scan chains are stitched again after the tree (flow/scripts/scan_order.tcl). Each chain keeps its flops,
+  domain, length, ports and last flop, and runs leaf by leaf in the order of a walk through the tree. Links between
+  flops of one leaf went from 4,251 to 7,481 of 8,317, and the scan shift class from 1,461 hold buffers to 130.
+  A link that leaves the leaf of a flop driving an output port is buffered beside that flop, and each chain's first
+  flop takes scan_in through a hold cell.
+- Hold repair uses the kit's hold cells, freed for hold repair alone (flow/scripts/hold_cells.tcl): HB4xp67 at the
+  tree, where the fabric inputs miss by up to 57 ps, and HB1xp67 after global route, where every miss is within
+  17 ps of the margin. The fabric inputs went from 2,698 buffers to 1,025.
+- `make hold-classes` holds the final database to this release's bounds, at most 2,313 hold buffers and 168.6 µm²
+  (half of R7's), and `make hold-classes-fault` checks that bounds just below the count and the area fail. Both run
+  in `make signoff`.
+- The view recipes in flow/flow.mk call scripts (scripts/make_views.sh, views_compare.sh, views_compare_fault.sh,
+  views_read_fault.sh, model_timing.sh, tx_crpr.sh), and the comparison's fault case names
+  scripts/shift_pin_tables.py in place of an inline program.
+
+| Figure | R7 (releases 1.0, 1.0.1) | R9 (release 1.1) | Bound |
+|---|---|---|---|
+| Hold buffers | 4,626 | 1,537 | at most 2,313 |
+| Hold buffer area | 337.2 µm² | 147.3 µm² | at most 168.6 µm² |
+| Power at the workload | 139.53 mW | 138.59 mW | at most 139.53 mW |
+| Setup, func at SS | +12.4 ps | +27.2 ps | at least +5 ps |
+| Hold at FF | +3.0 ps | +3.6 ps | at least 0 |
+| Static IR drop, VDD | 2.42% | 2.42% | at most 3% |
+| Standard cells, routed | 54,703 | 51,555 | |
+| Die outline | 140.4 x 195.75 µm with the notch | unchanged | unchanged |
+
+Release 1.1 hands over the same set of views as release 1.0.1, built from R9's database: the layout, the abstract
+(whose pins are R7's), late and early models at SS, TT and FF, the netlist and SPEF, and the hand-off SDCs for func
+and shift at each corner. Their comparison with the flat block passed at SS, TT and FF (4,948 values each, no credit
+above 1 ps), with the same pessimism on TX setup and hold and on scan_out as before. The reference registers' clock
+arrivals in the hand-off SDCs moved with the new tree (the integration notes list them), so a top that read release
+1.0.1 reads these files again. The pin timing table of the interface document is R9's.
+
+`signoff run signoff/vireo_d2d.toml --release` is run on a clean checkout of the release commit, tagged v1.1,
+reading R9's build, and recorded in the run table.
 
 ## Release 1.0.1
 
@@ -120,7 +164,7 @@ builds, so the signing run was not repeated. What changed against release 1.0 (r
 | Netlist and parasitics | `6_final.v`, `6_final.spef` |
 | Constraints for the top | `vireo_d2d_func_SS.sdc`, `vireo_d2d_func_TT.sdc`, `vireo_d2d_func_FF.sdc`, `vireo_d2d_shift_SS.sdc`, `vireo_d2d_shift_TT.sdc`, `vireo_d2d_shift_FF.sdc` |
 | Model comparison | `compare/SS.rpt`, `compare/TT.rpt`, `compare/FF.rpt` |
-| Pin timing table | the interface document, section Slice pin timing (run R7) |
+| Pin timing table | the interface document, section Slice pin timing (run R7 at that release, R9 since release 1.1) |
 | Integration notes | the document Vireo-D2D integration notes, in doc/ |
 
 Release 1.0.1 is commit 412aee9 (tag v1.0.1). `signoff run signoff/vireo_d2d.toml --release` on a clean checkout
@@ -148,11 +192,11 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 | `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist and the four-state reset simulation, each with its fault cases, and the hold buffers by class; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; `SIGNOFF_ARGS=--record` records the figures |
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
 | `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
-| `make hold-classes` | The hold buffers of the final database by class of path, and those that global route added (scripts/hold_classes.tcl) |
+| `make hold-classes` | The hold buffers of the final database by class of path, and those that global route added (scripts/hold_classes.tcl); fails above 2,313 buffers or 168.6 µm². `make hold-classes-fault` checks that bounds just below the count and the area fail |
 | `make unpacker-proof` | Induction proof in SymbiYosys that the unpacker's frame flag needs no reset (about 70 s) |
 
 The build folder is `build/`. It can be a link to a cache folder, and it is never committed.
