@@ -213,3 +213,15 @@ is now 250.59 and 291.14 ps (R7: 250.98 and 291.60). The fault cases::
 The view recipes now call scripts (scripts/make_views.sh and the others) in place of the shell lines in
 flow/flow.mk. On R7's database the new scripts gave byte-identical SDCs, LEF and SS and TT models, and FF models
 that differed only in the order of two equal core_rst_n checks, which write_timing_model does not keep.
+
+Release run
+-----------
+
+``signoff run signoff/vireo_d2d.toml --release -j 10`` on a clean checkout of the release commit 91fc951 (tag
+v1.1), reading this run's build folder, 10 minutes::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commits from 4b9501e to 91fc951 change documents and run records only, so the release run judges the same
+databases and its figures equal this run's.

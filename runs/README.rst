@@ -272,3 +272,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R9-signing-run.rst
+   * - R9 release 1.1
+     - 91fc951 (clean checkout, R9's build)
+     - signoff run --release (SIGNOFF PASS, 29 passed, record within 2%)
+     - +27.2
+     - \-
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,510
+     - R9-signing-run.rst

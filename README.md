@@ -136,8 +136,9 @@ above 1 ps), with the same pessimism on TX setup and hold and on scan_out as bef
 arrivals in the hand-off SDCs moved with the new tree (the integration notes list them), so a top that read release
 1.0.1 reads these files again. The pin timing table of the interface document is R9's.
 
-`signoff run signoff/vireo_d2d.toml --release` is run on a clean checkout of the release commit, tagged v1.1,
-reading R9's build, and recorded in the run table.
+Release 1.1 is commit 91fc951 (tag v1.1). `signoff run signoff/vireo_d2d.toml --release` on a clean checkout of it,
+reading R9's build, ended `SIGNOFF PASS vireo_d2d: 29 passed` with every figure within the record (the run table,
+row R9 release 1.1). Release 1.0.1 stays at its tag v1.0.1 (commit 412aee9) with R7's views.
 
 ## Release 1.0.1
 
