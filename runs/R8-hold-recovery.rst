@@ -192,5 +192,50 @@ The same fab_tx_data bit at FF now takes two HB4xp67 where R7 had five BUFx2::
     226.5 ^ input829/Y (BUFx2_ASAP7_75t_L)
     260.8 ^ hold10868/Y (HB4xp67_ASAP7_75t_R)
 
-The clean-checkout signing run R9 uses these settings, and its stages to detailed route gave the same databases as
-R8c.
+The clean-checkout signing run R9 uses these settings. Its tree and its netlist and placement at global route
+equal R8c's, its ECO stage made the same swaps, and its sign-off figures equal R8c's.
+
+Before and after
+----------------
+
+Sign-off figures are the whole sign-off run's (func and shift, SS for setup and FF for hold); TX skew and insertion
+are ``make targets``. TT was not timed in these runs; R9's views give it for R8c's settings (record R9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R8b
+     - R8c
+   * - Hold buffers (area)
+     - 4,626 (337.2 um2)
+     - 1,548 (148.4 um2)
+     - 1,537 (147.3 um2)
+   * - Power at the workload (mW)
+     - 139.53
+     - 138.58
+     - 138.59
+   * - Setup at SS (ps)
+     - +12.4
+     - +30.9
+     - +27.2
+   * - Hold at FF (ps)
+     - +3.0
+     - +3.2
+     - +3.6
+   * - TX output skew, worst at SS / FF (ps)
+     - 68.2 / 40.2
+     - 147.7 / 83.2 (failed)
+     - 56.7 / 34.4
+   * - core_clk insertion / skew at SS (ps)
+     - 334.5 / 65.0
+     - 332.6 / 63.4
+     - 331.6 / 61.2
+
+The hold-buffer bound was also run once on R7's final database, which it must fail::
+
+    FAIL hold buffers: 4626 buffers, at most 2313
+    FAIL hold buffers: 337.24 um2, at most 168.6
+
+Not run in R8 to R8c: the views and the release checks, which R9 ran.
