@@ -3,6 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+# RESET_DESIGN names another design description, such as a patched copy's, whose files count from the root.
+design=${RESET_DESIGN:-design.json}
 testbench=$root/tb/reset/reset_tb.sv
 macro_model=$root/sim/fakeregfile_128x64.sv
 
@@ -27,7 +29,7 @@ case "$mode" in
   faults) [ $# -eq 3 ] || fail "usage: $0 faults WORK_DIR FAULT_FILE" ;;
   *) fail "usage: $0 check|faults ..." ;;
 esac
-for file in "$root/design.json" "$testbench" "$macro_model" ${3:+"$3"}; do
+for file in "$root/$design" "$testbench" "$macro_model" ${3:+"$3"}; do
   [ -f "$file" ] || fail "$file not found"
 done
 start=$(date +%s%N)
@@ -45,7 +47,7 @@ mkdir -p "$root/build/sim"
 ) 9> "$root/build/sim/cells.lock" || fail "scripts/sim_cells.sh failed"
 
 # Kit cells and the macro are port-only modules for Yosys, and Icarus takes their models.
-for cell in $(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' "$root"/rtl/*.sv | sort -u); do
+for cell in $(cd "$root" && grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") | sort -u); do
   awk -v cell="$cell" '
     $1 == "module" && $2 == cell { found = 1 }
     found && ($1 == "module" || $1 == "output" || $1 == "input") { print }
@@ -58,8 +60,8 @@ awk '{ print } /^\);/ { print "endmodule"; exit }' "$macro_model" >> "$work/stub
 # Yosys (read_slang, no techmap) writes the RTL as behavioral Verilog, as Icarus rejects its packed-array parameters.
 # Memories become registers and case muxes become ?: trees, because Icarus takes a write enable, an address
 # or a case select at X as false, which would hide an unknown that the gates show.
-files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-[ -n "$files" ] || fail "design.json lists no files"
+files=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ -n "$files" ] || fail "$design lists no files"
 (cd "$root" && yosys -q -l "$work/yosys.log" -p "
   read_slang --empty-blackboxes --top vireo_d2d $files $work/stubs.v
   hierarchy -check -top vireo_d2d
