@@ -11,6 +11,7 @@ include tb/checks.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets/targets.mk
+include eco/eco1.mk
 
 .PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes hold-classes-fault
 
@@ -39,7 +40,7 @@ test-flow: gpl
 
 # Every part runs even when an earlier one fails, and the last line counts them
 TEST_PARTS := test-function unpacker-proof unpacker-proof-fault test-flow check-floorplan check-floorplan-fault \
-              reset-sim reset-sim-fault
+              reset-sim reset-sim-fault eco1-bench eco1-cross eco1-baseline eco1-reset-sim
 
 test:
 	@passed=0; failed=0; \
@@ -83,11 +84,12 @@ HOLD_CLASSES := build/hold-classes
 HOLD_MAX_BUFFERS := 2313
 HOLD_MAX_AREA := 168.6
 HOLD_CHECK = openroad -no_init -no_splash -threads 2 -exit scripts/hold_classes.tcl
+HOLD_FINAL_ODB = $(FINAL_ODB)
 
-hold-classes: $(FINAL_ODB)
+hold-classes: $(HOLD_FINAL_ODB)
 	@mkdir -p $(HOLD_CLASSES)
 	HOLD_ODB=$(GRT_ODB) HOLD_BASE_ODB=$(CTS_ODB) $(HOLD_CHECK) > $(HOLD_CLASSES)/global_route.txt
-	HOLD_ODB=$(FINAL_ODB) HOLD_MAX_BUFFERS=$(HOLD_MAX_BUFFERS) HOLD_MAX_AREA=$(HOLD_MAX_AREA) $(HOLD_CHECK) \
+	HOLD_ODB=$(HOLD_FINAL_ODB) HOLD_MAX_BUFFERS=$(HOLD_MAX_BUFFERS) HOLD_MAX_AREA=$(HOLD_MAX_AREA) $(HOLD_CHECK) \
 	  > $(HOLD_CLASSES)/final.txt; status=$$?; cat $(HOLD_CLASSES)/final.txt; exit $$status
 
 # The same database against bounds just below its own count and area, each of which must fail
@@ -97,14 +99,16 @@ hold-classes-fault: hold-classes
 	[ -n "$$count" ] && [ -n "$$area" ] || { echo "hold-classes-fault: no total in $(HOLD_CLASSES)/final.txt"; exit 1; }; \
 	below=$$(awk -v a=$$area 'BEGIN { printf "%.2f", a - 0.01 }'); \
 	for bound in "HOLD_MAX_BUFFERS=$$((count - 1))" "HOLD_MAX_AREA=$$below"; do \
-	  if env HOLD_ODB=$(FINAL_ODB) $$bound $(HOLD_CHECK) > $(HOLD_CLASSES)/fault.txt; then \
+	  if env HOLD_ODB=$(HOLD_FINAL_ODB) $$bound $(HOLD_CHECK) > $(HOLD_CLASSES)/fault.txt; then \
 	    echo "hold-classes-fault: passed with $$bound"; exit 1; fi; \
 	  grep '^FAIL hold buffers' $(HOLD_CLASSES)/fault.txt || { echo "hold-classes-fault: no FAIL line with $$bound"; exit 1; }; \
 	done; echo "hold-classes-fault: 2 faults caught"
 
+# Release 1.1 and then ECO 1 (eco/eco1.mk): each part runs even when an earlier one fails, and the last line counts
+# them. The ECO's parts start its own flow variant from release 1.1's final database.
 signoff: $(FINAL_GDS)
 	@passed=0; failed=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); fi; \
 	done; \
