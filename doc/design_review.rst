@@ -4,8 +4,9 @@ Vireo-D2D design review
 
 The plan was reviewed against the requirements by working concrete cases through it, and each row below is a
 fault that such a case showed, with the fix that the specification now contains. R1 to R13 were found in the first
-plan, and R14 to R17 when the revised plan was worked through again. The last column names the test or run that
-must pass for the row to count as covered. The README lists which of them pass.
+plan, and R14 to R17 when the revised plan was worked through again. R18 to R22 were found when the plan for ECO 1
+was worked through against the specification, the RTL and the testbench. The last column names the test or run
+that must pass for the row to count as covered. The README lists which of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,42 @@ must pass for the row to count as covered. The README lists which of them pass.
      - serious
      - The bound is 16 words (a read only while the residue is at most 15), which gives 1031.25.
      - test=workload (throughput)
+   * - R18
+     - The single-row test (ten 1-row frames into an idle TX at widths 2/2) expected exactly one return-only row,
+       reporting 8. With a threshold of 4 two go out, reporting 4 and 8. In the reserve case at limit 16 the
+       reserve row leaves after the fourth far row, about 80 cycles before the eighth, and the unsigned difference
+       wraps past RETURN_ROW_BOUND (48). The far-die model checked return-only rows against our TX's threshold.
+     - serious
+     - Every expectation derived from a threshold follows the one it depends on, the DUT's (4) or the far
+       die's (8).
+     - ECO bench, test=single_rows; make eco1-cross (passing on the ECO RTL and its gate netlist, failing on the
+       frozen RTL)
+   * - R19
+     - In run R6 incremental global routing after buffering crashed the detailed router on a net that repair had
+       split, and a full re-route lost 36 ps of setup. From release 1.1's +27.2 ps that would leave about -9 ps
+       against the ECO's target of +5 ps. The gate patch changes net pins too and is rerouted the same way.
+     - serious
+     - Repair swaps Vt first and adds a buffer only where no swap mends a path, and there is no full re-route. If
+       the detailed router stops with DRT-1231, the wires of the nets it names are destroyed too and the route is
+       run again.
+     - run record R10 (ECO 1), with the router's lines and the slack of the changed paths before and after
+   * - R20
+     - QUIET_RETURN_BOUND (34) came from thresholds of 8 at both ends. With 121 rows unread in our FIFO, 3
+       unreported here and 7 at the far die, our TX sends 32 return-only rows and the far die 4, 36 in all.
+     - minor
+     - The bound is recomputed from 4 r_o <= 121 + r_f and 8 r_f <= 121 + r_o, at most 54, in the patched
+       testbench and the documents, the model notes included.
+     - ECO bench, test=mixed (quiet-link check with the bound of 54)
+   * - R21
+     - unreported is read only by return_due. With a threshold of 8 synthesis kept only the borrow into bit 3, so
+       no net carries bit 2 of the difference.
+     - minor
+     - The gate patch rebuilds bit 2 from rx_freed_count[2], report_base[2] and the borrow out of bits 1:0, about
+       4 to 6 cells, found by a query from the borrow net.
+     - frozen-layout cell figures and equivalence check of the ECO sign-off (vireo_d2d-eco1: frozen, equiv)
+   * - R22
+     - Releases 1.0 to 1.1 carry two netlists and all read 0x56440100, so a low byte that counted netlist
+       revisions would already be 1.
+     - minor
+     - The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1.
+     - test=workload register checks in the frozen and ECO benches

@@ -212,13 +212,17 @@ relies on it. The widths of the two dies must match crosswise.
      - CREDIT_LIMIT, 16 to 120 rows of the far FIFO, 120 after reset
      - 16 to 120 rows of our FIFO
    * - Return threshold
-     - a return-only row after 8 freed rows
+     - a return-only row after 4 freed rows from release 1.2 (8 in releases 1.0 to 1.1)
      - 2 to 8, so that our lowest limit of 16 stays at least 8 above it
 
 The upper limit of 120 leaves 8 rows of a 128-row FIFO free, one for the reserve row and seven for ALIGN rows still
-queued when traffic starts. The lower limit of 16 follows from the largest frame (9 rows at width 1) and the
-threshold of 8, as derived in the specification, section Deadlock freedom. The widths and the limit are sampled
-when the link starts and held while it is active.
+queued when traffic starts. The lower limit of 16 follows from the largest frame (9 rows at width 1) and the far
+die's threshold of at most 8, as derived in the specification, section Deadlock freedom. Our own threshold sets
+the far TX's lowest limit: 12 rows from release 1.2, where we return credits after 4 freed rows, and 16 with
+releases 1.0 to 1.1. The widths and the limit are sampled when the link starts and held while it is active.
+
+Software can tell the releases apart by the ID register (address 0x000). Its low byte is the ECO level: 0x56440100
+for releases 1.0 to 1.1 and 0x56440101 for release 1.2 (ECO 1).
 
 To bring the link up, software writes CREDIT_LIMIT if needed and LINK_CTRL with LINK_ENABLE, TRAIN and the widths on
 both dies, waits until RX_ALIGNED is set on both, and then clears TRAIN on both in either order. The interface

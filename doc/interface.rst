@@ -460,7 +460,7 @@ and ignore writes, and unlisted bits read as 0. s_axi_wstrb is honoured per byte
      - ID
      - 31:0
      - RO
-     - 0x56440100 (constant)
+     - 0x56440101 (constant) from release 1.2, 0x56440100 in releases 1.0 to 1.1
    * - 0x004
      - LINK_CTRL
      - LINK_ENABLE
@@ -594,6 +594,8 @@ them as they are.
 
 The fields behave as follows:
 
+* The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1 (release 1.2). Bits 31:8 read
+  0x564401 in every release.
 * TX_WIDTH 3 reads back as 3 and works as 4 slices.
 * A write to CREDIT_LIMIT takes the 7-bit field from bits 6:0 (bits 31:7 are ignored), clamps it into 16 to 120,
   and the register reads back the clamped value. A write of 200 (0xC8) therefore gives 72.

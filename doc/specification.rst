@@ -236,25 +236,40 @@ simplest to think of the reserve row as taking the credits to -1. With that view
 and a return of delta = 1 in the cycle in which the reserve row is sent leaves C = 0 with the reserve free again.
 
 tx_credit_check sends a row of IDLE headers when the packer is empty, no frame can be released in that cycle, and
-the freed count has moved on by at least 8 rows (RETURN_THRESHOLD) from the count carried by the last header
-sent. The row costs one credit, or the reserve row when the credits are zero and the reserve is free.
+the freed count has moved on by at least RETURN_THRESHOLD rows from the count carried by the last header sent.
+RETURN_THRESHOLD is 4 from release 1.2 and was 8 in releases 1.0 to 1.1. The row costs one credit, or the reserve
+row when the credits are zero and the reserve is free.
 
 The threshold must be above 1. A return-only row frees one row at the far die once it is read there. With a
 threshold of 1 that one row would make the far die answer with a return-only row of its own, which frees one row
 here, and two idle links would exchange return rows forever. With a threshold of 2 or more a single freed row
-cannot trigger an answer once the count has been reported, so the exchange stops after at most one answer. We use
-8 to keep return traffic on a quiet link down to one row per 8 freed rows.
+cannot trigger an answer once the count has been reported, so the exchange stops after at most one answer.
+
+We use 4 so that a far TX running with a small credit limit gets its credits back in steps of 4 rows. Return-only
+rows go out only when no frame can be released, so full-width TX throughput does not change. On a link with RX
+traffic and an idle TX we send one return-only row per 4 freed rows, twice the traffic of releases 1.0 to 1.1, and
+a frame that arrives just after a return-only row can wait one more cycle.
+
+After the far die's traffic stops, the two ends can still exchange a bounded number of return-only rows. Each of
+our r_o rows reports at least 4 rows and each of the far die's r_f rows at least 8. Neither end can report more
+than the 121 rows that the other end can have outstanding plus the return-only rows that the other end sends, so
+4 r_o <= 121 + r_f and 8 r_f <= 121 + r_o. That allows at most 35 rows from us and 19 from the far die, 54 in
+all. With 8 at both ends (releases 1.0 to 1.1) the bound was 34.
 
 Deadlock freedom
 ----------------
 
-The link cannot deadlock on credits while the limit is at least 16 and the fabric takes RX beats without waiting
-on this link's TX (the interface document, section Integration rules). Suppose a TX waits for credits for its
-head frame. Its earlier released rows were covered, so the packer has drained and Bp = P = 0. The fabric at the
-far die takes beats, so the rows in the far FIFO are freed in time. At most 7 freed rows can stay unreported,
-because at 8 the far TX sends a return-only row, on the reserve row if it has no credit. The waiting TX therefore
-gets back at least limit - 7 credits. The largest frame is 33 words, which needs 9 rows at width 1, and a limit of
-16 leaves exactly 9.
+The link cannot deadlock on credits while each TX's limit is at least its far end's threshold minus 1, plus 9,
+and the fabric takes RX beats without waiting on this link's TX (the interface document, section Integration
+rules). Suppose a TX waits for credits for its head frame. Its earlier released rows were covered, so the packer
+has drained and Bp = P = 0. The fabric at the far end takes beats, so the rows in the far FIFO are freed in time.
+With a threshold of T at the far end, at most T - 1 freed rows can stay unreported, because at T the far TX sends
+a return-only row, on the reserve row if it has no credit. The waiting TX therefore gets back at least
+limit - (T - 1) credits. The largest frame is 33 words, which needs 9 rows at width 1.
+
+The far die is another chip and keeps its threshold of 8. Our TX therefore needs a limit of at least 7 + 9 = 16,
+which is the lower end of CREDIT_LIMIT, and a limit of 16 leaves exactly 9. For the far TX our threshold sets the
+bound, which is 3 + 9 = 12 from release 1.2. In releases 1.0 to 1.1 both ends used 8 and both bounds were 16.
 
 Returns ride in the same FIFO as data. While fab_rx_ready is held low, the returns for our TX wait behind the
 stalled frame, and our TX slows down once its credits are spent. It picks up again when the fabric takes beats.
@@ -853,6 +868,32 @@ clock roots select scan_clk, and the asynchronous-reset flops (the RX write poin
 stay off the chains. scan_out is tied low in the RTL and the chains are stitched after placement.
 
 
+Releases and ECO levels
+=======================
+
+Release 1.1 is frozen. ECO 1 (release 1.2) changes the function in two places on release 1.1's routed database,
+with no flop, port, pin, clock-tree cell or scan chain added or removed. The frozen RTL keeps release 1.1's
+values, and the change is applied to a copy of it. The low byte of the ID register gives the ECO level, so
+software can tell an ECO 1 part from a release 1.1 part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Release
+     - ECO level
+     - ID (0x000)
+     - RETURN_THRESHOLD
+   * - 1.0 to 1.1
+     - 0
+     - 0x56440100
+     - 8
+   * - 1.2 (ECO 1)
+     - 1
+     - 0x56440101
+     - 4
+
+
 Protocol model results
 ======================
 
@@ -873,10 +914,12 @@ The models settled the following rules, which the sections above already state:
 * The release check counts the residue. Without it the last row of the residue can leave with no credit.
 * Returns are applied in stream order. A return-only row applied while the frame ahead of it still waits for its
   CRC result turns the older count into a delta of nearly 512.
-* The credit limit must be at least the return threshold minus 1, plus 9 (the rows of the largest frame at width
-  1). The lower clamp of 16 and the threshold of 8 therefore change together.
-* A return threshold of 1 makes two idle links answer each other's return-only rows forever. With 8 the exchange
-  ends after a bounded number of rows.
+* A TX's credit limit must be at least the far end's return threshold minus 1, plus 9 (the rows of the largest
+  frame at width 1). Our lower clamp of 16 therefore changes together with the far die's threshold of 8.
+* A return threshold of 1 makes two idle links answer each other's return-only rows forever. With 2 or more at
+  each end the exchange ends after a bounded number of rows. The models use 2 at both ends, so for the unequal
+  thresholds of release 1.2 (4 here, 8 at the far die) the bound rests on the argument in section Reserve row and
+  return-only rows.
 * Software clears TRAIN on one die only after the other reports RX_ALIGNED, because an RX still in training drops
   a data row and its credit without notice. At most 7 ALIGN rows (FIFO rows minus limit minus 1) may still be
   unread when the first data row arrives.
