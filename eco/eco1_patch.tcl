@@ -24,6 +24,34 @@ set start_status {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+# Runs of fill cells, the free space of each row
+# A new cell goes into the middle of the nearest run with room for it and four sites on each side. Legalized into
+# a narrow gap between signal cells in the first trial, the cells' pin access left 17 shorts that three routes in a
+# row did not clear.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters $::env(FILL_CELLS)
+set fills {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0 } {
+    lassign [$inst getLocation] x y
+    lappend fills [list $y $x [expr { $x + [[$inst getMaster] getWidth] }] [$inst getOrient]]
+  }
+}
+set free_runs {}
+set run {}
+foreach fill [lsort -index 0 -integer [lsort -index 1 -integer $fills]] {
+  lassign $fill y x0 x1 orient
+  if { $run ne "" && [lindex $run 0] == $y && [lindex $run 2] == $x0 } {
+    lset run 2 $x1
+  } else {
+    if { $run ne "" } {
+      lappend free_runs $run
+    }
+    set run [list $y $x0 $x1 $orient]
+  }
+}
+lappend free_runs $run
+note "[llength $fills] fill cells in [llength $free_runs] free runs"
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -60,6 +88,28 @@ proc eco_cell { name master_name inputs output_pin output_net } {
   }
   set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
   set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance 1e30
+  set index 0
+  foreach run $::free_runs {
+    lassign $run run_y x0 x1 orient
+    if { $x1 - $x0 >= $width + 8 * $::site_width } {
+      set middle [expr { $x0 + ($x1 - $x0 - $width) / 2 / $::site_width * $::site_width }]
+      set distance [expr { abs($middle - $x) + abs($run_y - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best [list $index $middle $run_y $orient]
+      }
+    }
+    incr index
+  }
+  if { $best eq "" } {
+    error "ECO 1: no free run for $name"
+  }
+  lassign $best index x y orient
+  set ::free_runs [lreplace $::free_runs $index $index]
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend ::new_cells $inst
@@ -114,28 +164,21 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_ec
 
 # The router can stop on a pin without an access point (DRT-1231), also on a net that was not touched, or end with
 # shorts against neighbours whose wires it keeps. The wires of every net that it names, on a pin in this stage's log
-# or in its violation report, are destroyed as well, the nets get new guides from an incremental global route, and
-# the route is run again, at most four times in all.
+# or in its violation report, are destroyed as well and the route is run again, at most four times in all. The
+# nets keep their guides: a second incremental global route in the session rewrote the guides of the whole design,
+# and the next route started from 14,588 violations.
 set drc_file $::env(REPORTS_DIR)/6_0_eco1_route_drc.rpt
 set route_args [list -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set reported {}
 proc reroute_nets { nets reason } {
-  global_route -start_incremental
   foreach net [lsort -unique $nets] {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    # Moving one pin off the net and back marks it for the incremental global route.
-    set iterm [lindex [$net getITerms] 0]
-    if { $iterm ne "" } {
-      $iterm disconnect
-      $iterm connect $net
-    }
     lappend ::touched_nets $net
     note "wires destroyed on [$net getName] ([llength [$net getITerms]] pins) $reason"
   }
-  global_route -end_incremental
 }
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch { detailed_route {*}$route_args } message]
@@ -178,13 +221,34 @@ for { set attempt 1 } { 1 } { incr attempt } {
     if { $violations == 0 } {
       break
     }
-    foreach { line type } [regexp -all -inline {violation type: (\S+)} $text] {
-      note "router: $line"
+    foreach { match type sources box } [regexp -all -inline {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = ([^\n]*)} $text] {
+      note "router: $type, $sources, $box"
     }
     foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
       set net [$block findNet $name]
       if { $net ne "NULL" && ![$net isSpecial] } {
         lappend named $net
+      }
+    }
+    # From the second report on, the signal nets of every cell within 2 um of a violation go too, since the same
+    # shorts came back with both named nets routed afresh.
+    if { $attempt >= 2 } {
+      foreach { match x0 y0 x1 y1 } [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        set box [list [expr { round(($x0 - 2.0) * 1000) }] [expr { round(($y0 - 2.0) * 1000) }] \
+          [expr { round(($x1 + 2.0) * 1000) }] [expr { round(($y1 + 2.0) * 1000) }]]
+        foreach inst [$block getInsts] {
+          set bbox [$inst getBBox]
+          if { [$bbox xMax] < [lindex $box 0] || [$bbox xMin] > [lindex $box 2] || [$bbox yMax] < [lindex $box 1] ||
+               [$bbox yMin] > [lindex $box 3] } {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+              lappend named $net
+            }
+          }
+        }
       }
     }
   }
