@@ -107,10 +107,12 @@ hold-classes-fault: hold-classes
 # Release 1.1 and then ECO 1 (eco/eco1.mk): each part runs even when an earlier one fails, and the last line counts
 # them. The ECO's parts start its own flow variant from release 1.1's final database.
 signoff: $(FINAL_GDS)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; database=yes; \
 	for part in $(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS); do \
+	  if [ $$database = no ] && echo " $(ECO1_DATABASE_PARTS) " | grep -q " $$part "; then \
+	    echo "FAILED: make $$part (no ECO database)"; failed=$$((failed + 1)); continue; fi; \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); fi; \
+	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); [ $$part = eco1-gds ] && database=no; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

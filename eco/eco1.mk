@@ -19,7 +19,7 @@ ECO1_SYNTH_RESULTS := $(ECO1_SYNTH_WORK)/results/asap7/vireo_d2d/base
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_RESULTS)/1_2_yosys.v
 # The file list is read when the recipe runs, since the copy does not exist before.
 ECO1_RTL = $$(python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(ECO1_DESIGN)"))["files"]))')
-ECO1_ORFS = $(subst $(FLOW_WORK),$(ECO1_SYNTH_WORK),$(subst VERILOG_FILES="$(FLOW_RTL)",VERILOG_FILES="$(ECO1_RTL)",$(ORFS)))
+ECO1_SYNTH_ORFS = $(subst $(FLOW_WORK),$(ECO1_SYNTH_WORK),$(subst VERILOG_FILES="$(FLOW_RTL)",VERILOG_FILES="$(ECO1_RTL)",$(ORFS)))
 
 $(ECO1_DIR)/synth.hash: eco1-sources FORCE
 	@{ sha256sum $(ECO1_RTL) $(FLOW_SDC) | sed 's| .*/| |'; $(SYNTH_SETTINGS) echo '$(FLOW_DONT_USE) $(FLOW_THREADS)'; } \
@@ -28,8 +28,8 @@ $(ECO1_DIR)/synth.hash: eco1-sources FORCE
 
 $(ECO1_SYNTH_NETLIST): $(ECO1_DIR)/synth.hash
 	@mkdir -p $(ECO1_SYNTH_WORK)
-	$(ECO1_ORFS) clean_synth
-	$(ECO1_ORFS) do-yosys-canonicalize do-yosys
+	$(ECO1_SYNTH_ORFS) clean_synth
+	$(ECO1_SYNTH_ORFS) do-yosys-canonicalize do-yosys
 
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
@@ -44,7 +44,7 @@ ECO1_ROUTE_ODB = $(ECO1_RESULTS)/5_route.odb
 ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
 ECO1_ORFS      = $(ORFS_LATE) FLOW_VARIANT=eco1
-ECO1_SCRIPTS   = eco/eco1_patch.tcl eco/eco1_plan.py eco/netlist.py
+ECO1_SCRIPTS   = eco/eco1_patch.tcl eco/eco1_route.tcl eco/eco1_plan.py eco/netlist.py eco/free_runs.py
 
 .PHONY: eco1-patch eco1-gds
 
@@ -62,6 +62,7 @@ $(ECO1_PATCH_ODB): $(ECO1_DIR)/patch.hash
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_patch.tcl RUN_LOG_NAME_STEM=6_0_eco1_patch \
 	  ECO1_SCRIPTS=$(CURDIR)/eco ECO1_FROZEN_SYNTH=$(FLOW_RESULTS)/1_2_yosys.v ECO1_SYNTH=$(ECO1_SYNTH_NETLIST) \
 	  ECO1_FROZEN_PACKAGE=$(CURDIR)/rtl/vireo_d2d_pkg.sv ECO1_PACKAGE=$(CURDIR)/$(ECO1_DIR)/src/rtl/vireo_d2d_pkg.sv
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
 	cat $(ECO1_REPORTS)/6_0_eco1_patch.rpt
 
 # Repair after the patch: Vt swaps by the release's own ECO stage, whose misses stop the flow
@@ -86,7 +87,7 @@ eco1-gds: $(ECO1_FINAL_GDS)
 # Benches
 # The ECO's RTL and bench, as CI runs them. The far die's minimum-limit throughput is printed from the single_rows
 # run.
-ECO1_BENCH_FIGURES = grep -h '^FIGURE' $(1)/bench/run.test=workload.log $(1)/bench/run.test=single_rows*.log
+ECO1_BENCH_FIGURES = grep -h '^FIGURE' $(1)/bench/run.test=workload*.log $(1)/bench/run.test=single_rows*.log
 
 eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench > $(ECO1_DIR)/bench.log 2>&1; \
@@ -123,8 +124,12 @@ eco1-baseline: eco1-sources
 # through the ECO netlist, the reset simulation of the patched RTL and the hold buffers against release 1.1's
 # bounds, each with its fault cases.
 ECO1_SIGNOFF_OUT := build/signoff/vireo_d2d-eco1
-ECO1_SIGNOFF_PARTS := eco1-plan-fault eco1-signoff-run eco1-targets eco1-targets-fault eco1-scan-sim eco1-scan-sim-fault \
-  eco1-reset-sim eco1-reset-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
+# The parts on the ECO database run only once eco1-gds has built it, so that a failed patch stage is run once and
+# each of them counts as failed.
+ECO1_SIGNOFF_PARTS := eco1-reset-sim eco1-reset-sim-fault eco1-gds eco1-plan-fault eco1-signoff-run eco1-targets \
+  eco1-targets-fault eco1-scan-sim eco1-scan-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
+ECO1_DATABASE_PARTS := eco1-plan-fault eco1-signoff-run eco1-targets eco1-targets-fault eco1-scan-sim \
+  eco1-scan-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
 ECO1_TARGETS = TARGETS_WORK=$(CURDIR)/$(ECO1_DIR)/targets TARGETS_ODB=$(ECO1_FINAL_ODB) \
   TARGETS_SPEF=$(ECO1_RESULTS)/6_final.spef
 ECO1_SCAN = SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SIMCHECK_DIR=$(ECO1_DIR)/simcheck
@@ -164,11 +169,13 @@ eco1-hold-classes: $(ECO1_FINAL_GDS)
 eco1-hold-classes-fault: $(ECO1_FINAL_GDS)
 	$(MAKE) --no-print-directory hold-classes-fault $(ECO1_HOLD)
 
-eco1-signoff: $(ECO1_FINAL_GDS)
-	@passed=0; failed=0; \
+eco1-signoff:
+	@passed=0; failed=0; database=yes; \
 	for part in $(ECO1_SIGNOFF_PARTS); do \
+	  if [ $$database = no ] && echo " $(ECO1_DATABASE_PARTS) " | grep -q " $$part "; then \
+	    echo "FAILED: make $$part (no ECO database)"; failed=$$((failed + 1)); continue; fi; \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); fi; \
+	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); [ $$part = eco1-gds ] && database=no; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -24,34 +24,22 @@ set start_status {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
-# Runs of fill cells, the free space of each row
-# A new cell goes into the middle of the nearest run with room for it and four sites on each side. Legalized into
-# a narrow gap between signal cells in the first trial, the cells' pin access left 17 shorts that three routes in a
-# row did not clear.
+# Free space for the new cells
+# A new cell goes into the middle of the nearest run of fill cells whose middle no signal wire or via crosses on M2
+# and M3 (free_runs.py). Legalized next to its fan-in, or into a run under such wires, a new cell's pins had no access
+# that the router could reach without a short, and the same shorts came back however many nets around them were
+# routed again.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_masters $::env(FILL_CELLS)
-set fills {}
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0 } {
-    lassign [$inst getLocation] x y
-    lappend fills [list $y $x [expr { $x + [[$inst getMaster] getWidth] }] [$inst getOrient]]
-  }
-}
+set runs_file $::env(RESULTS_DIR)/6_0_eco1_free_runs.txt
+exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(ECO1_SCRIPTS)/free_runs.py \
+  $::env(RESULTS_DIR)/6_0_start.odb $runs_file {*}$::env(FILL_CELLS) >@stdout 2>@stderr
 set free_runs {}
-set run {}
-foreach fill [lsort -index 0 -integer [lsort -index 1 -integer $fills]] {
-  lassign $fill y x0 x1 orient
-  if { $run ne "" && [lindex $run 0] == $y && [lindex $run 2] == $x0 } {
-    lset run 2 $x1
-  } else {
-    if { $run ne "" } {
-      lappend free_runs $run
-    }
-    set run [list $y $x0 $x1 $orient]
-  }
+set file [open $runs_file]
+foreach line [split [string trim [read $file]] \n] {
+  lappend free_runs $line
 }
-lappend free_runs $run
-note "[llength $fills] fill cells in [llength $free_runs] free runs"
+close $file
+note "[llength $free_runs] free runs with a clear middle"
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -162,125 +150,11 @@ foreach net $touched_nets {
 note "wires destroyed on [llength $touched_nets] nets: [lsort [lmap net $touched_nets { $net getName }]]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
 
-# The router can stop on a pin without an access point (DRT-1231), also on a net that was not touched, or end with
-# shorts against neighbours whose wires it keeps. The wires of every net that it names, on a pin in this stage's log
-# or in its violation report, are destroyed as well and the route is run again, at most four times in all. The
-# nets keep their guides: a second incremental global route in the session rewrote the guides of the whole design,
-# and the next route started from 14,588 violations.
-set drc_file $::env(REPORTS_DIR)/6_0_eco1_route_drc.rpt
-set route_args [list -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set reported {}
-proc reroute_nets { nets reason } {
-  foreach net [lsort -unique $nets] {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend ::touched_nets $net
-    note "wires destroyed on [$net getName] ([llength [$net getITerms]] pins) $reason"
-  }
-}
-for { set attempt 1 } { 1 } { incr attempt } {
-  set failed [catch { detailed_route {*}$route_args } message]
-  set named {}
-  if { $failed } {
-    note "detailed route attempt $attempt stopped: $message"
-    if { ![string match *DRT-1231* $message] } {
-      close $report
-      error "ECO 1: detailed route failed: $message"
-    }
-    after 2000
-    set file [open $log_file]
-    set lines [split [read $file] \n]
-    close $file
-    foreach line $lines {
-      if { ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\w+) does not have access point} $line -> inst_name pin] } {
-        continue
-      }
-      if { [lsearch -exact $reported $line] >= 0 } {
-        continue
-      }
-      lappend reported $line
-      note "router: $line"
-      set inst [$block findInst $inst_name]
-      if { $inst eq "NULL" } {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if { $inst eq "NULL" } {
-        close $report
-        error "ECO 1: DRT-1231 names an unknown instance: $line"
-      }
-      lappend named [[$inst findITerm $pin] getNet]
-    }
-  } else {
-    set file [open $drc_file]
-    set text [read $file]
-    close $file
-    set violations [regexp -all {violation type:} $text]
-    note "detailed route attempt $attempt ended with $violations violations"
-    if { $violations == 0 } {
-      break
-    }
-    foreach { match type sources box } [regexp -all -inline {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = ([^\n]*)} $text] {
-      note "router: $type, $sources, $box"
-    }
-    foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        lappend named $net
-      }
-    }
-    # From the second report on, the signal nets of every cell within 2 um of a violation go too, since the same
-    # shorts came back with both named nets routed afresh.
-    if { $attempt >= 2 } {
-      foreach { match x0 y0 x1 y1 } [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-        set box [list [expr { round(($x0 - 2.0) * 1000) }] [expr { round(($y0 - 2.0) * 1000) }] \
-          [expr { round(($x1 + 2.0) * 1000) }] [expr { round(($y1 + 2.0) * 1000) }]]
-        foreach inst [$block getInsts] {
-          set bbox [$inst getBBox]
-          if { [$bbox xMax] < [lindex $box 0] || [$bbox xMin] > [lindex $box 2] || [$bbox yMax] < [lindex $box 1] ||
-               [$bbox yMin] > [lindex $box 3] } {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
-              lappend named $net
-            }
-          }
-        }
-      }
-    }
-  }
-  if { $attempt == 4 } {
-    close $report
-    error "ECO 1: detailed route not clean after $attempt attempts"
-  }
-  if { $named eq "" } {
-    close $report
-    error "ECO 1: the router named no net to route again"
-  }
-  reroute_nets $named "after attempt $attempt"
-}
-if { ![design_is_routed] } {
-  close $report
-  error "ECO 1: nets left unrouted"
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set touched_nets [lsort -unique $touched_nets]
-set routed 0
-foreach net $touched_nets {
-  if { [$net getWire] ne "NULL" } {
-    incr routed
-  }
-}
-note "cells added: [llength $new_cells]; nets rerouted: [llength $touched_nets] ($routed with wires)"
+# The detailed route runs in a session of its own (eco1_route.tcl), from the database with the new guides, as the
+# flow's own route does. In this session it left the same 10 shorts at the new cells after three tries, the last
+# with 504 nets around them routed afresh.
+set file [open $::env(RESULTS_DIR)/6_0_eco1_touched.txt w]
+puts $file [join [lsort [lmap net $touched_nets { $net getName }]] \n]
+close $file
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco1_grt.odb
