@@ -7,7 +7,9 @@ its long east leg against the PHY strip and wraps round the fabric router, which
 the block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing
 model per corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the
 interface document. They are built by ``make views`` from the routed block; release 1.1 holds the views of run
-R9 as ``make views`` builds them at that release.
+R9 as ``make views`` builds them at that release. ECO 1 (release 1.2, return threshold 4 and ID 0x56440101) has no
+views yet, since its gate patch does not route clean (run record R10), so the views of release 1.1 remain the ones
+to integrate, and their ID reads 0x56440100.
 
 The block is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
 Figures below are from run R9 unless another run is named.

@@ -282,3 +282,35 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R9-signing-run.rst
+   * - R10 benches
+     - 999ee1d's patches (unchanged since)
+     - ECO 1 bench on the patched RTL (12 of 12 pass), both cross checks (each fails), release 1.1's figures from
+       the ECO bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - R10-eco1.rst
+   * - R10a to R10l
+     - working build, c9f27e6 to 2dd7201
+     - ECO 1 gate patch: plan (5 cells), placement and incremental route; every route left 9 to 17 shorts
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9 to 17
+     - \-
+     - R10-eco1.rst
+   * - R10
+     - 941511e, then 837e001 (clean checkout)
+     - make signoff --record: release 1.1 SIGNOFF PASS (28 passed, figures as R9), own checks pass; ECO 1 parts
+       failed (no ECO database)
+     - +27.2
+     - \-
+     - +3.6 at FF
+     - 0
+     - 0
+     - 7,510
+     - R10-eco1.rst

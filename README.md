@@ -20,6 +20,10 @@ bounds passed in the same run, each with its fault cases. The RTL is frozen at c
 the block to chip integration with the views of run R9, whose hold repair takes a third of R7's buffers (section
 Release 1.1). Releases 1.0 and 1.0.1 carried the views of run R7.
 
+ECO 1 (planned as release 1.2) lowers the return threshold to 4 rows and sets the ID to 0x56440101. Its
+specification, RTL and testbench patches and benches are done and pass, but its gate patch on the routed database
+does not yet route clean, so release 1.2 is **not signed off** and has no views (section ECO 1).
+
 ## Targets and results
 
 Every figure below is from run R9 on commit 4b9501e, recorded in runs/signoff.csv, unless the row names another run.
@@ -93,10 +97,58 @@ Open:
   difference sits in the arcs. How far another driver at a clock pin moves them has not been measured.
 - The models carry the block's derates, so the top sets derate 1.0 on the instance; a top that does not times the
   block more pessimistically than sign-off.
+- ECO 1's gate patch does not route clean (9 to 17 shorts in twelve trials, record R10), so release 1.2 has no
+  signed-off database, views or release run, and `make signoff` fails its ECO parts (section ECO 1).
+- The plan finds E1's changed registers from the changed comparison, not by simulation: biased random values
+  reached read data bit 0's change but not the return test's, which needs a waiting frame with a small unreported
+  count.
+- The ECO bench's quiet-link bound is 54 whatever the threshold plusarg, so the release 1.1 figures run
+  (`make eco1-baseline`) holds a looser bound than release 1.1's 34; the far TX's new lowest limit of 12 is not
+  exercised, since the far-die model never runs below 16.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
-for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run.
+for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run. Of ECO 1's rows, R18, R20
+and R22 pass in the ECO bench and `make eco1-cross`; R19 and R21 stay open until the gate patch routes and the ECO
+sign-off runs its frozen-layout and equivalence checks.
+
+## ECO 1 (release 1.2, not released)
+
+ECO 1 changes the function of the frozen block in two places. E1: our TX sends a return-only row once the freed
+count has moved on by 4 rows since the last header sent (8 before), so a far TX with a small credit limit gets its
+credits back sooner. E2: the ID register reads 0x56440101, whose low byte is the ECO level. The far die keeps its
+threshold of 8, so our TX still needs a limit of 16 and the far TX now needs 12. rtl/, tb/, design.json and
+constraints/ stay as frozen; eco/eco1-rtl.patch and eco/eco1-tb.patch are applied to a copy in build/eco1 by
+`make eco1-sources`, and signoff/vireo_d2d_eco1.toml (name vireo_d2d-eco1) reads that copy with the same locked
+limits. The specification, interface document, integration notes, model notes and review rows R18 to R22 describe
+the change by release. Figures are from the runs of record R10 on commit 2dd7201 unless named.
+
+| ECO target | Bound | Measured | Run |
+|---|---|---|---|
+| ECO bench on the patched RTL | every run passes | 12 of 12, bench 19 of 19 items | R10 benches |
+| Frozen bench on the ECO RTL, ECO bench on the frozen RTL | each fails | 206 and 117 failing lines in every run; 46 in 9 runs with the frozen ID given, from the threshold alone | R10 benches |
+| Workload throughput and latency (locked goals) | at most 1032 / 2063 cycles per 1000 beats, 11 cycles | 1032 / 2062, 9 | R10 benches |
+| Far TX at limit 16, 8-flit frames, our TX idle: RX cycles per 1000 beats | recorded | width 1: 4530 (5388 with release 1.1); width 2: 2062 (2384) | R10 benches |
+| Cells added, removed or resized | at most 40 | 5 added, 0 removed, 0 resized in the plan; not routed | R10 trials |
+| Equivalence with the patched RTL's netlist | signoff equiv and rtl pass | the plan's own checks only: the new return test exhaustively over its 18 registers, read data bit 0 over its 21 inputs, all 8,367 registers by simulation; signoff not run | R10 trials |
+| Setup func SS, hold, power, IR drop, targets, hold-cell bounds | +5 ps, 0, within 1% of 138.59 mW, rerun, `make targets`, release 1.1's bounds | not measured: no routed ECO database | |
+
+The plan (eco/eco1_plan.py) finds the return test by its function over the freed-count and report-base registers,
+rebuilds bit 2 of the difference from the borrow out of bits 1:0 (4 cells), and adds one AO21 term to read data
+bit 0's mux (1 cell). The stage (eco/eco1_patch.tcl, eco/eco1_route.tcl) places them with every start cell locked,
+destroys the touched nets' wires and routes them with `global_route -start_incremental` / `-end_incremental` and
+`detailed_route`, destroying and routing again the nets that the router names on DRT-1231 or in its violations.
+The router's DRT-1231 on an untouched flop's SE pin is cleared that way, but twelve trials left 9 to 17 shorts: the
+new cells' pins and new routes cross the kept wires of other nets, and the router did not move those wires even
+when 504 nets around the shorts were routed afresh. The last trials place the cells only in runs of fill cells that
+no M2 or M3 wire crosses, which moved the shorts onto the new long routes instead (record R10). A full re-route,
+which cleared such cases elsewhere, is not used (review row R19).
+
+What is open for release 1.2: a clean route of the 5 cells and their nets, then the Vt-swap repair, the ECO's own
+sign-off (`make eco1-signoff`, which `make signoff` runs after release 1.1's parts), the changed paths' slack
+(`make eco1-paths`), the hand-off views of the ECO database (`make eco1-views`), and `signoff run --release` with
+both configurations. Run R10 from an empty build signed release 1.1 off again (`SIGNOFF PASS vireo_d2d: 28
+passed`, figures equal to R9's) and failed every ECO part that needs the ECO database.
 
 ## Release 1.1
 
@@ -189,11 +241,13 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: signoff's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the unpacker reset proof, the floorplan and scan check, and the four-state reset simulation, each with its fault cases |
+| `make test` | The CI test: signoff's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the unpacker reset proof, the floorplan and scan check, and the four-state reset simulation, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
 | `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make eco1-sources`, `make eco1-bench`, `make eco1-cross`, `make eco1-baseline` | ECO 1's patched copy in build/eco1; its bench through signoff; each bench on the other RTL, which must fail; release 1.1's figures from the ECO bench |
+| `make eco1-gds`, `make eco1-signoff`, `make eco1-paths`, `make eco1-views` | ECO 1's gate patch on release 1.1's final database (flow variant eco1) to GDS; its sign-off parts; the changed paths' slack on both databases; its hand-off views in build/views-eco1 |
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
 | `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
@@ -216,7 +270,8 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | model/ | Murphi models of the credit protocol |
 | constraints/ | the SDC for the flow and for each mode |
 | flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock structure included |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage |
+| signoff/ | the sign-off configurations of release 1.1 and ECO 1, their shared settings, the locked limits and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, the recorded sign-off figures and a record of each run that decided something |
