@@ -106,9 +106,10 @@ hold-classes-fault: hold-classes
 
 # Release 1.1 and then ECO 1 (eco/eco1.mk): each part runs even when an earlier one fails, and the last line counts
 # them. The ECO's parts start its own flow variant from release 1.1's final database.
-signoff: $(FINAL_GDS)
+# Runs each part of $(1), skipping those on the ECO database once eco1-gds has failed
+define SIGNOFF_LOOP
 	@passed=0; failed=0; database=yes; \
-	for part in $(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS); do \
+	for part in $(1); do \
 	  if [ $$database = no ] && echo " $(ECO1_DATABASE_PARTS) " | grep -q " $$part "; then \
 	    echo "FAILED: make $$part (no ECO database)"; failed=$$((failed + 1)); continue; fi; \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
@@ -116,3 +117,7 @@ signoff: $(FINAL_GDS)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+signoff: $(FINAL_GDS)
+	$(call SIGNOFF_LOOP,$(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS))

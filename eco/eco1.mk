@@ -170,15 +170,7 @@ eco1-hold-classes-fault: $(ECO1_FINAL_GDS)
 	$(MAKE) --no-print-directory hold-classes-fault $(ECO1_HOLD)
 
 eco1-signoff:
-	@passed=0; failed=0; database=yes; \
-	for part in $(ECO1_SIGNOFF_PARTS); do \
-	  if [ $$database = no ] && echo " $(ECO1_DATABASE_PARTS) " | grep -q " $$part "; then \
-	    echo "FAILED: make $$part (no ECO database)"; failed=$$((failed + 1)); continue; fi; \
-	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); [ $$part = eco1-gds ] && database=no; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call SIGNOFF_LOOP,$(ECO1_SIGNOFF_PARTS))
 
 # Slack of the changed paths on release 1.1's database and on the ECO's, setup at SS and hold at FF, each corner in
 # a session of its own. Each line gives the worst slack into the group and the worst through the return test's net.

@@ -102,6 +102,8 @@ Open:
 - The plan finds E1's changed registers from the changed comparison, not by simulation: biased random values
   reached read data bit 0's change but not the return test's, which needs a waiting frame with a small unreported
   count.
+- `duplicates` pairs eco/eco1_paths.tcl's opening (read Liberty, database, parasitics and constraints) with
+  flow/scripts/strobe_measure.tcl's, by shape; each loads a different session.
 - The ECO bench's quiet-link bound is 54 whatever the threshold plusarg, so the release 1.1 figures run
   (`make eco1-baseline`) holds a looser bound than release 1.1's 34; the far TX's new lowest limit of 12 is not
   exercised, since the far-die model never runs below 16.
