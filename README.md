@@ -123,7 +123,8 @@ threshold of 8, so our TX still needs a limit of 16 and the far TX now needs 12.
 constraints/ stay as frozen; eco/eco1-rtl.patch and eco/eco1-tb.patch are applied to a copy in build/eco1 by
 `make eco1-sources`, and signoff/vireo_d2d_eco1.toml (name vireo_d2d-eco1) reads that copy with the same locked
 limits. The specification, interface document, integration notes, model notes and review rows R18 to R22 describe
-the change by release. Figures are from the runs of record R10 on commit 2dd7201 unless named.
+the change by release. Figures are from record R10: the benches with the patches of commit 999ee1d (unchanged
+since) and the gate patch trials in the working build from commit c9f27e6 to 2dd7201.
 
 | ECO target | Bound | Measured | Run |
 |---|---|---|---|
