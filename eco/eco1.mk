@@ -44,7 +44,7 @@ ECO1_ROUTE_ODB = $(ECO1_RESULTS)/5_route.odb
 ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
 ECO1_FINAL_GDS = $(ECO1_RESULTS)/6_final.gds
 ECO1_ORFS      = $(ORFS_LATE) FLOW_VARIANT=eco1
-ECO1_SCRIPTS   = eco/eco1_patch.tcl eco/eco1_route.tcl eco/eco1_plan.py eco/netlist.py eco/free_runs.py
+ECO1_SCRIPTS   = eco/eco1_patch.tcl eco/eco1_plan.py eco/netlist.py eco/free_runs.py
 
 .PHONY: eco1-patch eco1-gds
 
@@ -54,7 +54,8 @@ $(ECO1_DIR)/patch.hash: $(ECO1_SYNTH_NETLIST) $(FINAL_ODB) FORCE
 	  echo $(FLOW_LATE_THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD) $(ECO_SETUP_MARGIN); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 patch inputs changed"; fi
 
-$(ECO1_PATCH_ODB): $(ECO1_DIR)/patch.hash
+ECO1_GRT_ODB = $(ECO1_RESULTS)/6_0_eco1_grt.odb
+$(ECO1_GRT_ODB): $(ECO1_DIR)/patch.hash
 	rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	mkdir -p $(ECO1_RESULTS)
 	cp $(FINAL_ODB) $(ECO1_RESULTS)/6_0_start.odb
@@ -62,8 +63,66 @@ $(ECO1_PATCH_ODB): $(ECO1_DIR)/patch.hash
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_patch.tcl RUN_LOG_NAME_STEM=6_0_eco1_patch \
 	  ECO1_SCRIPTS=$(CURDIR)/eco ECO1_FROZEN_SYNTH=$(FLOW_RESULTS)/1_2_yosys.v ECO1_SYNTH=$(ECO1_SYNTH_NETLIST) \
 	  ECO1_FROZEN_PACKAGE=$(CURDIR)/rtl/vireo_d2d_pkg.sv ECO1_PACKAGE=$(CURDIR)/$(ECO1_DIR)/src/rtl/vireo_d2d_pkg.sv
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
+
+# Routes of the patch, each a stage in a work folder of its own at 4 threads, so that they can run side by side:
+#   a: the held wires made special in a scratch session, the patched nets routed alone and spliced back;
+#   b: the signal nets crossing a window round each new cell and moved pin routed again with the patched nets;
+#   c: every signal net routed again on its global guides, the clock nets keeping their wires.
+# Each ends with fill and supplies (eco1_route_finish.tcl) in 5_3_fillcell.odb of its folder.
+ECO1_ROUTE ?= a
+ECO1_WORK_ORFS = $(subst $(FLOW_WORK),$(1),$(ORFS)) FLOW_VARIANT=eco1
+ECO1_WINDOW_GCELLS := 3
+ECO1_ROUTE_WORK     = $(CURDIR)/$(ECO1_DIR)/route-$(1)
+ECO1_ROUTE_RESULTS  = $(call ECO1_ROUTE_WORK,$(1))/results/asap7/vireo_d2d/eco1
+ECO1_ROUTE_SCRIPTS  = eco/def_wiring.py eco/eco1_route_session.tcl eco/eco1_route_finish.tcl eco/eco1_route_a_prepare.tcl \
+  eco/eco1_route_a.py eco/eco1_route_bc.tcl eco/eco1_window_nets.py
+ECO1_ROUTE_RUN = $(call ECO1_WORK_ORFS,$(call ECO1_ROUTE_WORK,$(1))) run ECO1_SCRIPTS=$(CURDIR)/eco ECO1_ROUTE=$(1) \
+  ECO1_WINDOW_GCELLS=$(ECO1_WINDOW_GCELLS)
+
+define ECO1_ROUTE_RULES
+$(ECO1_DIR)/route-$(1).hash: $(ECO1_GRT_ODB) FORCE
+	@mkdir -p $(ECO1_DIR)
+	@{ sha256sum $(ECO1_GRT_ODB) $(ECO1_ROUTE_SCRIPTS) | sed 's| .*/| |'; echo $(1) $(ECO1_WINDOW_GCELLS) $(FLOW_THREADS); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1 route $(1) inputs changed"; fi
+
+$(call ECO1_ROUTE_RESULTS,$(1))/5_3_fillcell.odb: $(ECO1_DIR)/route-$(1).hash
+	rm -rf $(call ECO1_ROUTE_WORK,$(1))
+	mkdir -p $(call ECO1_ROUTE_RESULTS,$(1))
+	cp $(ECO1_GRT_ODB) $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/6_0_eco1_edits.tcl $(call ECO1_ROUTE_RESULTS,$(1))/
+	mkdir -p $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1
+	cp $(ECO1_REPORTS)/6_0_eco1_patch.rpt $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1/
+	$(if $(filter a,$(1)),$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a_prepare.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_a_prepare
+	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a.py RUN_LOG_NAME_STEM=6_0_eco1_route_a,$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_bc.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_$(1))
+	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_finish.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_finish
+
+.PHONY: eco1-route-$(1)
+eco1-route-$(1): $(call ECO1_ROUTE_RESULTS,$(1))/5_3_fillcell.odb
+endef
+$(foreach route,a b c,$(eval $(call ECO1_ROUTE_RULES,$(route))))
+
+# The release's route
+$(ECO1_PATCH_ODB): $(call ECO1_ROUTE_RESULTS,$(ECO1_ROUTE))/5_3_fillcell.odb
+	cp $< $@
+	cp $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/5_1_grt.sdc
+	cat $(call ECO1_ROUTE_WORK,$(ECO1_ROUTE))/reports/asap7/vireo_d2d/eco1/6_0_eco1_patch.rpt > $(ECO1_REPORTS)/6_0_eco1_patch.rpt
 	cat $(ECO1_REPORTS)/6_0_eco1_patch.rpt
+
+# Probe of the route session (eco1_route_session.tcl) on release 1.1's unchanged final database, in a work folder
+# of its own: 20 ordinary nets routed again, which must end clean.
+ECO1_PROBE_WORK    = $(CURDIR)/$(ECO1_DIR)/probe
+ECO1_PROBE_RESULTS = $(ECO1_PROBE_WORK)/results/asap7/vireo_d2d/eco1
+ECO1_PROBE_REPORTS = $(ECO1_PROBE_WORK)/reports/asap7/vireo_d2d/eco1
+
+.PHONY: eco1-probe
+eco1-probe: $(FINAL_ODB)
+	rm -rf $(ECO1_PROBE_WORK)
+	mkdir -p $(ECO1_PROBE_RESULTS)
+	cp $(FINAL_ODB) $(ECO1_PROBE_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_PROBE_RESULTS)/6_0_start.sdc
+	$(call ECO1_WORK_ORFS,$(ECO1_PROBE_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/eco1_probe.tcl RUN_LOG_NAME_STEM=6_0_eco1_probe \
+	  ECO1_SCRIPTS=$(CURDIR)/eco
+	cat $(ECO1_PROBE_REPORTS)/6_0_eco1_probe.rpt
 
 # Repair after the patch: Vt swaps by the release's own ECO stage, whose misses stop the flow
 $(ECO1_ROUTE_ODB): $(ECO1_PATCH_ODB)

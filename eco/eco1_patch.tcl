@@ -150,9 +150,9 @@ foreach net $touched_nets {
 note "wires destroyed on [llength $touched_nets] nets: [lsort [lmap net $touched_nets { $net getName }]]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
 
-# The detailed route runs in a session of its own (eco1_route.tcl), from the database with the new guides, as the
-# flow's own route does. In this session it left the same 10 shorts at the new cells after three tries, the last
-# with 504 nets around them routed afresh.
+# The detailed route is a stage of its own (eco1.mk), from the database with the new guides. Routed in this
+# session with every other wire kept, it left the same 10 shorts at the new cells after three tries, the last with
+# 504 nets around them routed afresh.
 set file [open $::env(RESULTS_DIR)/6_0_eco1_touched.txt w]
 puts $file [join [lsort [lmap net $touched_nets { $net getName }]] \n]
 close $file

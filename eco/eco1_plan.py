@@ -277,8 +277,8 @@ def patch_threshold(design, edits, old_threshold, new_threshold, log):
                       for a in freed_nets for b in base_nets]
         _, freed_net, base_net = min(pairs)
         log.append(f"E1: bit {bit} of the counts from {freed_net} and {base_net}")
-        edits.add(f"eco1_bit{bit}_xor", "XOR2x1", {"A": freed_net, "B": base_net}, f"eco1_bit{bit}_xor")
-        edits.add(f"eco1_unreported{bit}_xor", "XOR2x1", {"A": f"eco1_bit{bit}_xor", "B": borrow_net},
+        edits.add(f"eco1_bit{bit}_xor", "XOR2x1", {"A": freed_net, "B": base_net}, f"eco1_bit{bit}")
+        edits.add(f"eco1_unreported{bit}_xor", "XOR2x1", {"A": f"eco1_bit{bit}", "B": borrow_net},
                   f"eco1_unreported{bit}")
         terms.append(f"eco1_unreported{bit}")
     if len(terms) != 1:
