@@ -80,7 +80,7 @@ entries = nets_section(patched_def)
 # Nets to route: signal nets with two pins or more and no wire. Every other net is held.
 routed_names = []
 held = 0
-shapes = 0
+shape_count = 0
 for net in block.getNets():
     if net.isSpecial():
         continue
@@ -100,11 +100,11 @@ for net in block.getNets():
         if not events:
             fail(f"net {net.getName()} has a wire but no DEF wiring")
         odb.dbWire_destroy(wire)
-        shapes += hold(net, events, block, db_tech)
+        shape_count += hold(net, events, block, db_tech)
     net.setSpecial()
     held += 1
 routed_names.sort()
-note(f"held as special nets: {held}, with {shapes} shapes")
+note(f"held as special nets: {held}, with {shape_count} shapes")
 note(f"nets to route: {len(routed_names)}: {' '.join(routed_names)}")
 open(os.path.join(results, "6_0_eco1_rerouted.txt"), "w").write("\n".join(routed_names) + "\n")
 if not routed_names:
