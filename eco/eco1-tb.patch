@@ -86,17 +86,34 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
 -  // Return-only rows after the last data row of a quiet link, both ways together (Credit protocol models, section
 -  // Findings)
 -  localparam int QUIET_RETURN_BOUND = 34;
-+  // Return-only rows after the last data row of a quiet link, both ways together. Each row reports at least its
-+  // sender's threshold of freed rows, out of at most 121 unreturned rows (limit and reserve) and the other end's
-+  // return-only rows. With r rows of ours and f of the far die's, 4 r <= 121 + f and 8 f <= 121 + r give r + f <= 54.
-+  localparam int QUIET_RETURN_BOUND = 54;
++  // A far TX that waits for credits with our TX idle gets them on our return-only row, which follows the far row
++  // that completes our threshold of freed rows within RETURN_ROW_BOUND. The frame it then releases reaches fab_rx
++  // within RX_DELIVERY_BOUND. A longer time with neither a fab_rx beat nor a return-only row is a stall.
++  localparam int STALL_BOUND = RETURN_ROW_BOUND + RX_DELIVERY_BOUND;
 +
 +  // ID register value
 +  logic [31:0] expected_id = ID_VALUE;
  
    // Clocks
    real period_ns = 0.941176;
-@@ -1034,20 +1038,21 @@
+@@ -1015,6 +1019,16 @@
+     end
+   endtask
+ 
++  // Return-only rows after the last data row of a quiet link, both ways together. Each row reports at least its
++  // sender's threshold of freed rows, out of at most 121 unreturned rows (limit and reserve) and the other end's
++  // return-only rows. With r rows of ours at our threshold T and f of the far die's at 8, T r <= 121 + f and
++  // 8 f <= 121 + r. Adding them with weights 9 and T + 1 gives (8 T - 1) (r + f) <= 121 (T + 10), so r + f is at
++  // most 54 with a threshold of 4 and 34 with 8.
++  function automatic int quiet_return_bound();
++    return (LIMIT_MAX + 1) * (far.our_threshold + FAR_RETURN_THRESHOLD + 2) /
++           (far.our_threshold * FAR_RETURN_THRESHOLD - 1);
++  endfunction
++
+   // Credit counts of a quiet link
+   task automatic check_credits(string what);
+     logic [31:0] status;
+@@ -1034,20 +1048,22 @@
                               9'(far.tx_rows)));
      end
      if (status[31:25] != 0 || status[15:9] != 0) report_error($sformatf("%s: CREDIT_STATUS %h", what, status));
@@ -107,10 +124,13 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      end
  
 -    // A quiet link ends its return-only rows, and each end has all but RETURN_THRESHOLD - 1 credits back.
+-    if (far.return_run > QUIET_RETURN_BOUND) begin
+-      report_error($sformatf("%s: %0d return-only rows after the last data row", what, far.return_run));
 +    // A quiet link ends its return-only rows, and each TX has all its credits back but for up to the other end's
 +    // threshold less one.
-     if (far.return_run > QUIET_RETURN_BOUND) begin
-       report_error($sformatf("%s: %0d return-only rows after the last data row", what, far.return_run));
++    if (far.return_run > quiet_return_bound()) begin
++      report_error($sformatf("%s: %0d return-only rows after the last data row, bound %0d", what, far.return_run,
++                             quiet_return_bound()));
      end
 -    if (int'(status[7:0]) < link_limit - RETURN_THRESHOLD + 1 || status[8]) begin
 +    if (int'(status[7:0]) < link_limit - FAR_RETURN_THRESHOLD + 1 || status[8]) begin
@@ -122,7 +142,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
        report_error($sformatf("%s: far TX holds %0d of %0d credits with reserve %0d on a quiet link", what,
                               far.credit.credits, far.far_limit, far.credit.reserve_used));
      end
-@@ -1236,7 +1241,7 @@
+@@ -1236,7 +1252,7 @@
    endtask
  
    task automatic check_reset_values(string what, bit core_too);
@@ -131,7 +151,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      reg_expect(ADDR_LINK_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", LINK_CTRL"});
      reg_expect(ADDR_CREDIT_LIMIT, 32'hFFFF_FFFF, 32'(LIMIT_RESET), {what, ", CREDIT_LIMIT"});
      if (core_too) begin
-@@ -1255,8 +1260,8 @@
+@@ -1255,8 +1271,8 @@
  
      // read-only and unmapped addresses
      reg_write(ADDR_ID, 32'h1234_5678);
@@ -142,7 +162,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      reg_write(12'h018, 32'hFFFF_FFFF);
      reg_expect(12'h018, 32'hFFFF_FFFF, 32'h0, "unmapped 0x018");
      reg_write(12'hFFC, 32'hFFFF_FFFF);
-@@ -1307,7 +1312,8 @@
+@@ -1307,7 +1323,8 @@
  
    // Runs
  
@@ -152,7 +172,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      int unsigned start_beats;
      int unsigned start_cycle;
      @(core_drive);
-@@ -1316,7 +1322,7 @@
+@@ -1316,7 +1333,7 @@
      forever begin
        @(core_drive);
        if ((tx_side ? tx_beats_taken : rx_beats_taken) - start_beats >= beats) break;
@@ -161,7 +181,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
          report_error($sformatf("%s: %0d beats not reached in %0d cycles", tx_side ? "fab_tx" : "fab_rx", beats,
                                 cycle - start_cycle));
          break;
-@@ -1473,7 +1479,8 @@
+@@ -1473,7 +1490,8 @@
    task automatic test_single_rows();
      int unsigned previous;
      int unsigned sent_cycle;
@@ -171,7 +191,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      int unsigned strobes_before;
      int unsigned rows_before;
      int unsigned returns_before;
-@@ -1481,14 +1488,12 @@
+@@ -1481,14 +1499,12 @@
      link_up(2, 2, 120, 120);
      traffic_policy(0, 0, 100, 0, 100);
  
@@ -187,7 +207,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
        while (rx_frames_taken == previous && cycle - sent_cycle < 200) cycles(1);
        if (rx_frames_taken == previous) begin
          report_error($sformatf("single row %0d never delivered", i));
-@@ -1496,18 +1501,27 @@
+@@ -1496,18 +1512,27 @@
          report_error($sformatf("single row %0d took %0d cycles to fab_rx", i, rx_last_frame_cycle - sent_cycle));
        end
        cycles(60);
@@ -225,7 +245,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
      previous = far.rx_rows + far.tx_rows;
      cycles(200);
      if (far.rx_rows + far.tx_rows != previous) report_error("rows kept flowing on an idle link");
-@@ -1537,29 +1551,30 @@
+@@ -1537,29 +1562,30 @@
      cycles(150);
      if (far.rx_rows != 16) report_error($sformatf("%0d rows sent on a limit of 16", far.rx_rows));
      reg_expect(ADDR_CREDIT_STATUS, 32'h0000_01FF, 32'h000, "credits spent");
@@ -263,39 +283,86 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
                 "a return of 8 with the reserve in use");
      far.rx_pop_hold = 0;
      quiesce();
-@@ -1568,6 +1583,7 @@
+@@ -1568,6 +1594,10 @@
      release_residue();
      return_order();
      silent_far_minimum_limit();
-+    far_minimum_limit_rate();
++    far_limit_rate(LIMIT_MIN);
++
++    // lowest far limit from release 1.2
++    far_limit_rate(12);
    endtask
  
    // Residue in the release check. With 3 credits at width 2, a 4-flit frame (17 words) and a 1-flit frame fill
-@@ -1699,6 +1715,23 @@
+@@ -1699,6 +1729,67 @@
      check_credits("after the minimum limit");
    endtask
  
-+  // RX rate with the far die's TX at its minimum limit and our TX idle, so that its credits come back on our
-+  // return-only rows alone
-+  task automatic far_minimum_limit_rate();
++  // RX rate with the far die's TX at a low limit and our TX idle, so that its credits come back on our return-only
++  // rows alone. The far TX's lowest limit is the largest frame's rows at width 1 plus our threshold less one. A
++  // limit below that can stall the link for good, so it is not run.
++  task automatic far_limit_rate(int far_limit);
 +    int unsigned window;
++    int unsigned longest;
++    int unsigned progress;
++    int unsigned progress_cycle;
++    int lowest;
++    bit measured;
++
++    lowest = rows_for_words(1 + 4 * MAX_FLITS, 4) + far.our_threshold - 1;
++    if (far_limit < lowest) begin
++      $display("far limit %0d not run: the far TX's lowest limit is %0d with our return threshold of %0d", far_limit,
++               lowest, far.our_threshold);
++      return;
++    end
++
 +    for (int width = 1; width <= 2; width++) begin
-+      link_up(width, width, 120, LIMIT_MIN);
++      link_up(width, width, 120, far_limit);
 +      traffic_policy(0, 0, 100, 0, 100);
 +      for (int i = 0; i < 300; i++) far.send(new_frame(8, random_type(0)));
-+      measure_window(0, 100, window, 10);
-+      measure_window(0, 1000, window, 10);
-+      $display("FIGURE far_limit16_width%0d_rx_cycles_per_1000_beats %0d", width, window);
++
++      // windows and stall watch
++      measured = 0;
++      longest = 0;
++      fork
++        begin
++          measure_window(0, 100, window, 10);
++          measure_window(0, 1000, window, 10);
++          measured = 1;
++        end
++        begin
++          progress = rx_beats_taken + far.rx_return_only;
++          progress_cycle = cycle;
++          while (!measured && longest <= STALL_BOUND) begin
++            cycles(1);
++            if (rx_beats_taken + far.rx_return_only != progress) begin
++              progress = rx_beats_taken + far.rx_return_only;
++              progress_cycle = cycle;
++            end
++            if (cycle - progress_cycle > longest) longest = cycle - progress_cycle;
++          end
++          if (longest > STALL_BOUND) begin
++            report_error($sformatf("far limit %0d at width %0d: no fab_rx beat or return-only row for over %0d cycles",
++                                   far_limit, width, STALL_BOUND));
++          end
++        end
++      join
++
++      if (longest <= STALL_BOUND) begin
++        $display("far limit %0d at width %0d: longest wait for a fab_rx beat or a return-only row %0d cycles",
++                 far_limit, width, longest);
++        $display("FIGURE far_limit%0d_width%0d_rx_cycles_per_1000_beats %0d", far_limit, width, window);
++      end
 +      far.fabric_q.delete();
 +      quiesce(8000);
-+      check_credits($sformatf("after the far die's minimum limit at width %0d", width));
++      check_credits($sformatf("after far limit %0d at width %0d", far_limit, width));
 +    end
 +  endtask
 +
    task automatic test_rx_stall();
      int unsigned tx_window;
      int unsigned rx_window;
-@@ -2401,7 +2434,7 @@
+@@ -2401,7 +2492,7 @@
        report_error("AXI read in the first cycle after the reset did not complete");
      end else if (core && read_data != 32'h0000_0002) begin
        report_error($sformatf("LINK_STATUS %h right after a core reset, expected 0x00000002", read_data));
@@ -304,7 +371,7 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
        report_error($sformatf("ID read %h right after a cfg reset", read_data));
      end
      if (cfg) begin
-@@ -2535,8 +2568,14 @@
+@@ -2535,8 +2626,14 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -315,8 +382,8 @@ diff -ru a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
 +
      void'($urandom(seed));
 -    $display("vireo_d2d_tb: test %s, seed %0d", test, seed);
-+    $display("vireo_d2d_tb: test %s, seed %0d, our return threshold %0d, ID %h", test, seed, far.our_threshold,
-+             expected_id);
++    $display("vireo_d2d_tb: test %s, seed %0d, our return threshold %0d, quiet return bound %0d, ID %h", test, seed,
++             far.our_threshold, quiet_return_bound(), expected_id);
  
      // rx_clk0 and rx_clk1 at the nominal 531.25 MHz for the workload, else a little apart in frequency
      far.slice_offset[0] = 0.2 + 0.6 * real'($urandom_range(100)) / 100.0;
