@@ -109,19 +109,22 @@ $(ECO1_PATCH_ODB): $(call ECO1_ROUTE_RESULTS,$(ECO1_ROUTE))/5_3_fillcell.odb
 	cat $(ECO1_REPORTS)/6_0_eco1_patch.rpt
 
 # Probe of the route session (eco1_route_session.tcl) on release 1.1's unchanged final database, in a work folder
-# of its own: 20 ordinary nets routed again, which must end clean.
+# of its own: 20 ordinary nets routed again, which must end clean. ECO1_PROBE_START names another start database
+# (such as the flow's own 5_2_route.odb) and ECO1_PROBE_EXTRA nets that lose their wires too.
+ECO1_PROBE_START ?= $(FINAL_ODB)
+ECO1_PROBE_EXTRA ?=
 ECO1_PROBE_WORK    = $(CURDIR)/$(ECO1_DIR)/probe
 ECO1_PROBE_RESULTS = $(ECO1_PROBE_WORK)/results/asap7/vireo_d2d/eco1
 ECO1_PROBE_REPORTS = $(ECO1_PROBE_WORK)/reports/asap7/vireo_d2d/eco1
 
 .PHONY: eco1-probe
-eco1-probe: $(FINAL_ODB)
+eco1-probe: $(ECO1_PROBE_START)
 	rm -rf $(ECO1_PROBE_WORK)
 	mkdir -p $(ECO1_PROBE_RESULTS)
-	cp $(FINAL_ODB) $(ECO1_PROBE_RESULTS)/6_0_start.odb
+	cp $(ECO1_PROBE_START) $(ECO1_PROBE_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_PROBE_RESULTS)/6_0_start.sdc
 	$(call ECO1_WORK_ORFS,$(ECO1_PROBE_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/eco1_probe.tcl RUN_LOG_NAME_STEM=6_0_eco1_probe \
-	  ECO1_SCRIPTS=$(CURDIR)/eco
+	  ECO1_SCRIPTS=$(CURDIR)/eco ECO1_PROBE_EXTRA="$(ECO1_PROBE_EXTRA)"
 	cat $(ECO1_PROBE_REPORTS)/6_0_eco1_probe.rpt
 
 # Repair after the patch: Vt swaps by the release's own ECO stage, whose misses stop the flow
