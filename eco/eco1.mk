@@ -74,7 +74,7 @@ ECO1_WORK_ORFS = $(subst $(FLOW_WORK),$(1),$(ORFS)) FLOW_VARIANT=eco1
 ECO1_WINDOW_GCELLS := 3
 ECO1_ROUTE_WORK     = $(CURDIR)/$(ECO1_DIR)/route-$(1)
 ECO1_ROUTE_RESULTS  = $(call ECO1_ROUTE_WORK,$(1))/results/asap7/vireo_d2d/eco1
-ECO1_ROUTE_SCRIPTS  = eco/def_wiring.py eco/eco1_route_session.tcl eco/eco1_route_finish.tcl eco/eco1_route_a_prepare.tcl \
+ECO1_ROUTE_SCRIPTS  = eco/def_wiring.py eco/eco1_changed_nets.py eco/eco1_route_a_repair.tcl eco/eco1_route_session.tcl eco/eco1_route_finish.tcl eco/eco1_route_a_prepare.tcl \
   eco/eco1_route_a.py eco/eco1_route_bc.tcl eco/eco1_window_nets.py
 ECO1_ROUTE_RUN = $(call ECO1_WORK_ORFS,$(call ECO1_ROUTE_WORK,$(1))) run ECO1_SCRIPTS=$(CURDIR)/eco ECO1_ROUTE=$(1) \
   ECO1_WINDOW_GCELLS=$(ECO1_WINDOW_GCELLS)
@@ -93,7 +93,8 @@ $(call ECO1_ROUTE_RESULTS,$(1))/5_3_fillcell.odb: $(ECO1_DIR)/route-$(1).hash
 	mkdir -p $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1
 	cp $(ECO1_REPORTS)/6_0_eco1_patch.rpt $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1/
 	$(if $(filter a,$(1)),$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a_prepare.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_a_prepare
-	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a.py RUN_LOG_NAME_STEM=6_0_eco1_route_a,$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_bc.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_$(1))
+	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a.py RUN_LOG_NAME_STEM=6_0_eco1_route_a
+	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a_repair.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_a_repair,$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_bc.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_$(1))
 	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_finish.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_finish
 
 .PHONY: eco1-route-$(1)

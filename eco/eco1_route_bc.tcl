@@ -72,51 +72,9 @@ set file [open $::env(RESULTS_DIR)/6_0_eco1_rerouted.txt w]
 puts $file [join $rerouted \n]
 close $file
 
-# A pin without an access point (DRT-1231) stops the router, also on a net that was not touched (the probe of the
-# session shows it on release 1.1's database with no edit). As the flow's notes for such ECOs advise, the named pin's
-# net loses its wires too and the route runs again, at most three times in all.
 set drc_file $::env(REPORTS_DIR)/6_0_eco1_route_${route}_drc.rpt
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set reported {}
 set start [clock seconds]
-for { set attempt 1 } { 1 } { incr attempt } {
-  set failed [catch { eco1_flow_route $drc_file } message]
-  note "route attempt $attempt: [expr { [clock seconds] - $start }] s[expr { $failed ? ", stopped: $message" : "" }]"
-  if { !$failed } {
-    break
-  }
-  if { ![string match *DRT-1231* $message] || $attempt == 3 } {
-    stop "detailed route stopped: $message"
-  }
-  after 2000
-  set file [open $log_file]
-  set lines [split [read $file] \n]
-  close $file
-  set named {}
-  foreach line $lines {
-    if { ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\w+) does not have access point} $line -> inst_name pin] ||
-         [lsearch -exact $reported $line] >= 0 } {
-      continue
-    }
-    lappend reported $line
-    note "router: $line"
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      stop "DRT-1231 names an unknown instance: $line"
-    }
-    lappend named [[$inst findITerm $pin] getNet]
-  }
-  if { $named eq "" } {
-    stop "DRT-1231 without a new pin in the log"
-  }
-  foreach net [lsort -unique $named] {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
-    note "wires destroyed on [$net getName] ([llength [$net getITerms]] pins) after attempt $attempt"
-  }
-}
+lappend rerouted {*}[eco1_route_retrying $drc_file]
 set rerouted [lsort -unique $rerouted]
 set file [open $::env(RESULTS_DIR)/6_0_eco1_rerouted.txt w]
 puts $file [join $rerouted \n]

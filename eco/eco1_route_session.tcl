@@ -45,6 +45,56 @@ proc eco1_flow_route { drc_file } {
   }
 }
 
+# The flow's route, run again when a pin without an access point (DRT-1231) stops it, also on a net that was not
+# touched (the probe of the session shows it on release 1.1's database with no edit). As the flow's notes for such
+# ECOs advise, the named pin's net loses its wires too, at most three times in all. Returns the nets so added; the
+# caller's note and stop procs report.
+proc eco1_route_retrying { drc_file } {
+  set block [ord::get_db_block]
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set reported {}
+  set added {}
+  set start [clock seconds]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set failed [catch { eco1_flow_route $drc_file } message]
+    note "route attempt $attempt: [expr { [clock seconds] - $start }] s[expr { $failed ? ", stopped: $message" : "" }]"
+    if { !$failed } {
+      return $added
+    }
+    if { ![string match *DRT-1231* $message] || $attempt == 3 } {
+      stop "detailed route stopped: $message"
+    }
+    after 2000
+    set file [open $log_file]
+    set lines [split [read $file] \n]
+    close $file
+    set named {}
+    foreach line $lines {
+      if { ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\w+) does not have access point} $line -> inst_name pin] ||
+           [lsearch -exact $reported $line] >= 0 } {
+        continue
+      }
+      lappend reported $line
+      note "router: $line"
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        stop "DRT-1231 names an unknown instance: $line"
+      }
+      lappend named [[$inst findITerm $pin] getNet]
+    }
+    if { $named eq "" } {
+      stop "DRT-1231 without a new pin in the log"
+    }
+    foreach net [lsort -unique $named] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend added [$net getName]
+      note "wires destroyed on [$net getName] ([llength [$net getITerms]] pins) after attempt $attempt"
+    }
+  }
+}
+
 # Violations in a detailed_route DRC report: a list of {type sources box} and the count
 proc eco1_drc_violations { drc_file } {
   if { ![file exists $drc_file] } {
