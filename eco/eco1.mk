@@ -189,9 +189,11 @@ eco1-baseline: eco1-sources
 ECO1_SIGNOFF_OUT := build/signoff/vireo_d2d-eco1
 # The parts on the ECO database run only once eco1-gds has built it, so that a failed patch stage is run once and
 # each of them counts as failed.
-ECO1_SIGNOFF_PARTS := eco1-reset-sim eco1-reset-sim-fault eco1-gds eco1-plan-fault eco1-signoff-run eco1-targets \
+ECO1_SIGNOFF_PARTS := eco1-reset-sim eco1-reset-sim-fault eco1-gds eco1-plan-fault eco1-signoff-run eco1-equiv-standin \
+  eco1-equiv-standin-fault eco1-targets \
   eco1-targets-fault eco1-scan-sim eco1-scan-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
-ECO1_DATABASE_PARTS := eco1-plan-fault eco1-signoff-run eco1-targets eco1-targets-fault eco1-scan-sim \
+ECO1_DATABASE_PARTS := eco1-plan-fault eco1-signoff-run eco1-equiv-standin eco1-equiv-standin-fault eco1-targets \
+  eco1-targets-fault eco1-scan-sim \
   eco1-scan-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
 ECO1_TARGETS = TARGETS_WORK=$(CURDIR)/$(ECO1_DIR)/targets TARGETS_ODB=$(ECO1_FINAL_ODB) \
   TARGETS_SPEF=$(ECO1_RESULTS)/6_final.spef
@@ -207,6 +209,26 @@ eco1-signoff-run: $(ECO1_FINAL_GDS) eco1-sources
 	  > $(ECO1_DIR)/signoff.log 2>&1; \
 	status=$$?; tail -40 $(ECO1_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(ECO1_DIR)/signoff.log && [ $$status -eq 0 ]
+
+# Stand-in for the registers that the command's equiv check leaves undecided (signoff/pending): their next states
+# in the ECO netlist and in the patched RTL's synthesis, proved equal with BDDs. The fault case breaks one XOR gate
+# in a copy of the netlist, which must fail it.
+ECO1_EQUIV_POINTS = $(ECO1_SIGNOFF_OUT)/equiv/points.txt
+ECO1_EQUIV_STANDIN = python3 eco/eco1_equiv_standin.py
+.PHONY: eco1-equiv-standin eco1-equiv-standin-fault
+eco1-equiv-standin: $(ECO1_FINAL_GDS)
+	@test -s $(ECO1_EQUIV_POINTS) || { echo "eco1-equiv-standin: no undecided points in $(ECO1_EQUIV_POINTS)"; exit 1; }
+	$(ECO1_EQUIV_STANDIN) $(ECO1_RESULTS)/6_final.v $(ECO1_SYNTH_NETLIST) $(ECO1_EQUIV_POINTS) > $(ECO1_DIR)/equiv-standin.txt; \
+	  status=$$?; grep -v '^proved' $(ECO1_DIR)/equiv-standin.txt; exit $$status
+
+eco1-equiv-standin-fault: $(ECO1_FINAL_GDS)
+	@mkdir -p $(ECO1_DIR)/equiv-fault
+	@python3 eco/eco1_equiv_fault.py $(ECO1_RESULTS)/6_final.v $(ECO1_EQUIV_POINTS) $(ECO1_DIR)/equiv-fault/6_final.v
+	@if $(ECO1_EQUIV_STANDIN) $(ECO1_DIR)/equiv-fault/6_final.v $(ECO1_SYNTH_NETLIST) $(ECO1_EQUIV_POINTS) \
+	  > $(ECO1_DIR)/equiv-fault/standin.txt; then echo "eco1-equiv-standin-fault: the broken netlist passed"; exit 1; fi
+	@grep '^FAIL equiv stand-in' $(ECO1_DIR)/equiv-fault/standin.txt \
+	  || { echo "eco1-equiv-standin-fault: no FAIL line"; exit 1; }
+	@echo "eco1-equiv-standin-fault: the broken netlist failed as it should"
 
 eco1-targets: $(ECO1_FINAL_GDS)
 	$(MAKE) --no-print-directory targets $(ECO1_TARGETS)

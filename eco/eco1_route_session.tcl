@@ -104,7 +104,7 @@ proc eco1_drc_violations { drc_file } {
   set text [read $file]
   close $file
   set found {}
-  foreach { match type sources box } [regexp -all -inline {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = ([^\n]*)} $text] {
+  foreach { match type sources box } [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
     lappend found [list $type [string trim $sources] [string trim $box]]
   }
   if { [llength $found] != [regexp -all {violation type:} $text] } {
