@@ -64,49 +64,38 @@ $(ECO1_GRT_ODB): $(ECO1_DIR)/patch.hash
 	  ECO1_SCRIPTS=$(CURDIR)/eco ECO1_FROZEN_SYNTH=$(FLOW_RESULTS)/1_2_yosys.v ECO1_SYNTH=$(ECO1_SYNTH_NETLIST) \
 	  ECO1_FROZEN_PACKAGE=$(CURDIR)/rtl/vireo_d2d_pkg.sv ECO1_PACKAGE=$(CURDIR)/$(ECO1_DIR)/src/rtl/vireo_d2d_pkg.sv
 
-# Routes of the patch, each a stage in a work folder of its own at 4 threads, so that they can run side by side:
-#   a: the held wires made special in a scratch session, the patched nets routed alone and spliced back;
-#   b: the signal nets crossing a window round each new cell and moved pin routed again with the patched nets;
-#   c: every signal net routed again on its global guides, the clock nets keeping their wires.
-# Each ends with fill and supplies (eco1_route_finish.tcl) in 5_3_fillcell.odb of its folder.
-ECO1_ROUTE ?= a
-ECO1_WORK_ORFS = $(subst $(FLOW_WORK),$(1),$(ORFS)) FLOW_VARIANT=eco1
-ECO1_WINDOW_GCELLS := 3
-ECO1_ROUTE_WORK     = $(CURDIR)/$(ECO1_DIR)/route-$(1)
-ECO1_ROUTE_RESULTS  = $(call ECO1_ROUTE_WORK,$(1))/results/asap7/vireo_d2d/eco1
-ECO1_ROUTE_SCRIPTS  = eco/def_wiring.py eco/eco1_changed_nets.py eco/eco1_route_a_repair.tcl eco/eco1_route_session.tcl eco/eco1_route_finish.tcl eco/eco1_route_a_prepare.tcl \
-  eco/eco1_route_a.py eco/eco1_route_bc.tcl eco/eco1_window_nets.py
-ECO1_ROUTE_RUN = $(call ECO1_WORK_ORFS,$(call ECO1_ROUTE_WORK,$(1))) run ECO1_SCRIPTS=$(CURDIR)/eco ECO1_ROUTE=$(1) \
-  ECO1_WINDOW_GCELLS=$(ECO1_WINDOW_GCELLS)
+# Route of the patch: every signal net routed again on its global guides, the clock nets keeping their wires
+# (eco1_reroute.tcl), then fill and supplies (eco1_route_finish.tcl), in a work folder of its own. Routing only the
+# patched nets with every other net held, or with the nets round the new cells, did not end clean (run record R11).
+ECO1_WORK_ORFS = $(subst $(FLOW_WORK),$(1),$(ORFS_LATE)) FLOW_VARIANT=eco1
+ECO1_ROUTE_WORK    = $(CURDIR)/$(ECO1_DIR)/route
+ECO1_ROUTE_RESULTS = $(ECO1_ROUTE_WORK)/results/asap7/vireo_d2d/eco1
+ECO1_ROUTE_REPORTS = $(ECO1_ROUTE_WORK)/reports/asap7/vireo_d2d/eco1
+ECO1_ROUTE_SCRIPTS = eco/eco1_route_session.tcl eco/eco1_reroute.tcl eco/eco1_route_finish.tcl
 
-define ECO1_ROUTE_RULES
-$(ECO1_DIR)/route-$(1).hash: $(ECO1_GRT_ODB) FORCE
-	@mkdir -p $(ECO1_DIR)
-	@{ sha256sum $(ECO1_GRT_ODB) $(ECO1_ROUTE_SCRIPTS) | sed 's| .*/| |'; echo $(1) $(ECO1_WINDOW_GCELLS) $(FLOW_THREADS); } \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco1 route $(1) inputs changed"; fi
+$(ECO1_DIR)/route.hash: $(ECO1_GRT_ODB) FORCE
+	@{ sha256sum $(ECO1_GRT_ODB) $(ECO1_ROUTE_SCRIPTS) | sed 's| .*/| |'; echo $(FLOW_LATE_THREADS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 route inputs changed"; fi
 
-$(call ECO1_ROUTE_RESULTS,$(1))/5_3_fillcell.odb: $(ECO1_DIR)/route-$(1).hash
-	rm -rf $(call ECO1_ROUTE_WORK,$(1))
-	mkdir -p $(call ECO1_ROUTE_RESULTS,$(1))
-	cp $(ECO1_GRT_ODB) $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/6_0_eco1_edits.tcl $(call ECO1_ROUTE_RESULTS,$(1))/
-	mkdir -p $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1
-	cp $(ECO1_REPORTS)/6_0_eco1_patch.rpt $(call ECO1_ROUTE_WORK,$(1))/reports/asap7/vireo_d2d/eco1/
-	$(if $(filter a,$(1)),$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a_prepare.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_a_prepare
-	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a.py RUN_LOG_NAME_STEM=6_0_eco1_route_a
-	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_a_repair.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_a_repair,$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_bc.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_$(1))
-	$(call ECO1_ROUTE_RUN,$(1)) RUN_SCRIPT=$(CURDIR)/eco/eco1_route_finish.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_finish
+$(ECO1_ROUTE_RESULTS)/5_3_fillcell.odb: $(ECO1_DIR)/route.hash
+	rm -rf $(ECO1_ROUTE_WORK)
+	mkdir -p $(ECO1_ROUTE_RESULTS) $(ECO1_ROUTE_REPORTS)
+	cp $(ECO1_GRT_ODB) $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_ROUTE_RESULTS)/
+	cp $(ECO1_REPORTS)/6_0_eco1_patch.rpt $(ECO1_ROUTE_REPORTS)/
+	$(call ECO1_WORK_ORFS,$(ECO1_ROUTE_WORK)) run ECO1_SCRIPTS=$(CURDIR)/eco RUN_SCRIPT=$(CURDIR)/eco/eco1_reroute.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco1_reroute
+	$(call ECO1_WORK_ORFS,$(ECO1_ROUTE_WORK)) run ECO1_SCRIPTS=$(CURDIR)/eco RUN_SCRIPT=$(CURDIR)/eco/eco1_route_finish.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco1_route_finish
 
-.PHONY: eco1-route-$(1)
-eco1-route-$(1): $(call ECO1_ROUTE_RESULTS,$(1))/5_3_fillcell.odb
-endef
-$(foreach route,a b c,$(eval $(call ECO1_ROUTE_RULES,$(route))))
+.PHONY: eco1-route
+eco1-route: $(ECO1_ROUTE_RESULTS)/5_3_fillcell.odb
 
-# The release's route
-$(ECO1_PATCH_ODB): $(call ECO1_ROUTE_RESULTS,$(ECO1_ROUTE))/5_3_fillcell.odb
+$(ECO1_PATCH_ODB): $(ECO1_ROUTE_RESULTS)/5_3_fillcell.odb
 	cp $< $@
 	cp $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/5_1_grt.sdc
-	cat $(call ECO1_ROUTE_WORK,$(ECO1_ROUTE))/reports/asap7/vireo_d2d/eco1/6_0_eco1_patch.rpt > $(ECO1_REPORTS)/6_0_eco1_patch.rpt
+	cp $(ECO1_ROUTE_RESULTS)/6_0_eco1_rerouted.txt $(ECO1_RESULTS)/
+	cat $(ECO1_ROUTE_REPORTS)/6_0_eco1_route.rpt >> $(ECO1_ROUTE_REPORTS)/6_0_eco1_patch.rpt
+	cp $(ECO1_ROUTE_REPORTS)/6_0_eco1_patch.rpt $(ECO1_ROUTE_REPORTS)/6_0_eco1_route_drc.rpt $(ECO1_REPORTS)/
 	cat $(ECO1_REPORTS)/6_0_eco1_patch.rpt
 
 # Probe of the route session (eco1_route_session.tcl) on release 1.1's unchanged final database, in a work folder
@@ -124,7 +113,7 @@ eco1-probe: $(ECO1_PROBE_START)
 	mkdir -p $(ECO1_PROBE_RESULTS)
 	cp $(ECO1_PROBE_START) $(ECO1_PROBE_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_PROBE_RESULTS)/6_0_start.sdc
-	$(call ECO1_WORK_ORFS,$(ECO1_PROBE_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/eco1_probe.tcl RUN_LOG_NAME_STEM=6_0_eco1_probe \
+	$(subst $(FLOW_WORK),$(ECO1_PROBE_WORK),$(ORFS)) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1_probe.tcl RUN_LOG_NAME_STEM=6_0_eco1_probe \
 	  ECO1_SCRIPTS=$(CURDIR)/eco ECO1_PROBE_EXTRA="$(ECO1_PROBE_EXTRA)"
 	cat $(ECO1_PROBE_REPORTS)/6_0_eco1_probe.rpt
 

@@ -18,7 +18,7 @@ check_placement -verbose
 set file [open $::env(RESULTS_DIR)/6_0_eco1_rerouted.txt]
 set rerouted [llength [split [string trim [read $file]] \n]]
 close $file
-note "route $::env(ECO1_ROUTE): cells added: [llength [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco1_*]]; nets rerouted: $rerouted"
+note "cells added: [llength [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco1_*]]; nets rerouted: $rerouted"
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,28 +1,25 @@
-# ECO 1, routes B and C, in the flow's route session (eco1_route_session.tcl) on the patched database
+# ECO 1: detailed re-route of the signal nets on the patched database, in the flow's route session
 #
-# B (ECO1_ROUTE=b): the wires of every signal net whose shapes cross a window round the new cells and the cells with
-#   a moved pin (eco1_window_nets.py) are destroyed and routed with the patched nets. Clock nets keep their wires.
-# C (ECO1_ROUTE=c): every signal wire is destroyed; the clock nets keep their wires and every net its global guides.
-# Writes 6_0_eco1_routed.odb and the report 6_0_eco1_route_<route>.rpt.
+# Every signal wire is destroyed; the clock nets keep their wires and every net its global guides. Routing only the
+# patched nets, or the nets round them, left shorts against kept wires (run records R10 and R11).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco1_grt.odb 6_0_start.sdc
 source $::env(ECO1_SCRIPTS)/eco1_route_session.tcl
 eco1_route_setup
 set block [ord::get_db_block]
-set route $::env(ECO1_ROUTE)
-set report [open $::env(REPORTS_DIR)/6_0_eco1_route_$route.rpt w]
+set report [open $::env(REPORTS_DIR)/6_0_eco1_route.rpt w]
 proc note { text } {
   puts $::report $text
   flush $::report
   puts $text
 }
 proc stop { text } {
-  note "ECO 1 route $::route: $text"
+  note "ECO 1 route: $text"
   close $::report
-  error "ECO 1 route $::route: $text"
+  error "ECO 1 route: $text"
 }
 
-# Nets that the patch left without wires are routed in both
+# Nets that the patch left without wires
 set rerouted {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" &&
@@ -32,29 +29,10 @@ foreach net [$block getNets] {
 }
 note "nets without wires after the patch: [llength $rerouted]: [lsort $rerouted]"
 set destroyed {}
-if { $route eq "b" } {
-  set list_file $::env(RESULTS_DIR)/6_0_eco1_window_nets.txt
-  write_def $::env(RESULTS_DIR)/6_0_eco1_patched.def
-  exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(ECO1_SCRIPTS)/eco1_window_nets.py \
-    $::env(RESULTS_DIR)/6_0_eco1_grt.odb $::env(RESULTS_DIR)/6_0_eco1_patched.def $::env(RESULTS_DIR)/6_0_eco1_edits.tcl \
-    $::env(ECO1_WINDOW_GCELLS) $list_file >@stdout 2>@stderr
-  set file [open $list_file]
-  foreach name [split [string trim [read $file]] \n] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      stop "window net $name not found"
-    }
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
     lappend destroyed $net
   }
-  close $file
-} elseif { $route eq "c" } {
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-      lappend destroyed $net
-    }
-  }
-} else {
-  stop "unknown route"
 }
 foreach net $destroyed {
   odb::dbWire_destroy [$net getWire]
@@ -72,7 +50,7 @@ set file [open $::env(RESULTS_DIR)/6_0_eco1_rerouted.txt w]
 puts $file [join $rerouted \n]
 close $file
 
-set drc_file $::env(REPORTS_DIR)/6_0_eco1_route_${route}_drc.rpt
+set drc_file $::env(REPORTS_DIR)/6_0_eco1_route_drc.rpt
 set start [clock seconds]
 lappend rerouted {*}[eco1_route_retrying $drc_file]
 set rerouted [lsort -unique $rerouted]
@@ -95,5 +73,5 @@ note "nets without wires: [llength $unrouted] $unrouted"
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco1_routed.odb
 close $report
 if { [llength $violations] > 0 || [llength $unrouted] > 0 } {
-  error "ECO 1 route $route: [llength $violations] violations, [llength $unrouted] nets unrouted"
+  error "ECO 1 route: [llength $violations] violations, [llength $unrouted] nets unrouted"
 }
