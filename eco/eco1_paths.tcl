@@ -31,9 +31,10 @@ dict for { group patterns } $groups {
       lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     }
   }
+  # A path end lives only until the next search, so each slack is read before the next one starts
   set worst [lindex [find_timing_paths -path_delay $check -to $pins -sort_by_slack] 0]
-  set through [lindex [find_timing_paths -path_delay $check -through $return_net -to $pins -sort_by_slack] 0]
   set worst_slack [expr { $worst eq "" ? "none" : [format %.1f [sta::time_sta_ui [$worst slack]]] }]
+  set through [lindex [find_timing_paths -path_delay $check -through $return_net -to $pins -sort_by_slack] 0]
   set through_slack [expr { $through eq "" ? "none" : [format %.1f [sta::time_sta_ui [$through slack]]] }]
   puts [format "PATHS %s %s %s %s %s" $::env(PATHS_CORNER) $::env(PATHS_CHECK) $group $worst_slack $through_slack]
 }
