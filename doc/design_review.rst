@@ -5,7 +5,8 @@ Vireo-D2D design review
 The plan was reviewed against the requirements by working concrete cases through it, and each row below is a
 fault that such a case showed, with the fix that the specification now contains. R1 to R13 were found in the first
 plan, and R14 to R17 when the revised plan was worked through again. R18 to R22 were found when the plan for ECO 1
-was worked through against the specification, the RTL and the testbench. The last column names the test or run
+was worked through against the specification, the RTL and the testbench, and R19 was amended and R23 found on the
+gate patch's route trials (run record R10). The last column names the test or run
 that must pass for the row to count as covered. The README lists which of them pass.
 
 .. list-table::
@@ -146,6 +147,18 @@ that must pass for the row to count as covered. The README lists which of them p
        the detailed router stops with DRT-1231, the wires of the nets it names are destroyed too and the route is
        run again.
      - run record R10 (ECO 1), with the router's lines and the slack of the changed paths before and after
+   * - R19, amended
+     - R10c to R10l: with every other net's wires kept as ordinary shapes, each route ended with 9 to 17 shorts
+       against kept wires, unchanged after those nets were routed again (R10e, R10h) and in a fresh session
+       (R10i). Moving the cells moved the shorts onto the new routes (R10l). The rule against a full re-route
+       left no way to finish.
+     - serious
+     - Three routes, each a stage of its own and tried in this order: A holds every other net as special wires
+       and routes the patched nets alone, B routes again every signal net whose shapes cross a window round the
+       changed cells, C routes every signal net again on its global guides. Release 1.2 takes the first that
+       routes clean and meets the ECO's targets.
+     - run record R11 (ECO 1 routes): each attempt's router lines, violations, nets rerouted and changed-path
+       slack
    * - R20
      - QUIET_RETURN_BOUND (34) came from thresholds of 8 at both ends. With 121 rows unread in our FIFO, 3
        unreported here and 7 at the far die, our TX sends 32 return-only rows and the far die 4, 36 in all.
@@ -166,3 +179,12 @@ that must pass for the row to count as covered. The README lists which of them p
      - minor
      - The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1.
      - test=workload register checks in the frozen and ECO benches
+   * - R23
+     - Every R10 trial stopped on DRT-1231 at an untouched flop's SE pin
+       (u_rx_deskew.g_slice[1].store[2][70]), which the flow's own route had connected. The ECO's route session
+       did not set up pin access as the flow's route step does.
+     - serious
+     - The ECO's route session is the flow's route step, with the same setup and arguments. It is probed on the
+       unchanged database by routing 20 ordinary nets again, which must end clean with no DRT-1231 on an
+       untouched pin.
+     - run record R11: the probe's router lines and violation count

@@ -3,15 +3,19 @@ Vireo-D2D integration notes
 =============================
 
 ``vireo_d2d`` is one of the chiplet's two die-to-die links, delivered as a flat hard block in ASAP7. It sits with
-its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at
-the block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing
-model per corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the
-interface document. They are built by ``make views`` from the routed block; release 1.1 holds the views of run
-R9 as ``make views`` builds them at that release. ECO 1 (release 1.2, return threshold 4 and ID 0x56440101) has no
-views yet, since its gate patch does not route clean (run record R10), so the views of release 1.1 remain the ones
-to integrate, and their ID reads 0x56440100.
+its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at the
+block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing model per
+corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the interface
+document. They are built by ``make views`` from the routed block; release 1.1 holds the views of run R9 as ``make
+views`` builds them at that release. ECO 1 (release 1.2, return threshold 4 and ID 0x56440101) has views of its own,
+built by ``make eco1-views`` from the ECO database of run R11 and compared with the flat block the same way. Its
+sign-off is open on one item of the sign-off tool's equivalence check (README, section ECO 1), so release 1.2 is not
+signed off: a top that needs a signed-off block integrates release 1.1 (tag v1.1, views of R9, ID 0x56440100), and
+one that needs the new threshold takes release 1.2's views on that understanding. Release 1.2 keeps release 1.1's
+ports, pins, outline, clock tree and cell placement, and its signal nets are routed again, so its models, netlist,
+SPEF, hand-off constraints and pin timing table replace release 1.1's together.
 
-The block is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
+Release 1.1 is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
 Figures below are from run R9 unless another run is named.
 
 
@@ -648,6 +652,9 @@ write those two numbers in place of the reference pin, and state them in their h
      - 312.75, 360.70
      - 250.90, 288.44
      - 219.25, 251.73
+
+Release 1.2's files state the arrivals of its own database, which the re-route of its signal nets moved by about
+1 ps, so a top that read release 1.1's files reads these again.
 
 Release 1.0's files moved every delay by one number instead, the mean insertion over the registers midway between
 early and late, measured without the driver (248.8 ps for core_clk at SS). Against sign-off that made the fabric

@@ -314,3 +314,44 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R10-eco1.rst
+   * - R11 probe P1 to P3
+     - a24e741, 4679ef4 (working build)
+     - route session on release 1.1's routed databases, 20 nets routed again: P1 and P2 stopped on DRT-1231, P3
+       (the pin's net routed too) clean
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (P3)
+     - \-
+     - R11-eco1-routes.rst
+   * - R11 route A
+     - a24e741, 18f153a, 85513b0 (working build)
+     - held nets as special wires: router clean, sign-off routing 5 corner-spacing errors; repair pass ended at 1
+     - +12.5
+     - \-
+     - +3.6 at FF
+     - \-
+     - 5, then 1
+     - 7,510
+     - R11-eco1-routes.rst
+   * - R11 route B
+     - a24e741 (working build)
+     - 492 window nets routed again: 393 violations after 64 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 393
+     - \-
+     - R11-eco1-routes.rst
+   * - R11 route C
+     - a24e741 (4 threads), 1efec04 and 11e62ca (8 threads, working build)
+     - every signal net routed again: clean; ECO sign-off 28 passed, equiv open (tool row), ECO targets met
+     - +10.5
+     - \-
+     - +3.9 at FF
+     - \-
+     - 0
+     - 7,510
+     - R11-eco1-routes.rst

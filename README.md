@@ -20,9 +20,11 @@ bounds passed in the same run, each with its fault cases. The RTL is frozen at c
 the block to chip integration with the views of run R9, whose hold repair takes a third of R7's buffers (section
 Release 1.1). Releases 1.0 and 1.0.1 carried the views of run R7.
 
-ECO 1 (planned as release 1.2) lowers the return threshold to 4 rows and sets the ID to 0x56440101. Its
-specification, RTL and testbench patches and benches are done and pass, but its gate patch on the routed database
-does not yet route clean, so release 1.2 is **not signed off** and has no views (section ECO 1).
+ECO 1 (release 1.2) lowers the return threshold to 4 rows and sets the ID to 0x56440101, as a 5-cell gate patch on
+release 1.1's routed database with every signal net routed again (section ECO 1). Every ECO target is met and every
+check of its sign-off passes but one: the command's equivalence check leaves 83 CRC registers undecided, which our
+own BDD proof settles and signoff/pending lists as a tool item. Release 1.2 therefore ends SIGNOFF OPEN and is **not
+signed off**.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ testbench, coverage, the constraints for both modes, the flow to GDS with the pr
 chains ordered by clock leaf after the tree, hold repair with the kit's hold cells and an ECO stage on the routed
 database, the sign-off of run R9 with release 1.1's hold-buffer and power bounds, the hand-off views built from it
 with their read-back check and the comparison of the timing models with the flat block on every port, and the
-integration notes. signoff/pending is empty.
+integration notes. signoff/pending holds one tool row, for ECO 1's equiv check.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -97,24 +99,27 @@ Open:
   difference sits in the arcs. How far another driver at a clock pin moves them has not been measured.
 - The models carry the block's derates, so the top sets derate 1.0 on the instance; a top that does not times the
   block more pessimistically than sign-off.
-- ECO 1's gate patch does not route clean (9 to 17 shorts in twelve trials, record R10), so release 1.2 has no
-  signed-off database, views or release run, and `make signoff` fails its ECO parts (section ECO 1).
+- Release 1.2 is not signed off: sign-off's equiv check leaves 83 CRC registers of the ECO netlist undecided
+  (signoff/pending, a tool row), so vireo_d2d-eco1 ends SIGNOFF OPEN and its `signoff run --release` fails. `make
+  eco1-equiv-standin` proves the 83 with BDDs, and the rtl check, which compares with the patched RTL, passes.
+- The ECO's route session stops with DRT-1231 on an untouched flop's SE pin whenever that pin's net keeps its
+  wires, on the flow's own routed database too (record R11, probe P2), so review row R23's bar is not met. The route
+  of release 1.2 reroutes that net with every other signal net and does not meet the error.
+- The gate patch's cells sit in free runs up to 40 um from their fan-in, a placement made for the R10 trials. The
+  return test into the credit counter is now the worst setup path, at +10.5 ps at SS against +128.0 before.
 - The plan finds E1's changed registers from the changed comparison, not by simulation: biased random values
   reached read data bit 0's change but not the return test's, which needs a waiting frame with a small unreported
   count.
 - `duplicates` pairs eco/eco1_paths.tcl's opening (read Liberty, database, parasitics and constraints) with
   flow/scripts/strobe_measure.tcl's, by shape; each loads a different session.
-- The ECO bench's quiet-link bound is 54 whatever the threshold plusarg, so the release 1.1 figures run
-  (`make eco1-baseline`) holds a looser bound than release 1.1's 34; the far TX's new lowest limit of 12 is not
-  exercised, since the far-die model never runs below 16.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
-for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run. Of ECO 1's rows, R18, R20
-and R22 pass in the ECO bench and `make eco1-cross`; R19 and R21 stay open until the gate patch routes and the ECO
-sign-off runs its frozen-layout and equivalence checks.
+for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run. Of ECO 1's rows, R18, R20 and R22 pass in the ECO bench and `make eco1-cross`, R19 (amended) is met by route C
+with its targets, R21 by the frozen-layout check and the rtl check with equiv open as above, and R23 is not met
+(record R11).
 
-## ECO 1 (release 1.2, not released)
+## ECO 1 (release 1.2)
 
 ECO 1 changes the function of the frozen block in two places. E1: our TX sends a return-only row once the freed
 count has moved on by 4 rows since the last header sent (8 before), so a far TX with a small credit limit gets its
@@ -122,36 +127,43 @@ credits back sooner. E2: the ID register reads 0x56440101, whose low byte is the
 threshold of 8, so our TX still needs a limit of 16 and the far TX now needs 12. rtl/, tb/, design.json and
 constraints/ stay as frozen; eco/eco1-rtl.patch and eco/eco1-tb.patch are applied to a copy in build/eco1 by
 `make eco1-sources`, and signoff/vireo_d2d_eco1.toml (name vireo_d2d-eco1) reads that copy with the same locked
-limits. The specification, interface document, integration notes, model notes and review rows R18 to R22 describe
-the change by release. Figures are from record R10: the benches with the patches of commit 999ee1d (unchanged
-since) and the gate patch trials in the working build from commit c9f27e6 to 2dd7201.
+limits. The specification, interface document, integration notes, model notes and review rows R18 to R23 describe
+the change by release.
+
+The gate patch (eco/eco1_plan.py, eco/eco1_patch.tcl) adds 5 cells to release 1.1's routed database and moves 2
+pins: 4 cells rebuild bit 2 of the unreported difference and the return test, and one AO21 term sets read data
+bit 0. Every start cell stays where it was. The patched database is then routed again (eco/eco1_reroute.tcl):
+every signal net on its global guides, in the flow's own route session, with the clock nets keeping their wires.
+Routing only the patched nets did not end clean in three different ways (record R11): with every other wire kept
+(R10), with every other net held as special wires (route A, 5 corner-spacing errors that the router does not see
+against special wires), and with the 492 nets round the new cells routed again (route B, 393 violations). The
+Vt-swap repair of release 1.1 (flow/scripts/eco.tcl) then swaps 4 cells.
 
 | ECO target | Bound | Measured | Run |
 |---|---|---|---|
-| ECO bench on the patched RTL | every run passes | 12 of 12, bench 19 of 19 items | R10 benches |
-| Frozen bench on the ECO RTL, ECO bench on the frozen RTL | each fails | 206 and 117 failing lines in every run; 46 in 9 runs with the frozen ID given, from the threshold alone | R10 benches |
-| Workload throughput and latency (locked goals) | at most 1032 / 2063 cycles per 1000 beats, 11 cycles | 1032 / 2062, 9 | R10 benches |
-| Far TX at limit 16, 8-flit frames, our TX idle: RX cycles per 1000 beats | recorded | width 1: 4530 (5388 with release 1.1); width 2: 2062 (2384) | R10 benches |
-| Cells added, removed or resized | at most 40 | 5 added, 0 removed, 0 resized in the plan; not routed | R10 trials |
-| Equivalence with the patched RTL's netlist | signoff equiv and rtl pass | the plan's own checks only: the new return test exhaustively over its 18 registers, read data bit 0 over its 21 inputs, all 8,367 registers by simulation; signoff not run | R10 trials |
-| Setup func SS, hold, power, IR drop, targets, hold-cell bounds | +5 ps, 0, within 1% of 138.59 mW, rerun, `make targets`, release 1.1's bounds | not measured: no routed ECO database | |
+| ECO bench on the patched RTL | every run passes | 12 of 12, bench 19 of 19 items | R11 |
+| Frozen bench on the ECO RTL, ECO bench on the frozen RTL | each fails | 206 and 124 failing lines in every run; 53 in 9 runs with the frozen ID given | R11 |
+| Workload throughput and latency (locked goals) | at most 1032 / 2063 cycles per 1000 beats, 11 cycles | 1032 / 2062, 9 | R11 |
+| Far TX at limit 16 and at limit 12, 8-flit frames, our TX idle: RX cycles per 1000 beats | recorded; the link never stalls | limit 16: 4530 at width 1, 2062 at width 2 (5388 and 2384 with release 1.1); limit 12: 6754 and 2611 | R11 |
+| Standard cells added, removed or resized | at most 40 | 5 added, 0 removed, 4 resized | R11 |
+| Start cells moved, clock tree | none moved, tree unchanged | 0 moved; frozen ports, pins, pin order, outline, clock tree and placement pass | R11 |
+| Nets rerouted | recorded | 52,254 routed again, 35,410 with changed wiring | R11 |
+| Setup, func at SS | at least +5 ps | +10.5 ps (release 1.1: +27.2) | R11 |
+| Hold, every mode and corner | at least 0 | +3.9 ps at FF | R11 |
+| Power at the workload | within 1% of 138.59 mW | 138.56 mW | R11 |
+| Static IR drop | rerun, at most 3% | 2.42% (16.9 mV) | R11 |
+| Equivalence with the patched RTL's synthesis (equiv) | pass | open: 83 CRC registers undecided by the command; proved by the BDD stand-in | R11 |
+| Equivalence with the patched RTL (rtl), DRC, LVS, routing, gate simulation | pass | pass | R11 |
 
-The plan (eco/eco1_plan.py) finds the return test by its function over the freed-count and report-base registers,
-rebuilds bit 2 of the difference from the borrow out of bits 1:0 (4 cells), and adds one AO21 term to read data
-bit 0's mux (1 cell). The stage (eco/eco1_patch.tcl, eco/eco1_route.tcl) places them with every start cell locked,
-destroys the touched nets' wires and routes them with `global_route -start_incremental` / `-end_incremental` and
-`detailed_route`, destroying and routing again the nets that the router names on DRT-1231 or in its violations.
-The router's DRT-1231 on an untouched flop's SE pin is cleared that way, but twelve trials left 9 to 17 shorts: the
-new cells' pins and new routes cross the kept wires of other nets, and the router did not move those wires even
-when 504 nets around the shorts were routed afresh. The last trials place the cells only in runs of fill cells that
-no M2 or M3 wire crosses, which moved the shorts onto the new long routes instead (record R10). A full re-route,
-which cleared such cases elsewhere, is not used (review row R19).
+The figures are from the working build of commit 1efec04 and are to be confirmed by the signing run.
 
-What is open for release 1.2: a clean route of the 5 cells and their nets, then the Vt-swap repair, the ECO's own
-sign-off (`make eco1-signoff`, which `make signoff` runs after release 1.1's parts), the changed paths' slack
-(`make eco1-paths`), the hand-off views of the ECO database (`make eco1-views`), and `signoff run --release` with
-both configurations. Run R10 from an empty build signed release 1.1 off again (`SIGNOFF PASS vireo_d2d: 28
-passed`, figures equal to R9's) and failed every ECO part that needs the ECO database.
+Sign-off's equiv check leaves 83 registers undecided: the CRC state of the TX frame builder and the unpacker's
+partial words. The patched RTL's synthesis built their XOR trees differently from release 1.1's netlist, and the
+command's SAT effort is fixed (patience only lengthens its time-outs). The same registers rest on random cycles in
+the rtl check of release 1.1 too. signoff/pending holds the item as a tool row, and `make eco1-equiv-standin`
+proves all 83 next states equal with BDDs in 5 s (eco/eco1_equiv_standin.py); its fault case, one XOR gate
+swapped in a copy of the netlist, fails 7 of them. Until the command decides them, vireo_d2d-eco1 ends SIGNOFF
+OPEN, not PASS, so release 1.2 is **not signed off**.
 
 ## Release 1.1
 
@@ -250,7 +262,9 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_ARGS=--record` records the figures |
 | `make eco1-sources`, `make eco1-bench`, `make eco1-cross`, `make eco1-baseline` | ECO 1's patched copy in build/eco1; its bench through signoff; each bench on the other RTL, which must fail; release 1.1's figures from the ECO bench |
-| `make eco1-gds`, `make eco1-signoff`, `make eco1-paths`, `make eco1-views` | ECO 1's gate patch on release 1.1's final database (flow variant eco1) to GDS; its sign-off parts; the changed paths' slack on both databases; its hand-off views in build/views-eco1 |
+| `make eco1-gds`, `make eco1-signoff`, `make eco1-paths`, `make eco1-views` | ECO 1's gate patch on release 1.1's final database (flow variant eco1), the re-route of its signal nets (`make eco1-route`, in build/eco1/route) and the Vt-swap repair, to GDS; its sign-off parts; the changed paths' slack on both databases; its hand-off views in build/views-eco1 |
+| `make eco1-equiv-standin`, `make eco1-equiv-standin-fault` | The BDD proof of the registers that the command's equiv check leaves undecided, and its fault case |
+| `make eco1-probe` | The route session's probe: 20 nets of release 1.1's final database routed again in the flow's route session (`ECO1_PROBE_START`, `ECO1_PROBE_EXTRA` for its variants) |
 | `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
 | `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
@@ -273,7 +287,7 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | model/ | Murphi models of the credit protocol |
 | constraints/ | the SDC for the flow and for each mode |
 | flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock structure included |
-| eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage |
+| eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage, the route session and re-route, the equivalence stand-in |
 | signoff/ | the sign-off configurations of release 1.1 and ECO 1, their shared settings, the locked limits and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
 | doc/ | specification, interface, review table, integration notes |
