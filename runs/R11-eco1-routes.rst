@@ -219,3 +219,52 @@ cycles. The quiet-link bound follows our threshold: 54 with ECO 1, 34 under the 
 On the frozen RTL the ECO bench's limit-12 run stalls at width 1 (``far limit 12 at width 1: no fab_rx beat or
 return-only row for over 88 cycles``), so the watch has been seen to fail; the cross checks now give 206, 124 and
 53 failing lines.
+
+Signing run
+-----------
+
+Run R11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 11e62ca into an empty build
+folder, with nothing else landing while it ran. It took 104 min 16 s and ended ``22 passed, 1 failed``.
+
+- Release 1.1 was built again from the frozen RTL and signed off: ``SIGNOFF PASS vireo_d2d: 28 passed``, with every
+  figure that runs/signoff.csv records equal to R9's, and its own checks passed with their fault cases.
+- ECO 1 started from that database. Its route went 13,852, 1,155, 625, 5, 1, 1 and 0 violations in 871 s at 8
+  threads, the repair swapped the same 4 cells to +10.46 ps, and the sign-off gave ``SIGNOFF OPEN vireo_d2d-eco1
+  (not signed off): 28 passed; open: equiv``, counted as the run's one failure. Every ECO part besides passed:
+  the equivalence stand-in and its fault, the targets and their faults, scan shift, reset and hold classes with
+  their faults, the plan's fault case and ``make eco1-paths``, whose 16 lines equal the working build's.
+- ``--record`` added the 20 figures of vireo_d2d-eco1 to runs/signoff.csv and left vireo_d2d's unchanged.
+
+.. list-table:: ECO 1 against its targets (run R11)
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - R11
+   * - Standard cells added, removed, resized
+     - at most 40
+     - 5, 0, 4
+   * - Start cells moved, clock tree
+     - none, unchanged
+     - cells_moved 0; frozen 6 of 6
+   * - Nets rerouted
+     - recorded
+     - 52,254 routed, 35,410 with changed wiring (nets_rerouted)
+   * - Setup, func at SS
+     - at least +5 ps
+     - +10.5 ps
+   * - Hold, every mode and corner
+     - at least 0
+     - +3.9 ps (func and shift at FF)
+   * - make targets, release 1.1's hold-cell bounds
+     - pass
+     - pass; 1,537 buffers, 147.29 um2
+   * - Power at the workload
+     - within 1% of 138.59 mW
+     - 138.56 mW
+   * - Static IR drop
+     - rerun
+     - 2.42% (16.9 mV)
+   * - Equivalence with the patched RTL's synthesis
+     - pass
+     - open (tool row), 83 of 83 proved by the stand-in

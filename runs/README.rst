@@ -355,3 +355,14 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R11-eco1-routes.rst
+   * - R11
+     - 11e62ca (clean checkout, empty build)
+     - make signoff --record: release 1.1 SIGNOFF PASS (28 passed, figures as R9); ECO 1 SIGNOFF OPEN (28 passed,
+       equiv open on its tool row); 22 of 23 parts passed
+     - +10.5
+     - \-
+     - +3.9 at FF
+     - 0
+     - 0
+     - 7,510
+     - R11-eco1-routes.rst

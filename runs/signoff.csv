@@ -15,3 +15,23 @@ vireo_d2d,setup_slack_ns,0.027156
 vireo_d2d,synth_cells,47757
 vireo_d2d,timed_endpoints,45378
 vireo_d2d,wire_length_um,390268
+vireo_d2d-eco1,bench_far_limit12_width1_rx_cycles_per_1000_beats,6754
+vireo_d2d-eco1,bench_far_limit12_width2_rx_cycles_per_1000_beats,2611
+vireo_d2d-eco1,bench_far_limit16_width1_rx_cycles_per_1000_beats,4530
+vireo_d2d-eco1,bench_far_limit16_width2_rx_cycles_per_1000_beats,2062
+vireo_d2d-eco1,bench_rx_cycles_per_1000_beats,2062
+vireo_d2d-eco1,bench_tx_cycles_per_1000_beats,1032
+vireo_d2d-eco1,bench_tx_latency_cycles,9
+vireo_d2d-eco1,cell_area_um2,7510.48
+vireo_d2d-eco1,core_area_um2,26761.9
+vireo_d2d-eco1,die_area_um2,27483.3
+vireo_d2d-eco1,excepted_endpoints,901
+vireo_d2d-eco1,exceptions,10
+vireo_d2d-eco1,hold_slack_ns,0.003931
+vireo_d2d-eco1,max_delays_ns,5.88235
+vireo_d2d-eco1,period_ns,0.941176
+vireo_d2d-eco1,power_mw,138.561
+vireo_d2d-eco1,setup_slack_ns,0.010459
+vireo_d2d-eco1,synth_cells,48057
+vireo_d2d-eco1,timed_endpoints,45378
+vireo_d2d-eco1,wire_length_um,389597

@@ -111,7 +111,8 @@ Open:
   reached read data bit 0's change but not the return test's, which needs a waiting frame with a small unreported
   count.
 - `duplicates` pairs eco/eco1_paths.tcl's opening (read Liberty, database, parasitics and constraints) with
-  flow/scripts/strobe_measure.tcl's, by shape; each loads a different session.
+  flow/scripts/strobe_measure.tcl's, and eco/eco1_probe.tcl's (database, route session, report) with
+  eco/eco1_reroute.tcl's, by shape; each loads a different session.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
@@ -155,7 +156,12 @@ Vt-swap repair of release 1.1 (flow/scripts/eco.tcl) then swaps 4 cells.
 | Equivalence with the patched RTL's synthesis (equiv) | pass | open: 83 CRC registers undecided by the command; proved by the BDD stand-in | R11 |
 | Equivalence with the patched RTL (rtl), DRC, LVS, routing, gate simulation | pass | pass | R11 |
 
-The figures are from the working build of commit 1efec04 and are to be confirmed by the signing run.
+The figures are from the signing run R11: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 11e62ca with an empty build, which took 104 minutes. It signed release 1.1 off again (`SIGNOFF PASS
+vireo_d2d: 28 passed`, every recorded figure equal to R9's) and gave `SIGNOFF OPEN vireo_d2d-eco1 (not signed
+off): 28 passed; open: equiv`. Of the 23 parts of `make signoff`, 22 passed: every project check of both releases
+with its fault cases, the equivalence stand-in and `make eco1-paths`; the one failure is the ECO's sign-off run,
+which is OPEN rather than PASS. The working build of commits 1efec04 and 11e62ca gave the same figures.
 
 Sign-off's equiv check leaves 83 registers undecided: the CRC state of the TX frame builder and the unpacker's
 partial words. The patched RTL's synthesis built their XOR trees differently from release 1.1's netlist, and the
