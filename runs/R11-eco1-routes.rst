@@ -184,11 +184,12 @@ registers then fail.
 Hand-off views
 --------------
 
-``make eco1-views`` built the views of the working build's ECO database in build/views-eco1 and compared the
-models with the flat block: ``MODEL SS ok``, ``MODEL TT ok`` and ``MODEL FF ok``, 4,948 values each over 9 port
-classes, no credit above 1 ps. The TX data setup and hold read 19 to 29 ps pessimistic through the models, as with
-release 1.1. The pin timing table from ``make eco1-targets`` moves by at most 1.2 ps from R9's (TX2 setup at SS
-80.7 to 79.5 ps); it is the interface document's table for release 1.2.
+``make eco1-views`` built the views of the working build's ECO database, and after the signing run those of
+R11's ECO database in its build (build/views-eco1), the ones that release 1.2 hands over. Both compared the models
+with the flat block with the same result: ``MODEL SS ok``, ``MODEL TT ok`` and ``MODEL FF ok``, 4,948 values each
+over 9 port classes, no credit above 1 ps. Through the models TX data setup and hold read up to 37 ps pessimistic
+and scan_out up to 296 ps at SS, as with release 1.1. The pin timing table from ``make eco1-targets`` moves by at
+most 1.2 ps from R9's (TX2 setup at SS, 80.7 to 79.5 ps); it is the interface document's table for release 1.2.
 
 Bench runs
 ----------
@@ -268,3 +269,28 @@ folder, with nothing else landing while it ran. It took 104 min 16 s and ended `
    * - Equivalence with the patched RTL's synthesis
      - pass
      - open (tool row), 83 of 83 proved by the stand-in
+
+Release runs
+------------
+
+On a clean checkout of commit 2d22cf2 (R11's figures recorded), reading R11's build:
+
+- ``signoff run signoff/vireo_d2d.toml --release``: ``SIGNOFF PASS vireo_d2d: 29 passed``, every figure within the
+  record.
+- ``signoff run signoff/vireo_d2d_eco1.toml --release``: ``SIGNOFF FAIL vireo_d2d-eco1 (not signed off): 29 passed;
+  failed: equiv``. A release run allows no open item, so the tool row counts as a failure; the record check passed
+  (22 of 22).
+
+What failed or was not checked
+------------------------------
+
+- Release 1.2 is not signed off, on equiv alone (above). The BDD stand-in covers only the 83 registers that the
+  command left undecided; every other register is the command's own proof.
+- Review row R23's bar is not met: the route session stops on DRT-1231 at an untouched pin whenever that pin's net
+  keeps its wires, on the flow's own routed database too. Route C meets no such pin, since it reroutes every
+  signal net.
+- Route A's repair pass and route B were not run further: A's last violation and B's 393 were left as the router
+  left them, and A's final DRC report was lost when a second make of the same stage emptied its folder; its counts
+  come from the router's log.
+- The new cells stay in the free runs chosen for R10l, up to 40 um from their fan-in, which makes the return test
+  the worst setup path (+10.5 ps). Placing them next to their fan-in was not tried with route C.

@@ -366,3 +366,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R11-eco1-routes.rst
+   * - R11 release 1.2
+     - 2d22cf2 (clean checkout, R11's build)
+     - signoff run --release: vireo_d2d SIGNOFF PASS (29 passed); vireo_d2d-eco1 SIGNOFF FAIL (29 passed, equiv)
+     - +10.5
+     - \-
+     - +3.9 at FF
+     - 0
+     - 0
+     - 7,510
+     - R11-eco1-routes.rst

@@ -163,6 +163,16 @@ off): 28 passed; open: equiv`. Of the 23 parts of `make signoff`, 22 passed: eve
 with its fault cases, the equivalence stand-in and `make eco1-paths`; the one failure is the ECO's sign-off run,
 which is OPEN rather than PASS. The working build of commits 1efec04 and 11e62ca gave the same figures.
 
+Release 1.2 is commit 2d22cf2, which records R11's figures. On a clean checkout of it reading R11's build,
+`signoff run signoff/vireo_d2d.toml --release` ended `SIGNOFF PASS vireo_d2d: 29 passed`, and `signoff run
+signoff/vireo_d2d_eco1.toml --release` ended `SIGNOFF FAIL vireo_d2d-eco1 (not signed off): 29 passed; failed:
+equiv`, since a release run allows no open item; its record check passed (22 of 22 figures). Release 1.2's views are
+those of `make eco1-views` on R11's ECO database: the layout, abstract, late and early models at SS, TT and FF,
+netlist, SPEF and hand-off SDCs, whose comparison with the flat block passed at all three corners (4,948 values
+each, no credit above 1 ps); its pin timing table is in the interface document. Release 1.1 (tag v1.1, commit
+91fc951) stays the signed-off release with R9's views, and R11 built it again with R9's figures. The layout picture
+is R9's, since ECO 1 adds 5 cells and reroutes the signal nets without a visible change at that scale.
+
 Sign-off's equiv check leaves 83 registers undecided: the CRC state of the TX frame builder and the unpacker's
 partial words. The patched RTL's synthesis built their XOR trees differently from release 1.1's netlist, and the
 command's SAT effort is fixed (patience only lengthens its time-outs). The same registers rest on random cycles in
