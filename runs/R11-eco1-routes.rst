@@ -1,6 +1,6 @@
-===================================================
+=======================================================
 R11: ECO 1 routes, the route-session probe and sign-off
-===================================================
+=======================================================
 
 Record R10 left ECO 1's gate patch (5 cells, 2 moved pins) without a clean route. This record covers the probe of
 the route session (review row R23), the three routes A, B and C (row R19, amended), the sign-off of the chosen
