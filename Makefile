@@ -6,50 +6,96 @@ SHELL := /bin/bash
 CONFIG  := signoff/vireo_d2d.toml
 THREADS ?= 4
 
+# Speed grade: 8g5 for releases 1.x, 9g6 for release 2.0 (make 9g6-TARGET, see flow/grade.mk)
+GRADE ?= 8g5
+ifeq ($(GRADE),9g6)
+CONFIG  := signoff/vireo_d2d_9g6.toml
+TARGETS_WORK := $(CURDIR)/build/9g6/targets
+endif
+
 include flow/flow.mk
 include tb/checks.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets/targets.mk
 include eco/eco1.mk
+include flow/grade.mk
 
 .PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes hold-classes-fault
 
 help:
-	@echo "make test       CI: lock, design, bench, coverage and mutants; flow to global placement; early sign-off;"
-	@echo "                unpacker reset proof; floorplan and scan check; four-state reset simulation"
+	@echo "make test       CI, in four chains side by side: lock, design, bench, coverage and mutants of both grades;"
+	@echo "                both grades' flows to global placement and their early sign-off; the 8.5 Gb/s grade's"
+	@echo "                constraints written back against the frozen ones; unpacker reset proof; floorplan and scan"
+	@echo "                check; four-state reset simulations; ECO 1's benches"
 	@echo "make bench-local  the testbench runs with Verilator, outside signoff"
 	@echo "make model      Murphi models of the credit protocol (outside CI)"
 	@echo "make place      synthesis, floorplan, scan swap, placement"
 	@echo "make gds        clock trees, routing, the ECO stage on the routed database, finishing and the GDS"
-	@echo "make signoff    everything from a clean checkout to GDS, then the whole sign-off, the own target checks,"
-	@echo "                scan and reset simulations and the hold buffers by class against their bounds"
-	@echo "                (SIGNOFF_ARGS=--record records)"
+	@echo "make 9g6-TARGET the same TARGET for the 9.6 Gb/s grade (release 2.0), in build/flow-9g6 and build/9g6"
+	@echo "make signoff    everything from a clean checkout to the three GDS (release 1.1, ECO 1's release 1.2 and"
+	@echo "                release 2.0), then each one's whole sign-off, the own target checks, scan and reset"
+	@echo "                simulations and the hold buffers by class against their bounds (SIGNOFF_ARGS=--record records)"
 	@echo "make views      hand-off views: GDS, LEF, late and early Liberty per corner, netlist, SPEF and SDC, each read"
 	@echo "                back, and the models timed against the flat block on every port (views-compare)"
 	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
 	@echo "make reset-sim  four-state reset simulation of the RTL in Icarus"
 
-# Function checks: the bench, then mutants once it passes
-test-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+# Function checks: the bench, then mutants once it passes. The grade's bench runs at its core_clk period.
+GRADE_SUFFIX := $(if $(filter 9g6,$(GRADE)),-9g6)
+test-function: $(FLOW_SOURCES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function$(GRADE_SUFFIX)
 
 # Flow to global placement, then the constraints on the placed database
 test-flow: gpl
-	signoff run $(CONFIG) --early $(GPL_ODB) --out build/signoff-early
+	signoff run $(CONFIG) --early $(GPL_ODB) --out build/signoff-early$(GRADE_SUFFIX)
 
-# Every part runs even when an earlier one fails, and the last line counts them
-TEST_PARTS := test-function unpacker-proof unpacker-proof-fault test-flow check-floorplan check-floorplan-fault \
-              reset-sim reset-sim-fault eco1-bench eco1-cross eco1-baseline eco1-reset-sim
+# CI runs four chains side by side, each in the background with its own log; every part of a chain runs even when
+# an earlier one fails. The chains share no build folder: the flow chain builds release 1.1's placement, the grade
+# chain release 2.0's, and the function and ECO chains only read sources. The last line counts every part.
+TEST_CHAINS := flow grade function eco1
+TEST_CHAIN_flow     := test-flow check-floorplan check-floorplan-fault sdc-compare sdc-compare-fault
+TEST_CHAIN_grade    := 9g6-test-flow
+TEST_CHAIN_function := test-function 9g6-test-function unpacker-proof unpacker-proof-fault reset-sim reset-sim-fault \
+  9g6-reset-sim
+TEST_CHAIN_eco1     := eco1-bench eco1-cross eco1-baseline eco1-reset-sim
 
-test:
+# Runs each part of $(1) and prints the count
+define PART_LOOP
 	@passed=0; failed=0; \
-	for part in $(TEST_PARTS); do \
+	for part in $(1); do \
 	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
 	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+# Runs the chains named in $(1) side by side (make test-chain-NAME each), prints their logs in order and sums their
+# counts; a chain whose log ends without its count counts as one failed part.
+define CHAIN_RUN
+	@mkdir -p build/chains; \
+	for chain in $(1); do rm -f build/chains/$$chain.log; done; \
+	for chain in $(1); do $(MAKE) --no-print-directory $(2)$$chain > build/chains/$$chain.log 2>&1 & done; wait; \
+	passed=0; failed=0; \
+	for chain in $(1); do \
+	  echo "=== chain $$chain"; cat build/chains/$$chain.log; \
+	  count=$$(tail -1 build/chains/$$chain.log); \
+	  if echo "$$count" | grep -qE '^[0-9]+ passed, [0-9]+ failed$$'; then \
+	    passed=$$((passed + $$(echo $$count | cut -d' ' -f1))); failed=$$((failed + $$(echo $$count | cut -d' ' -f3))); \
+	  else echo "FAILED: chain $$chain ended without its count"; failed=$$((failed + 1)); fi; \
+	done; \
+	for chain in $(1); do echo "chain $$chain: $$(tail -1 build/chains/$$chain.log)"; done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: test-chain-flow test-chain-grade test-chain-function test-chain-eco1
+test-chain-%:
+	$(call PART_LOOP,$(TEST_CHAIN_$*))
+
+test:
+	$(call CHAIN_RUN,$(TEST_CHAINS),test-chain-)
 
 # The README's picture of the routed block
 LAYOUT_IMAGE := $(CURDIR)/build/flow/reports/final/layout.png
@@ -67,18 +113,20 @@ doc/images/layout.png: $(LAYOUT_IMAGE)
 # The command judges the routed design in both modes at every corner. The project's own checks then measure the
 # targets that it leaves out, and the scan chains of the final netlist. Every part runs, and the last line counts.
 # SIGNOFF_ARGS passes flags to the command, such as --record for the signing run.
-SIGNOFF_OUT := build/signoff/vireo_d2d
+SIGNOFF_OUT := build/signoff/$(if $(filter 9g6,$(GRADE)),vireo_d2d-9g6,vireo_d2d)
+SIGNOFF_LOG := $(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/signoff.log,build/signoff.log)
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes \
   hold-classes-fault
 
 signoff-run: $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
-	status=$$?; tail -40 build/signoff.log; \
-	grep -q '^SIGNOFF PASS' build/signoff.log && [ $$status -eq 0 ]
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; \
+	status=$$?; tail -40 $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && [ $$status -eq 0 ]
 
 # Hold buffers by class, in the final database and those that global route added to the tree's
-HOLD_CLASSES := build/hold-classes
+HOLD_CLASSES := $(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/hold-classes,build/hold-classes)
 
 # The final count is held to release 1.1's bounds, half of run R7's 4,626 buffers and 337.2 um2.
 HOLD_MAX_BUFFERS := 2313
@@ -119,5 +167,25 @@ define SIGNOFF_LOOP
 	[ $$failed -eq 0 ]
 endef
 
-signoff: $(FINAL_GDS)
+# The whole sign-off runs two chains side by side, each with its own log in build/chains: releases 1.1 and 1.2
+# (release 1.1's flow, then its checks and ECO 1's) and release 2.0 (the grade's flow, then its checks). The grade's
+# checks wait for release 1.1's final database, which its frozen table starts from. A chain whose GDS fails counts
+# one failed part. Late stages run on 8 and 7 threads.
+.PHONY: signoff-chain-releases-1 signoff-chain-release-2 signoff-8g5
+signoff-8g5:
 	$(call SIGNOFF_LOOP,$(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS))
+
+signoff-chain-releases-1:
+	@rm -f build/chains/gds-8g5.status
+	@$(MAKE) --no-print-directory $(FINAL_GDS); status=$$?; echo $$status > build/chains/gds-8g5.status; \
+	  if [ $$status -ne 0 ]; then echo "FAILED: make gds"; echo "0 passed, 1 failed"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff-8g5
+
+signoff-chain-release-2:
+	@$(GRADE_MAKE) gds || { echo "FAILED: make 9g6-gds"; echo "0 passed, 1 failed"; exit 1; }
+	@until [ -s build/chains/gds-8g5.status ]; do sleep 30; done
+	@$(GRADE_MAKE) signoff-grade
+
+signoff:
+	@mkdir -p build/chains; rm -f build/chains/gds-8g5.status
+	$(call CHAIN_RUN,releases-1 release-2,signoff-chain-)

@@ -1,3 +1,4 @@
-# Functional mode for sign-off
+# Functional mode for sign-off, 8.5 Gb/s grade (releases 1.x)
+set ::sdc_grade 8g5
 set ::sdc_mode func
 source constraints/vireo_d2d.sdc

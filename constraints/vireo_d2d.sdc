@@ -10,25 +10,61 @@ if {![info exists ::sdc_mode]} {
 set functional [expr {$::sdc_mode ne "shift"}]
 set shift [expr {$::sdc_mode ne "func"}]
 
+# Speed grade
+# Each configuration's mode files set the grade; the flow and the project's scripts take it from VIREO_GRADE, which
+# the Makefile sets. A run without either stops here rather than time the block at a grade that nobody chose.
+if {![info exists ::sdc_grade]} {
+  if {![info exists ::env(VIREO_GRADE)]} {
+    error "vireo_d2d.sdc: no speed grade; set ::sdc_grade or VIREO_GRADE to 8g5 or 9g6"
+  }
+  set ::sdc_grade $::env(VIREO_GRADE)
+}
+
+# Periods and budgets of each grade, in ps (specification, section Clocks and budgets by speed grade). core_clk is
+# the PHY's word clock, 8 bits per wire a cycle; cfg_clk and rx_clkN run at half its rate. Setup uncertainty is 3% of
+# each period, rounded up. The fabric budget and the TX setup budget are 40% of the core_clk period, shared with a
+# neighbour on the same clock, and scale with it; the RX window and the AXI budget are wire and the PHY's
+# clock-to-output, and do not.
+#   core      core_clk and tx_fwd_clkN period
+#   cfg       cfg_clk period, exactly twice core's (see cfg_clk below)
+#   rx        rx_clkN period
+#   core_unc  setup uncertainty of core_clk and tx_fwd_clkN
+#   cfg_unc   setup uncertainty of cfg_clk and rx_clkN
+#   fabric    fabric input and output budget
+#   tx_setup  TX data setup budget against the strobe
+switch -- $::sdc_grade {
+  8g5 {
+    # 8.5 Gb/s a wire, core_clk at 1.0625 GHz: releases 1.x, as frozen
+    array set grade {core 941.176 cfg 1882.352 rx 1882.353 core_unc 28.236 cfg_unc 56.471 fabric 376 tx_setup 376}
+  }
+  9g6 {
+    # 9.6 Gb/s a wire, core_clk at 1.2 GHz: release 2.0
+    array set grade {core 833.333 cfg 1666.666 rx 1666.667 core_unc 25.000 cfg_unc 50.000 fabric 333 tx_setup 333}
+  }
+  default {
+    error "vireo_d2d.sdc: unknown speed grade '$::sdc_grade'; the grades are 8g5 and 9g6"
+  }
+}
+
 if {$functional} {
   # core_clk
-  create_clock -name core_clk -period 941.176 [get_ports core_clk]
-  set_clock_uncertainty -setup 28.236 [get_clocks core_clk]
+  create_clock -name core_clk -period $grade(core) [get_ports core_clk]
+  set_clock_uncertainty -setup $grade(core_unc) [get_clocks core_clk]
   set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
   # cfg_clk
-  # The period is exactly twice core_clk's, 1 fs under the nominal 1882.353 ps. With the nominal value the two
-  # waveforms drift apart by 1 fs a cycle, and core-to-cfg paths would be given a setup window of 1 fs.
-  create_clock -name cfg_clk -period 1882.352 [get_ports cfg_clk]
-  set_clock_uncertainty -setup 56.471 [get_clocks cfg_clk]
+  # The period is exactly twice core_clk's, 1 fs under the nominal one (1882.353 or 1666.667 ps). With the nominal
+  # value the two waveforms drift apart by 1 fs a cycle, and core-to-cfg paths would be given a setup window of 1 fs.
+  create_clock -name cfg_clk -period $grade(cfg) [get_ports cfg_clk]
+  set_clock_uncertainty -setup $grade(cfg_unc) [get_clocks cfg_clk]
   set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
   # rx_clk0 and rx_clk1
   # No duty cycle is given for the forwarded RX clocks, so their falling edge, which writes the macro pair and
   # advances the write pointer, is taken at half the period.
   foreach slice {0 1} {
-    create_clock -name rx_clk$slice -period 1882.353 [get_ports rx_clk$slice]
-    set_clock_uncertainty -setup 56.471 [get_clocks rx_clk$slice]
+    create_clock -name rx_clk$slice -period $grade(rx) [get_ports rx_clk$slice]
+    set_clock_uncertainty -setup $grade(cfg_unc) [get_clocks rx_clk$slice]
     set_clock_uncertainty -hold 10 [get_clocks rx_clk$slice]
   }
 
@@ -38,7 +74,7 @@ if {$functional} {
     # port and rises in the middle of the row. The TX data counts from this pin.
     create_generated_clock -name tx_fwd_clk$slice -source [get_ports core_clk] -divide_by 1 -invert \
       [get_ports tx_fwd_clk$slice]
-    set_clock_uncertainty -setup 28.236 [get_clocks tx_fwd_clk$slice]
+    set_clock_uncertainty -setup $grade(core_unc) [get_clocks tx_fwd_clk$slice]
     set_clock_uncertainty -hold 10 [get_clocks tx_fwd_clk$slice]
   }
 
@@ -155,9 +191,9 @@ set add [expr {$::sdc_mode eq "flow" ? "-add_delay" : ""}]
 if {$functional} {
   # Fabric TX in and RX out, on core_clk
   set fabric [at_mean_arrival core_clk]
-  set_input_delay {*}$fabric -max 376 {*}$add $fabric_inputs
+  set_input_delay {*}$fabric -max $grade(fabric) {*}$add $fabric_inputs
   set_input_delay {*}$fabric -min 0 {*}$add $fabric_inputs
-  set_output_delay {*}$fabric -max 376 {*}$add $fabric_outputs
+  set_output_delay {*}$fabric -max $grade(fabric) {*}$add $fabric_outputs
   set_output_delay {*}$fabric -min 0 {*}$add $fabric_outputs
 
   # AXI4-Lite, on cfg_clk
@@ -175,7 +211,7 @@ if {$functional} {
 
   # TX slices, against the rising edge of their own strobe at its pin
   foreach slice {0 1 2 3} {
-    set_output_delay -clock tx_fwd_clk$slice -max 376 {*}$add [get_ports tx${slice}_data[*]]
+    set_output_delay -clock tx_fwd_clk$slice -max $grade(tx_setup) {*}$add [get_ports tx${slice}_data[*]]
     set_output_delay -clock tx_fwd_clk$slice -min -60 {*}$add [get_ports tx${slice}_data[*]]
   }
 }
@@ -187,7 +223,7 @@ if {$::sdc_mode eq "func"} {
 
   # The last flop of each chain drives its scan output, which nobody reads in functional mode. The pin is only
   # bounded to one core_clk cycle, so that it is no unconstrained endpoint.
-  set_max_delay 941.176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_max_delay $grade(core) -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }
 
 # Resets
@@ -196,7 +232,7 @@ if {$::sdc_mode eq "func"} {
 set resets [get_ports {core_rst_n cfg_rst_n}]
 
 # Assertion reaches every register it drives within one core_clk cycle
-set_max_delay 941.176 -ignore_clock_latency -from $resets
+set_max_delay $grade(core) -ignore_clock_latency -from $resets
 
 # The synchronizers time the release, so the raw pins get no hold or removal check
 set_false_path -hold -from $resets
@@ -204,7 +240,7 @@ set_false_path -hold -from $resets
 if {$shift} {
   # Through the scan bypass the raw resets also gate the handshake outputs. These paths get the same bound inside
   # the block, with the outputs' 4 ns scan budget added because the bound counts to the far side of it.
-  set_max_delay [expr {941.176 + 4000}] -ignore_clock_latency -from $resets -to [all_outputs]
+  set_max_delay [expr {$grade(core) + 4000}] -ignore_clock_latency -from $resets -to [all_outputs]
 }
 
 if {$functional} {
@@ -213,7 +249,7 @@ if {$functional} {
   foreach slice {0 1} {
     # The pointer's bits reach the first synchronizer stage within one core_clk cycle, so that the synchronized
     # value is always the old or the new pointer
-    set_max_delay 941.176 -ignore_clock_latency -from [get_clocks rx_clk$slice] -to [get_clocks core_clk]
+    set_max_delay $grade(core) -ignore_clock_latency -from [get_clocks rx_clk$slice] -to [get_clocks core_clk]
 
     # The synchronizer takes the pointer at any phase, so there is no hold check
     set_false_path -hold -from [get_clocks rx_clk$slice] -to [get_clocks core_clk]

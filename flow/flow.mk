@@ -1,19 +1,50 @@
 # Flow from RTL through placement on OpenROAD-flow-scripts
 
+# Speed grade
+# GRADE=8g5 (the default) builds releases 1.x at 8.5 Gb/s a wire, GRADE=9g6 release 2.0 at 9.6 Gb/s, each in a build
+# folder and flow variant of its own. The constraints take the grade from VIREO_GRADE.
+GRADE ?= 8g5
+export VIREO_GRADE := $(GRADE)
+GRADE_DIR := build/9g6
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_WORK    ?= $(CURDIR)/build/flow
-FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 FLOW_SCRIPTS := $(CURDIR)/flow/scripts
-FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/vireo_d2d/base
-FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/vireo_d2d/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 
+# The RTL list is design.json's, the one that sign-off reads. The grade's is the same list in its copy of the
+# sources, which grade-sources writes before synthesis reads it.
+FLOW_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(GRADE),8g5)
+FLOW_VARIANT := base
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_CONFIG  := $(CURDIR)/flow/config.mk
+FLOW_CONFIG_FILES := $(FLOW_CONFIG)
+FLOW_RTL     ?= $(addprefix $(CURDIR)/,$(FLOW_RTL_LIST))
+FLOW_SOURCES :=
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 4
-
-# The RTL list is design.json's, the one that sign-off reads.
-FLOW_RTL ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_LATE_THREADS := 8
+else ifeq ($(GRADE),9g6)
+FLOW_VARIANT := 9g6
+FLOW_WORK    ?= $(CURDIR)/build/flow-9g6
+FLOW_CONFIG  := $(CURDIR)/flow/config_9g6.mk
+FLOW_CONFIG_FILES := $(CURDIR)/flow/config.mk $(FLOW_CONFIG)
+FLOW_RTL     ?= $(addprefix $(CURDIR)/$(GRADE_DIR)/eco1/src/,$(FLOW_RTL_LIST))
+FLOW_SOURCES := grade-sources
+# Beside the 8.5 Gb/s grade's flow, the two late stages share the 15 cores.
+FLOW_THREADS := 4
+FLOW_LATE_THREADS := 7
+else
+$(error GRADE is '$(GRADE)'; the grades are 8g5 and 9g6)
+endif
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/vireo_d2d/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/vireo_d2d/$(FLOW_VARIANT)
 FLOW_SDC ?= $(CURDIR)/constraints/vireo_d2d.sdc
+
+.PHONY: grade-sources
+grade-sources:
+	scripts/grade_sources.sh $(GRADE_DIR)
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds when given on make's command line.
 # DFFHQx4 and DFFLQx4 have no scan twin; every flop must map to a DFFHQN or DFFLQN for the scan swap.
@@ -22,12 +53,11 @@ FLOW_SDC ?= $(CURDIR)/constraints/vireo_d2d.sdc
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ORFS = flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) DESIGN_CONFIG=$(FLOW_CONFIG) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   VERILOG_FILES="$(FLOW_RTL)" SDC_FILE=$(FLOW_SDC)
 
-# From the clock tree on, stages run on twice the threads, again at a fixed count.
-FLOW_LATE_THREADS := 8
+# From the clock tree on, stages run on more threads (FLOW_LATE_THREADS), again at a fixed count.
 ORFS_LATE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_LATE_THREADS),$(ORFS))
 
 # Hold and setup margins of the repair after detailed route, and the setup slack that a cell slowed for hold
@@ -72,20 +102,21 @@ $(FLOW_STAMPS)/$(1).hash: FORCE
 endef
 
 # The floorplan and placement hash the configuration up to the clock tree section, so that later settings keep them.
-SYNTH_SETTINGS   = sed -n '/^\# Synthesis/,/^\# Parasitics/p' $(FLOW_CONFIG);
-EARLY_SETTINGS   = sed '/^\# Clock tree/,$$$$d' $(FLOW_CONFIG);
+SYNTH_SETTINGS   = sed -s -n '/^\# Synthesis/,/^\# Parasitics/p' $(FLOW_CONFIG_FILES);
+EARLY_SETTINGS   = sed -s '/^\# Clock tree/,$$$$d' $(FLOW_CONFIG_FILES);
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_place.tcl \
                    pdn.tcl scan_swap.tcl netlist_trace.tcl parasitics.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
                    supply_connect.tcl tx_output_place.tcl)
-CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
+CTS_INPUTS       = $(FLOW_CONFIG_FILES) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
                    strobe_measure.tcl netlist_trace.tcl parasitics.tcl scan_order.tcl hold_cells.tcl)
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl \
+ROUTE_INPUTS     = $(FLOW_CONFIG_FILES) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl \
                    hold_cells.tcl)
-ECO_INPUTS       = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl strobe_measure.tcl \
+ECO_INPUTS       = $(FLOW_CONFIG_FILES) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl strobe_measure.tcl \
                    parasitics.tcl)
 
+$(FLOW_STAMPS)/synth.hash: $(FLOW_SOURCES)
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(EARLY_SETTINGS)))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(EARLY_SETTINGS)))
@@ -174,13 +205,13 @@ FLOORPLAN_FAULTS    = $(CURDIR)/tests/cases/floorplan_faults.txt
 
 $(FLOORPLAN_FACTS): $(FLOORPLAN_CHECK_ODB) $(CURDIR)/scripts/check_floorplan.tcl
 	@mkdir -p $(dir $@)
-	CHECK_ODB=$(FLOORPLAN_CHECK_ODB) CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_ODB=$(FLOORPLAN_CHECK_ODB) CHECK_SDC=$(FLOW_RESULTS)/2_floorplan.sdc CHECK_CONFIG="$(FLOW_CONFIG_FILES)" \
 	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt CHECK_FACTS=$@ \
 	CHECK_LIBS="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 	openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOORPLAN_FACTS)
-	tclsh scripts/check_floorplan.tcl $(FLOORPLAN_FACTS) $(FLOW_CONFIG)
+	tclsh scripts/check_floorplan.tcl $(FLOORPLAN_FACTS) "$(FLOW_CONFIG_FILES)"
 
 check-floorplan-fault: $(FLOORPLAN_FACTS)
 	@set -e; count=0; \
@@ -188,7 +219,7 @@ check-floorplan-fault: $(FLOORPLAN_FACTS)
 	  rule=$$(echo $$rule); case "$$rule" in ''|'#'*) continue;; esac; \
 	  sed -e "$$edit" $(FLOORPLAN_FACTS) > $(FLOORPLAN_FACTS).fault; \
 	  if cmp -s $(FLOORPLAN_FACTS) $(FLOORPLAN_FACTS).fault; then echo "fault left the dump unchanged: $$edit"; exit 1; fi; \
-	  if tclsh scripts/check_floorplan.tcl $(FLOORPLAN_FACTS).fault $(FLOW_CONFIG) > $(FLOORPLAN_FACTS).log; then \
+	  if tclsh scripts/check_floorplan.tcl $(FLOORPLAN_FACTS).fault "$(FLOW_CONFIG_FILES)" > $(FLOORPLAN_FACTS).log; then \
 	    echo "check passed a broken dump: $$edit"; exit 1; fi; \
 	  if ! grep -q "^FAIL $$rule:" $(FLOORPLAN_FACTS).log; then echo "rule $$rule did not fail: $$edit"; exit 1; fi; \
 	  grep -m1 "^FAIL $$rule:" $(FLOORPLAN_FACTS).log; count=$$((count + 1)); \
@@ -216,7 +247,7 @@ unit-cells:
 # a session of its own (scripts/corner_views.sh). Every view is then read back, and the models are timed against the
 # flat block on every port (views-compare); a view that fails stops the rule. The faults in tests/cases break copies
 # of the views, and each one must fail its check.
-VIEW_DIR = $(CURDIR)/build/views
+VIEW_DIR = $(CURDIR)/$(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/views,build/views)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := 4

@@ -16,15 +16,19 @@ proc fail_now { message } {
   exit 1
 }
 
+# The configuration is a list of files, read in order, so that a speed grade's file (which includes the base one)
+# overrides what it sets again.
 proc read_settings { config } {
   set settings {}
-  set file [open $config]
-  foreach line [split [read $file] "\n"] {
-    if { [regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name $value
+  foreach name $config {
+    set file [open $name]
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
+        dict set settings $name $value
+      }
     }
+    close $file
   }
-  close $file
   return $settings
 }
 
@@ -86,7 +90,7 @@ proc dump_facts { } {
   }
   read_db $::env(CHECK_ODB)
   read_sdc $::env(CHECK_SDC)
-  source [file join [file dirname $::env(CHECK_CONFIG)] scripts netlist_trace.tcl]
+  source [file join [file dirname [lindex $::env(CHECK_CONFIG) 0]] scripts netlist_trace.tcl]
 
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

@@ -1,5 +1,6 @@
-# Settings shared by release 1.1's configuration (vireo_d2d.toml) and ECO 1's (vireo_d2d_eco1.toml): the modes, the
-# register-file macro, the allowed constants and unread inputs, the crossings and the inserted scan ports.
+# Settings shared by release 1.1's configuration (vireo_d2d.toml), ECO 1's (vireo_d2d_eco1.toml) and the 9.6 Gb/s
+# grade's (vireo_d2d_9g6.toml): the register-file macro, the allowed constants and unread inputs, the crossings and
+# the inserted scan ports. Each configuration names its own modes, whose files set its speed grade.
 
 # cfg_clk is core_clk divided by two with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -7,15 +8,6 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # Fanout limit, set in the SDC as well
 [timing]
 max_fanout = 48
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Functional ports in scan shift, against scan_clk with the scan ports' budget
 [[timing.port]]

@@ -8,3 +8,12 @@ results = "build/flow/results/asap7/vireo_d2d/base"
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# Modes of the 8.5 Gb/s grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -321,13 +321,18 @@ proc box_um { box } {
 }
 puts $out "die [box_um [$block getDieArea]]"
 puts $out "core [box_um [$block getCoreArea]]"
-set config [open $::env(TARGETS_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^\s*export\s+NOTCH_AREA\s*[:?]?=\s*(.*?)\s*$} $line -> notch] } {
-    puts $out "notch $notch"
+# The configuration's files in order (a speed grade's file after the base one); the last setting counts
+set notch ""
+foreach name $::env(TARGETS_CONFIG) {
+  set config [open $name]
+  foreach line [split [read $config] "\n"] {
+    regexp {^\s*export\s+NOTCH_AREA\s*[:?]?=\s*(.*?)\s*$} $line -> notch
   }
+  close $config
 }
-close $config
+if { $notch != "" } {
+  puts $out "notch $notch"
+}
 
 puts $out "end"
 close $out

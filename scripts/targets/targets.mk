@@ -62,7 +62,7 @@ $(TARGETS_FACTS)/settings: FORCE
 
 # One openroad session for each mode and corner
 $(TARGETS_FACTS)/%.facts: $(TARGETS_INPUTS) $(TARGETS_FACTS)/settings $(CURDIR)/scripts/targets/measure_targets.tcl \
-  $(FLOW_CONFIG)
+  $(FLOW_CONFIG_FILES)
 	@set -e; \
 	libs="$$($(call TARGETS_LIBS,$(TARGETS_LIB_CORNER_$(lastword $(subst _, ,$*)))))"; \
 	if [ -z "$$libs" ]; then echo "FAIL facts: no Liberty files for $*"; exit 1; fi; \
@@ -71,7 +71,7 @@ $(TARGETS_FACTS)/%.facts: $(TARGETS_INPUTS) $(TARGETS_FACTS)/settings $(CURDIR)/
 	TARGETS_ODB=$(abspath $(TARGETS_ODB)) TARGETS_SDC=$(TARGETS_SDC) TARGETS_PARASITICS=$(TARGETS_PARASITICS) \
 	TARGETS_SPEF=$(abspath $(TARGETS_SPEF_$(lastword $(subst _, ,$*)))) \
 	TARGETS_LAYER_RC=$(FLOW_SCRIPTS)/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	TARGETS_CONFIG=$(FLOW_CONFIG) TARGETS_FACTS=$@ \
+	TARGETS_CONFIG="$(FLOW_CONFIG_FILES)" TARGETS_FACTS=$@ \
 	openroad -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/targets/measure_targets.tcl \
 	  > $(TARGETS_FACTS)/$*.log 2>&1 || { tail -20 $(TARGETS_FACTS)/$*.log; echo "FAIL facts: session $* stopped"; exit 1; }; \
 	test -s $@ || { echo "FAIL facts: session $* wrote no facts"; exit 1; }; \
