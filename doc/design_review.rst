@@ -6,8 +6,9 @@ The plan was reviewed against the requirements by working concrete cases through
 fault that such a case showed, with the fix that the specification now contains. R1 to R13 were found in the first
 plan, and R14 to R17 when the revised plan was worked through again. R18 to R22 were found when the plan for ECO 1
 was worked through against the specification, the RTL and the testbench, and R19 was amended and R23 found on the
-gate patch's route trials (run record R10). The last column names the test or run
-that must pass for the row to count as covered. The README lists which of them pass.
+gate patch's route trials (run record R10). R24 to R30 were found when the plan for the 9.6 Gb/s grade was worked
+through against the requirements and the rest of the plan. The last column names the test or run that must pass
+for the row to count as covered. The README lists which of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,45 @@ that must pass for the row to count as covered. The README lists which of them p
        unchanged database by routing 20 ordinary nets again, which must end clean with no DRT-1231 on an
        untouched pin.
      - run record R11: the probe's router lines and violation count
+   * - R24
+     - Sign-off holds port registers within 5% of the period of their clock's mean arrival, which is 41.7 ps at
+       833 ps and not 47 ps. A TX flop 45 ps from the mean fails the grade's clocks check.
+     - serious
+     - The TX slices' branches and any early tap are built to the 41.7 ps window.
+     - the clocks check of the grade's sign-off run (vireo_d2d-9g6), and the port-register spread at SS and FF from
+       the target script (make 9g6-targets)
+   * - R25
+     - The plan offered a register stage on the credit check and the banks' read enable, which the requirements fix
+       to one cycle.
+     - serious
+     - The path stays one cycle at 1.2 GHz and is closed by placement, buffering and Vt.
+     - that path's slack at placement and after routing in the grade's run records
+   * - R26
+     - A testbench at 941 ps gives the power and IR checks at 1.2 GHz about 11% too little activity.
+     - serious
+     - The grade's testbench runs with period_ns at 0.833333.
+     - the grade's power and IR figures, with the testbench period in the run record
+   * - R27
+     - Scaling the AXI budget (1,035 to 917 ps) and the RX maximum (850 to 753 ps) gives the block 118 and 97 ps
+       that the top cannot give.
+     - serious
+     - AXI stays at 1,035 ps and RX at 150 to 850 ps. Only budgets shared with a neighbour on the same clock
+       scale.
+     - the grade's limits (vireo_d2d-9g6), and the budget table for each grade in the integration notes
+   * - R28
+     - With ECO 1 a frame that meets a return-only row takes 10 cycles, so two added TX stages would give 12
+       against the limit of 11.
+     - minor
+     - At most one TX stage is added.
+     - the testbench's latency figure, and the count after a return-only row in the specification (section TX
+       latency)
+   * - R29
+     - 596 and 149 Gb/s were payload rates, where the requirements' 544 and 136 Gb/s are raw.
+     - minor
+     - The raw rates at 9.6 Gb/s are 614.4 and 153.6 Gb/s.
+     - none needed, as the goals are the cycle figures
+   * - R30
+     - "The ECO stage" could mean ECO 1's gate patch, which finds nothing to change in the grade's sources.
+     - minor
+     - Only the post-route Vt-swap repair runs for the grade.
+     - the grade's flow log

@@ -16,7 +16,91 @@ ports, pins, outline, clock tree and cell placement, and its signal nets are rou
 SPEF, hand-off constraints and pin timing table replace release 1.1's together.
 
 Release 1.1 is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
-Figures below are from run R9 unless another run is named.
+Release 2.0 is the block's 9.6 Gb/s grade, with views of its own (section Speed grades). Figures below are from run
+R9, at 8.5 Gb/s, unless another run is named.
+
+
+Speed grades
+============
+
+The chiplet has two parts, whose compute dies run the link at 8.5 Gb/s and at 9.6 Gb/s per wire. The block has a
+grade for each. Releases 1.x are the 8.5 Gb/s grade, with core_clk at 1.0625 GHz, and release 2.0 is the 9.6 Gb/s
+grade, with core_clk at 1.2 GHz. Release 2.0 has release 1.2's function, and it keeps release 1.1's outline, pin
+shapes, pin order, macros and supply pins. The chiplet top therefore takes either grade in the same place, and only
+the clocks, some budgets and the views differ.
+
+.. list-table:: Budgets at the pins by speed grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 8.5 Gb/s (releases 1.x)
+     - 9.6 Gb/s (release 2.0)
+   * - core_clk and tx_fwd_clkN period
+     - 941.176 ps
+     - 833.333 ps
+   * - cfg_clk and rx_clkN period
+     - 1882.353 ps
+     - 1666.667 ps
+   * - Setup uncertainty, core_clk / cfg_clk and rx_clkN
+     - 28.2 / 56.5 ps
+     - 25.0 / 50.0 ps
+   * - Fabric ports, outside the block, each way
+     - 376 ps
+     - 333 ps
+   * - AXI4-Lite ports, outside the block, each way
+     - 1035 ps
+     - 1035 ps
+   * - TX data against tx_fwd_clkN
+     - setup 376 ps, hold 60 ps
+     - setup 333 ps, hold 60 ps
+   * - RX data after rx_clkN
+     - 150 ps minimum, 850 ps maximum
+     - 150 ps minimum, 850 ps maximum
+   * - Register file power for the IR drop
+     - 2.5 mW each
+     - 2.83 mW each
+
+The fabric budget and the TX setup are 40% of the period and scale with the clock, since the router and the PHY's
+TX flops share it. The AXI budget and the RX window are wire and the PHY's clock-to-output, which do not shrink,
+so they stay. The specification, section Speed grades, derives every figure.
+
+Each release has its own views, of the kinds listed at the top of these notes, and a top takes them as a set. The
+hand-off constraints name the grade in their header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 16 18 26
+
+   * - Release
+     - Grade
+     - ID (0x000)
+     - Built by
+     - Folder
+     - Database and status
+   * - 1.1
+     - 8.5 Gb/s
+     - 0x56440100
+     - ``make views``
+     - build/views
+     - run R9, signed off
+   * - 1.2 (ECO 1)
+     - 8.5 Gb/s
+     - 0x56440101
+     - ``make eco1-views``
+     - build/views-eco1
+     - ECO database of run R11, sign-off open on the equivalence check
+   * - 2.0
+     - 9.6 Gb/s
+     - 0x56440101
+     - ``make 9g6-views``
+     - build/9g6/views
+     - the grade's own routed block (flow in build/flow-9g6), sign-off run not yet made
+
+``make 9g6-TARGET`` runs any target of the project for the 9.6 Gb/s grade, and ``make signoff`` builds the
+databases of all three releases. The grade's timing, pin timing table, clock tree figures and static drop will come
+from its own sign-off run. None of them is given in these notes yet, and the figures of release 1.1 do not stand in
+for them. Releases 1.2 and 2.0 read the same ID, so software cannot tell the grades apart by it.
 
 
 Outline and pins
@@ -81,7 +165,8 @@ RX0 alone.
 
 Every PHY budget holds at the block's pins (the interface document, section Slice pin timing). Any mismatch that
 the top adds between the wires of one slice on their way to the PHY therefore comes out of the margins in the pin
-timing table, which are at least 71.9 ps of setup and 308.8 ps of hold on TX, and at least 27.1 ps of hold on RX.
+timing table, which at 8.5 Gb/s are at least 71.9 ps of setup and 308.8 ps of hold on TX, and at least 27.1 ps of
+hold on RX.
 
 
 Clocks
@@ -89,24 +174,30 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 62
+   :widths: 16 19 19 46
 
    * - Clock
-     - Period
+     - Period, 8.5 Gb/s
+     - Period, 9.6 Gb/s
      - Source and relation
    * - core_clk
      - 941.176 ps (1.0625 GHz)
+     - 833.333 ps (1.2 GHz)
      - Chiplet PLL. The reference for every other clock of the block.
    * - cfg_clk
      - 1882.353 ps (531.25 MHz)
+     - 1666.667 ps (600 MHz)
      - Chiplet clock unit, synchronous with core_clk at 2:1, rising edges aligned.
    * - rx_clk0, rx_clk1
      - 1882.353 ps nominal
+     - 1666.667 ps nominal
      - Forwarded by the PHY from the compute die, asynchronous to core_clk and to each other.
    * - tx_fwd_clk0 .. 3
      - 941.176 ps
+     - 833.333 ps
      - Generated on the output port, core_clk inverted and then gated per row.
    * - scan_clk
+     - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - Test clock, scan shift and capture only.
 
@@ -114,19 +205,20 @@ core_clk and cfg_clk must reach the block's pins with their rising edges aligned
 them as synchronous, and the core reads the cfg registers directly, so any skew between the two clocks at the
 pins comes straight out of those paths' margins. Inside the block the cfg_clk tree is balanced to core_clk's mean
 arrival at the slow corner. The constraints give cfg_clk a period of exactly twice core_clk's, 1 fs under the
-nominal value, so that the two waveforms never drift apart in analysis.
+nominal value (1882.352 ps at 8.5 Gb/s, 1666.666 ps at 9.6 Gb/s), so that the two waveforms never drift apart in
+analysis.
 
 The forwarded rx_clkN idles low and gives one rising edge per row. The rising edge captures the row, and the
 falling edge that follows writes it into the slice's macro pair, so the clock must return low after every row.
-It is timed as a 531.25 MHz clock with a 50% duty cycle. The rx_clk of an inactive slice may stay low.
+It is timed at the grade's rx_clk period with a 50% duty cycle. The rx_clk of an inactive slice may stay low.
 
 Each tx_fwd_clkN idles low, rises in the middle of its row, half a core_clk period after the data change, and
 falls at the end of the row. The strobe of an inactive slice stays low, and every strobe stays low during a core
 reset. In shift mode the clock muxes put scan_clk on every root, so the strobes then forward scan_clk, inverted and
 gated in the same way.
 
-At the slow corner in run R9 core_clk reaches its sinks 270.4 to 331.6 ps after the pin (skew 61.2 ps, mean
-291.5 ps), cfg_clk within 293.1 ps with 2.6 ps of skew and a mean 0.3 ps from core_clk's, and rx_clk0 and
+At the slow corner in run R9 (8.5 Gb/s) core_clk reaches its sinks 270.4 to 331.6 ps after the pin (skew 61.2 ps,
+mean 291.5 ps), cfg_clk within 293.1 ps with 2.6 ps of skew and a mean 0.3 ps from core_clk's, and rx_clk0 and
 rx_clk1 within 164.7 and 194.4 ps with a capture spread of 16.1 and 13.5 ps.
 
 
@@ -170,12 +262,13 @@ In scan_mode the reset synchronisers are bypassed, and each reset then acts dire
 Fabric ports
 ============
 
-The fabric ports run on core_clk with 376 ps outside the block in each direction, which leaves 537 ps inside for
-each path to or from the first register. Inputs have a minimum delay of 0 ps and outputs a hold requirement of 0
-ps. Both budgets count from the clock edge as it arrives at the block's registers, not at the core_clk pin, so the
-router's registers must see core_clk with the block's mean insertion for the budgets to hold as written. The
-AXI4-Lite ports work the same way on cfg_clk with 1035 ps outside. The beat format and the handshake rules are in
-the interface document, sections Fabric TX beats and Fabric RX beats.
+The fabric ports run on core_clk with 376 ps outside the block in each direction at 8.5 Gb/s and 333 ps at 9.6 Gb/s.
+At 8.5 Gb/s that leaves 537 ps inside for each path to or from the first register. Inputs have a minimum delay of
+0 ps and outputs a hold requirement of 0 ps. Both budgets count from the clock edge as it arrives at the block's
+registers, not at the core_clk pin, so the router's registers must see core_clk with the block's mean insertion for
+the budgets to hold as written. The AXI4-Lite ports work the same way on cfg_clk with 1035 ps outside at both
+grades. The beat format and the handshake rules are in the interface document, sections Fabric TX beats and Fabric
+RX beats.
 
 The fabric must not make fab_rx_ready wait on fab_tx progress of the same link. Credit returns for our TX come
 back in the frame headers sent by the far die, in the same RX FIFO as its data. While fab_rx_ready is low those
@@ -228,7 +321,8 @@ the far TX's lowest limit: 12 rows from release 1.2, where we return credits aft
 releases 1.0 to 1.1. The widths and the limit are sampled when the link starts and held while it is active.
 
 Software can tell the releases apart by the ID register (address 0x000). Its low byte is the ECO level: 0x56440100
-for releases 1.0 to 1.1 and 0x56440101 for release 1.2 (ECO 1).
+for releases 1.0 to 1.1 and 0x56440101 for release 1.2 (ECO 1) and release 2.0. The ID does not show the speed
+grade.
 
 To bring the link up, software writes CREDIT_LIMIT if needed and LINK_CTRL with LINK_ENABLE, TRAIN and the widths on
 both dies, waits until RX_ALIGNED is set on both, and then clears TRAIN on both in either order. The interface
@@ -303,10 +397,12 @@ M9 straps from above, or run its M8 and M9 straps on the same 10.8 µm grid up t
 drop below was computed with every M9 strap held at the supply over its whole length. A feed at the strap ends
 alone gives a larger drop inside the block, which must then be analysed at the top.
 
-The static drop of the block is 2.42% (16.9 mV) on VDD and 2.35% (16.5 mV) on VSS at 0.7 V, with 138.6 mW in
-all, at the typical corner with the testbench's switching activity. The 12 register files are counted at 2.5 mW
-each (30 mW), as the specification sets. The limit of 3% per rail holds for the chip as a whole, and the drops of
-its levels add, so the block's share leaves the rest to the levels above its M9 straps.
+The static drop of the block is 2.42% (16.9 mV) on VDD and 2.35% (16.5 mV) on VSS at 0.7 V, with 138.6 mW in all, at
+the typical corner with the testbench's switching activity. The 12 register files are counted at 2.5 mW each
+(30 mW), as the specification sets for the 8.5 Gb/s grade. The 9.6 Gb/s grade counts 2.83 mW each, and its testbench
+runs at the grade's period, so that the activity is that of 1.2 GHz. Its drop is not yet measured. The limit of 3%
+per rail holds for the chip as a whole, and the drops of its levels add, so the block's share leaves the rest to the
+levels above its M9 straps.
 
 .. table:: Static drop budget per rail (run R9)
 
@@ -620,8 +716,8 @@ Constraints for the top
 -----------------------
 
 The constraints are self-contained files, one per mode (func, shift) and corner (SS, TT, FF), made by
-scripts/handoff_sdc.tcl from the routed block. They name no file outside themselves. The RX and TX ports keep their
-pin timing against rx_clkN and the strobes.
+scripts/handoff_sdc.tcl from the routed block. They name no file outside themselves, and the header of each names
+the speed grade it was written for. The RX and TX ports keep their pin timing against rx_clkN and the strobes.
 
 The block's own SDC (constraints/vireo_d2d.sdc) sets the fabric, AXI and scan budgets against the register nearest
 its clock's mean arrival, with a procedure of the sign-off tool's constraint library (-reference_pin). OpenSTA then
@@ -690,6 +786,7 @@ rests on it is an estimate:
 * The load of the macros' clock pins (25 fF each), and with it the clock insertion and skew figures that include
   them. In run R9 core_clk's latest sink is a staging macro's read clock pin, at 331.6 ps.
 * The macro arcs inside each corner's Liberty models of the block.
-* The static drop, in which each macro is counted at an assumed 2.5 mW rather than a modelled power.
+* The static drop, in which each macro is counted at an assumed 2.5 mW (2.83 mW at 9.6 Gb/s) rather than a
+  modelled power.
 
 A register file model for each corner would replace these estimates with figures.

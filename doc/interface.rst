@@ -11,35 +11,41 @@ Ports
 
 Budgets are given outside the block, at its pins. Every pin is timed with a BUFx4_ASAP7_75t_L driver and a 4 fF
 load. The parameter DESKEW_DEPTH (default 6, 4 to 8) sets the core-side deskew depth and changes nothing at the
-ports.
+ports. The block comes in two speed grades with the same ports and pins, 8.5 Gb/s per wire (releases 1.x) and
+9.6 Gb/s per wire (release 2.0), and the table gives the budgets of both. The specification, section Speed grades,
+derives them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 14 18 32
+   :widths: 20 7 6 13 16 19 19
 
    * - Port
      - Width
      - Dir
      - Clock
      - Pin side
-     - Budget
+     - Budget, 8.5 Gb/s
+     - Budget, 9.6 Gb/s
    * - core_clk
      - 1
      - in
      -
      - south
      - 941.176 ps period
+     - 833.333 ps period
    * - cfg_clk
      - 1
      - in
      -
      - south
      - 1882.353 ps, 2:1 with core_clk, rising edges aligned
+     - 1666.667 ps, 2:1 with core_clk, rising edges aligned
    * - scan_clk
      - 1
      - in
      -
      - south
+     - 10 ns, shift mode only
      - 10 ns, shift mode only
    * - core_rst_n
      - 1
@@ -47,11 +53,13 @@ ports.
      - asynchronous
      - south
      - low for at least 8 core_clk cycles
+     - low for at least 8 core_clk cycles
    * - cfg_rst_n
      - 1
      - in
      - asynchronous
      - south
+     - low for at least 4 cfg_clk cycles
      - low for at least 4 cfg_clk cycles
    * - scan_en
      - 1
@@ -59,11 +67,13 @@ ports.
      - scan_clk
      - south
      - 4.0 ns outside in shift, 0 in func
+     - 4.0 ns outside in shift, 0 in func
    * - scan_mode
      - 1
      - in
      - constant
      - south
+     - 0 in func, 1 in shift
      - 0 in func, 1 in shift
    * - scan_in
      - 16
@@ -71,11 +81,13 @@ ports.
      - scan_clk
      - south
      - 4.0 ns outside, shift only
+     - 4.0 ns outside, shift only
    * - scan_out
      - 16
      - out
      - scan_clk
      - south
+     - 4.0 ns outside, shift only
      - 4.0 ns outside, shift only
    * - fab_tx_valid
      - 1
@@ -83,95 +95,111 @@ ports.
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_tx_ready
      - 1
      - out
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_tx_data
      - 512
      - in
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_tx_keep
      - 4
      - in
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_tx_last
      - 1
      - in
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_tx_type
      - 4
      - in
      - core_clk
      - notch, south inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_valid
      - 1
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_ready
      - 1
      - in
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_data
      - 256
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_keep
      - 2
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_last
      - 1
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_type
      - 4
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - fab_rx_error
      - 1
      - out
      - core_clk
      - notch, east inner edge
      - 376 ps outside
+     - 333 ps outside
    * - tx0_data .. tx3_data
      - 128 each
      - out
      - tx_fwd_clkN
      - east, TX0 to TX3
      - setup 376 ps, hold 60 ps against tx_fwd_clkN at its pin
+     - setup 333 ps, hold 60 ps against tx_fwd_clkN at its pin
    * - tx_fwd_clk0 .. tx_fwd_clk3
      - 1 each
      - out
      - from core_clk
      - east, middle of TXN
      - 941.176 ps, inverted core_clk gated per row
+     - 833.333 ps, inverted core_clk gated per row
    * - rx0_data, rx1_data
      - 128 each
      - in
      - rx_clkN
      - east, RX0 and RX1
+     - 150 ps minimum, 850 ps maximum after rx_clkN at its pin
      - 150 ps minimum, 850 ps maximum after rx_clkN at its pin
    * - rx_clk0, rx_clk1
      - 1 each
@@ -179,11 +207,13 @@ ports.
      -
      - east, middle of RXN
      - 1882.353 ps nominal, forwarded strobe
+     - 1666.667 ps nominal, forwarded strobe
    * - s_axi_awvalid
      - 1
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_awready
      - 1
@@ -191,11 +221,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_awaddr
      - 12
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_wvalid
      - 1
@@ -203,11 +235,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_wready
      - 1
      - out
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_wdata
      - 32
@@ -215,11 +249,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_wstrb
      - 4
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_bvalid
      - 1
@@ -227,11 +263,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_bready
      - 1
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_bresp
      - 2
@@ -239,11 +277,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_arvalid
      - 1
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_arready
      - 1
@@ -251,11 +291,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_araddr
      - 12
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_rvalid
      - 1
@@ -263,11 +305,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_rready
      - 1
      - in
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
    * - s_axi_rdata
      - 32
@@ -275,11 +319,13 @@ ports.
      - cfg_clk
      - south
      - 1035 ps outside
+     - 1035 ps outside
    * - s_axi_rresp
      - 2
      - out
      - cfg_clk
      - south
+     - 1035 ps outside
      - 1035 ps outside
 
 Fabric and AXI outputs have a hold requirement of 0 ps, and their inputs a minimum delay of 0 ps. scan_out is tied
@@ -341,6 +387,8 @@ The block does not check these rules, and its behaviour is undefined when they a
 * core_rst_n is shared with the fabric.
 * The far die's TX width equals our RX_WIDTH, and its RX width equals our TX_WIDTH. The far die follows the link
   format of the specification, including sending the rows of a frame on consecutive strobe edges.
+* The clocks run at the periods of the speed grade that is integrated. Releases 1.x are not timed for a 1.2 GHz
+  core_clk.
 
 
 Slice pin timing
@@ -349,18 +397,20 @@ Slice pin timing
 Each TX slice changes its data at the rising edge of core_clk, delayed through the block. tx_fwd_clkN is the
 inverted core_clk gated per row. It idles low, rises in the middle of the row, half a core_clk period after the
 data change, and falls at the end of the row. A slice sends at most one row per core_clk cycle. At the pins the
-data must meet 376 ps of setup and 60 ps of hold against the rising edge of tx_fwd_clkN, and the spread of a
-slice's 128 data outputs and its tx_fwd_clk is at most 80 ps at SS and at FF. Inside that spread the strobe is
-placed 40 to 50 ps after the latest data bit. Inactive slices (above the TX width) keep their strobe low.
+data must meet the grade's setup (376 ps at 8.5 Gb/s, 333 ps at 9.6 Gb/s) and 60 ps of hold against the rising
+edge of tx_fwd_clkN, and the spread of a slice's 128 data outputs and its tx_fwd_clk is at most 80 ps at SS and at
+FF. Inside that spread the strobe is placed 40 to 50 ps after the latest data bit. Inactive slices (above the TX
+width) keep their strobe low.
 
 Each RX slice is captured on the rising edge of rx_clkN, and the falling edge that follows writes the row into the
 slice's FIFO, so the clock must return low after each row. The data change between 150 ps and 850 ps after a
-rising edge at the pin. rx_clkN is timed as a 531.25 MHz clock with a 50% duty cycle, and a slice receives at most
-one row per rx_clk period. The rx_clk of an inactive slice may stay low.
+rising edge at the pin, at both grades. rx_clkN is timed at the grade's rx_clk period with a 50% duty cycle, and a
+slice receives at most one row per rx_clk period. The rx_clk of an inactive slice may stay low.
 
 The per-slice pin timing table is handed to the PHY owner with the other hand-off views. For every slice and
 corner (SS and FF) it gives the setup margin, the hold margin and the output skew (TX) or capture spread (RX),
-taken from the routed design's timing at that corner.
+taken from the routed design's timing at that corner. The two tables below are those of the 8.5 Gb/s grade, and
+the 9.6 Gb/s grade's measured table follows in subsection Pin timing at 9.6 Gb/s.
 
 The table below is that of the signed-off design of run R9, with parasitics extracted by the flow and one corner's
 Liberty per session. Setup and hold margins are the worst slack over the slice's ports against the constraints
@@ -512,6 +562,14 @@ latest data bit at SS.
      - 53.2
      - 13.8
 
+Pin timing at 9.6 Gb/s
+----------------------
+
+This table is filled from the sign-off run of release 2.0 (make 9g6-targets). That run has not been made yet, so
+the grade's pin timing is not yet measured. The tables above do not stand in for it, because the grade has its own
+placement, clock trees and routing, and its TX setup and port-register window are tighter.
+
+
 Registers
 =========
 
@@ -534,7 +592,7 @@ and ignore writes, and unlisted bits read as 0. s_axi_wstrb is honoured per byte
      - ID
      - 31:0
      - RO
-     - 0x56440101 (constant) from release 1.2, 0x56440100 in releases 1.0 to 1.1
+     - 0x56440101 (constant) in releases 1.2 and 2.0, 0x56440100 in releases 1.0 to 1.1
    * - 0x004
      - LINK_CTRL
      - LINK_ENABLE
@@ -668,8 +726,9 @@ them as they are.
 
 The fields behave as follows:
 
-* The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1 (release 1.2). Bits 31:8 read
-  0x564401 in every release.
+* The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1 (release 1.2) and for
+  release 2.0, which has release 1.2's function. Bits 31:8 read 0x564401 in every release. The ID does not tell
+  the speed grades apart.
 * TX_WIDTH 3 reads back as 3 and works as 4 slices.
 * A write to CREDIT_LIMIT takes the 7-bit field from bits 6:0 (bits 31:7 are ignored), clamps it into 16 to 120,
   and the register reads back the clamped value. A write of 200 (0xC8) therefore gives 72.

@@ -7,7 +7,8 @@ chiplet fabric, frames them, keeps them in staging SRAM until the far die has ro
 4 TX slices of 128 wires, each with its forwarded strobe. In the other direction it captures 2 RX slices of 128
 wires on their forwarded clocks, crosses them into core_clk through SRAM FIFOs, aligns the slices, checks and
 strips the framing, and hands 256-bit beats back to the fabric. Credits for both directions ride in the frame
-headers. The block is one flat level, ``vireo_d2d``, in ASAP7, with about 48,000 cells and 12 SRAM macros.
+headers. The block is one flat level, ``vireo_d2d``, in ASAP7, with about 48,000 cells and 12 SRAM macros. It
+comes in two speed grades, for links of 8.5 Gb/s and 9.6 Gb/s per wire (section Speed grades).
 
 The ports, the fabric beat format, the registers and the software sequence are given in the interface
 document. This document describes how the block works and how it is built.
@@ -16,40 +17,49 @@ document. This document describes how the block works and how it is built.
 Clocks and modes
 ================
 
+The table gives the periods of both speed grades. Releases 1.x are the 8.5 Gb/s grade and release 2.0 is the
+9.6 Gb/s grade.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 14 26
+   :widths: 16 36 12 12 24
 
    * - Clock
      - Source
-     - Period
+     - Period, 8.5 Gb/s
+     - Period, 9.6 Gb/s
      - Sinks
    * - core_clk
      - port, chiplet PLL, the reference clock
      - 941.176 ps
+     - 833.333 ps
      - everything but the AXI registers and RX capture
    * - cfg_clk
      - port, synchronous 2:1 with core_clk, rising edges aligned
      - 1882.353 ps
+     - 1666.667 ps
      - AXI4-Lite slave and registers
    * - rx_clk0, rx_clk1
      - ports, forwarded strobes from the compute die, asynchronous to core_clk and to each other
      - 1882.353 ps
+     - 1666.667 ps
      - capture flops, write side of the RX macros, write pointers
    * - tx_fwd_clk0..3
      - generated on the output ports from core_clk, inverted and then gated per row
      - 941.176 ps
+     - 833.333 ps
      - the PHY
    * - scan_clk
      - port
      - 10 ns
+     - 10 ns
      - every scan flop in shift mode
 
-Setup uncertainty is 3% of each period (28.2 ps on core_clk, 56.5 ps on cfg_clk and rx_clk) and hold
-uncertainty is 10 ps. OCV is 5% on cells and nets and 10% on the SRAMs, whose timing model is typical only, so
-figures on SRAM paths are estimates. Paths between cfg_clk and core_clk are timed as synchronous, so the
-two trees are balanced against each other and the core reads the cfg registers directly. The forwarded rx_clk
-strobes idle low and give one rising edge per row.
+Setup uncertainty is 3% of each period (28.2 ps on core_clk and 56.5 ps on cfg_clk and rx_clk at 8.5 Gb/s, 25.0
+and 50.0 ps at 9.6 Gb/s) and hold uncertainty is 10 ps. OCV is 5% on cells and nets and 10% on the SRAMs, whose
+timing model is typical only, so figures on SRAM paths are estimates. Paths between cfg_clk and core_clk are timed
+as synchronous, so the two trees are balanced against each other and the core reads the cfg registers directly.
+The forwarded rx_clk strobes idle low and give one rising edge per row.
 
 Every clock root passes through a scan clock mux that selects scan_clk when scan_mode is high. The block has two
 modes. In ``func`` scan_mode and scan_en are both 0. In ``shift`` scan_mode is 1, only scan_clk runs, and
@@ -481,6 +491,10 @@ A frame of one beat is one cycle faster. The frame waits for its last beat becau
 it. The workload run reports the largest latency over 1-flit, 4-flit and 8-flit frames sent into an idle link as
 ``tx_latency_cycles``.
 
+From release 1.2 a frame that arrives just after a return-only row can wait one more cycle (section Reserve row
+and return-only rows), so the 8-flit frame then takes 10 cycles. At most one TX stage can therefore be added to the
+table, because two would give 12 cycles. The limit is in core cycles, so this holds at both speed grades.
+
 Throughput
 ----------
 
@@ -498,11 +512,11 @@ A bound of 15 words would not do. A read would then be allowed only while the re
 fifteenth frame's second beat would find 15 words and wait, the packer would send those 15 words with one IDLE, and
 30 beats would take 31 cycles. That is 1033.3 cycles per 1000 beats, over the limit.
 
-On RX, with 2 slices at 531.25 MHz, a row of 8 words arrives every two core cycles. The same 33-word frames give
-four 256-bit beats each, so 1000 beats are 250 frames, 8,250 words and 1031.25 rows, which take 2062.5 core
-cycles against the limit of 2063. The RX path therefore must not add a bubble to a steady stream of 8-flit
-frames at one row per two cycles. Its read side runs at up to one row a cycle, twice the write rate. The workload
-run reports ``rx_cycles_per_1000_beats``.
+On RX, with 2 slices at half the core_clk rate (531.25 MHz at 8.5 Gb/s), a row of 8 words arrives every two core
+cycles. The same 33-word frames give four 256-bit beats each, so 1000 beats are 250 frames, 8,250 words and 1031.25
+rows, which take 2062.5 core cycles against the limit of 2063. The RX path therefore must not add a bubble to a
+steady stream of 8-flit frames at one row per two cycles. Its read side runs at up to one row a cycle, twice the
+write rate. The workload run reports ``rx_cycles_per_1000_beats``.
 
 
 Memories
@@ -598,10 +612,10 @@ Minimum lengths
      - Minimum low time
      - Clocks that must run
    * - core_rst_n
-     - 8 core_clk cycles (7.53 ns)
+     - 8 core_clk cycles (7.53 ns at 8.5 Gb/s)
      - core_clk. The RX write pointers reset without an rx_clk edge.
    * - cfg_rst_n
-     - 4 cfg_clk cycles (7.53 ns)
+     - 4 cfg_clk cycles (7.53 ns at 8.5 Gb/s)
      - cfg_clk
 
 The flops with a reset clear at one edge, and the pipelines without reset carry data whose valid flags clear
@@ -609,8 +623,8 @@ with them, so a reset needs no cycles beyond those that take it through the sync
 until the flops behind have cleared. That takes at most four edges of the domain's clock, two or three for the
 synchroniser (depending on whether its first stage catches the first edge) and one for the flops, so cfg_rst_n
 needs 4 cfg_clk cycles. For core_rst_n four core cycles would do. We ask for 8, so that both resets have the same
-minimum of 7.53 ns, which also equals 4 cycles of a running rx_clk. After the pin rises, the handshake outputs
-come back two or three edges later.
+minimum time, which also equals 4 cycles of a running rx_clk at either speed grade. After the pin rises, the
+handshake outputs come back two or three edges later.
 
 
 Floorplan
@@ -748,7 +762,8 @@ Power
 
 The supplies are VDD and VSS. The grid uses M1 and M2 rails, M5 and M6 straps over the logic and across the
 macros' M4 supply pins, and a main mesh on M8 and M9, whose straps are the block's supply pins. Signals route on M2
-to M7. Static IR drop is at most 3% per rail (19 mV at 0.63 V), with 2.5 mW for each macro.
+to M7. Static IR drop is at most 3% per rail (19 mV at 0.63 V), with 2.5 mW for each macro at 8.5 Gb/s and
+2.83 mW at 9.6 Gb/s, where the figure is scaled with the clock.
 
 
 Clock trees and pin timing
@@ -759,10 +774,13 @@ and large buffers. The TX output flops and the strobe cell of each slice hang fr
 slice's 129 outputs switch close together. cfg_clk is balanced to core_clk. Each rx_clk has a small local tree of
 about 140 sinks. The targets are those of the requirements (section Targets): insertion at most 350 ps and skew
 at most 80 ps for core_clk and cfg_clk, and for each rx_clk insertion at most 350 ps and a spread of at most 80 ps
-over one slice's capture flops. SLVT is at most 32% of cells, and LVT is the base Vt.
+over one slice's capture flops. SLVT is at most 32% of cells, and LVT is the base Vt. The targets are the same at
+both speed grades. Sign-off also holds every port register within 5% of the period of its clock's mean arrival
+(section Speed grades gives the window of each grade).
 
-The fabric ports leave 941.2 - 376 - 28.2 = 537 ps inside the block for each path to or from the first register,
-and the AXI ports leave 1882.4 - 1035 - 56.5 = 791 ps.
+At 8.5 Gb/s the fabric ports leave 941.2 - 376 - 28.2 = 537 ps inside the block for each path to or from the first
+register, and the AXI ports leave 1882.4 - 1035 - 56.5 = 791 ps. Section Speed grades gives the budgets at
+9.6 Gb/s.
 
 Tree structure
 --------------
@@ -831,11 +849,12 @@ target checks (make targets).
 TX strobe timing
 ----------------
 
-The data of a slice are launched by the rising edge of core_clk, and the strobe is the inverted clock, so its
-rising edge comes half a period (470.6 ps) later, in the middle of the row. The PHY needs 376 ps of setup, and the
-setup uncertainty is 28.2 ps, so the data may lag the strobe by 470.6 - 376 - 28.2 = 66 ps before OCV. The
-strobe is a clock that leaves as data, and we take OCV as 5% of both whole paths with no credit for their common
-part, which is 40 to 45 ps at about 300 ps of insertion.
+The data of a slice are launched by the rising edge of core_clk, and the strobe is the inverted clock, so its rising
+edge comes half a period later, in the middle of the row. The figures in this section are those of the 8.5 Gb/s
+grade, and section Speed grades gives the window at 9.6 Gb/s. Half a period is 470.6 ps, the PHY needs 376 ps of
+setup, and the setup uncertainty is 28.2 ps, so the data may lag the strobe by 470.6 - 376 - 28.2 = 66 ps before
+OCV. The strobe is a clock that leaves as data, and we take OCV as 5% of both whole paths with no credit for their
+common part, which is 40 to 45 ps at about 300 ps of insertion.
 
 We therefore keep each slice's data bits within about 25 ps of each other and place the strobe 40 to 50 ps after
 the latest of them at the slow corner, so a slice spans at most 75 ps of the 80 ps allowed for its 129 outputs.
@@ -854,7 +873,8 @@ RX data change no earlier than 150 ps after their rx_clk edge at the pin. At a c
 150 ps is fixed outside the block, so hold binds at SS, where the tree is slowest. At 200 ps of insertion each
 input needs about 63 ps of padding, and at FF almost none. Hold is therefore repaired at both corners, and the
 rx_clk tree is kept under about 140 ps of insertion at SS, where 1.05 x 140 = 147 ps leaves almost nothing to pad.
-Setup is far from binding, with the 850 ps maximum input delay leaving about 1 ns of a 1882 ps period.
+Setup is far from binding at either speed grade, with the 850 ps maximum input delay leaving about 1 ns of the
+1882 ps period at 8.5 Gb/s.
 
 
 Scan
@@ -876,6 +896,9 @@ with no flop, port, pin, clock-tree cell or scan chain added or removed. The fro
 values, and the change is applied to a copy of it. The low byte of the ID register gives the ECO level, so
 software can tell an ECO 1 part from a release 1.1 part.
 
+Release 2.0 is the 9.6 Gb/s grade (section Speed grades). It has release 1.2's function and therefore its ECO
+level, ID and return threshold. The ID does not tell the speed grades apart.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 15 30 30
@@ -892,6 +915,121 @@ software can tell an ECO 1 part from a release 1.1 part.
      - 1
      - 0x56440101
      - 4
+   * - 2.0 (9.6 Gb/s grade)
+     - 1
+     - 0x56440101
+     - 4
+
+
+Speed grades
+============
+
+The chiplet has a second part, whose compute die runs the link at 9.6 Gb/s per wire instead of 8.5 Gb/s. The PHY
+keeps its 8:1 ratio, so core_clk runs at 1.2 GHz in that part instead of 1.0625 GHz. Release 2.0 is the block for
+it. It has the function of release 1.2 (the frozen RTL with ECO 1's patch), the same outline, pin shapes, pin order
+and macros, and the same targets. It therefore drops into the same place as the 8.5 Gb/s grade, and the chiplet top
+takes either. The 8.5 Gb/s grade stays a product, so releases 1.1 and 1.2 stay buildable, and ``make signoff``
+builds all three databases (release 1.1, release 1.2 and release 2.0).
+
+Clocks and budgets by speed grade
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Item
+     - 8.5 Gb/s (releases 1.x)
+     - 9.6 Gb/s (release 2.0)
+     - Rule
+   * - core_clk, tx_fwd_clk0..3
+     - 941.176 ps
+     - 833.333 ps
+     - 8:1 in the PHY
+   * - cfg_clk, rx_clk0, rx_clk1
+     - 1882.353 ps
+     - 1666.667 ps
+     - half the core_clk rate
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+     - unchanged
+   * - Setup uncertainty, core_clk and tx_fwd_clk / cfg_clk and rx_clk
+     - 28.2 / 56.5 ps
+     - 25.0 / 50.0 ps
+     - 3% of each period, rounded up. Hold uncertainty is 10 ps.
+   * - RX data after the rx_clk edge at the pin
+     - 150 ps minimum, 850 ps maximum
+     - 150 ps minimum, 850 ps maximum
+     - PHY clock-to-output and wire, which do not shrink
+   * - TX data against the strobe at the pin
+     - setup 376 ps, hold 60 ps
+     - setup 333 ps, hold 60 ps
+     - Setup is 40% of the PHY's period and scales. Hold is the PHY flop's own and stays.
+   * - Fabric ports, each way
+     - 376 ps
+     - 333 ps
+     - 40% of the period, taken by the router on the same clock
+   * - AXI4-Lite ports, each way
+     - 1035 ps
+     - 1035 ps
+     - mostly wire to the far management neighbour, which does not shrink
+   * - Port registers from their clock's mean arrival
+     - within 47.1 ps
+     - within 41.7 ps
+     - 5% of the period
+   * - Register file power for IR drop
+     - 2.5 mW
+     - 2.83 mW
+     - scales with the clock
+
+A budget is scaled only where the neighbour's share of the cycle shrinks with the clock. The fabric router and the
+PHY's TX flops run on the block's own clock and take 40% of its period, so the fabric budget and the TX setup
+scale. The RX window is the PHY's clock-to-output and the wire, and the AXI budget is mostly wire to a far
+neighbour. Neither shrinks with the clock, and both stay as they are. Scaled budgets are given in whole
+picoseconds: 40% of 833.333 ps is 333.3 ps, given as 333 ps, as 376 ps stands for 40% of 941.176 ps. Note that
+dropping the fraction takes it from the neighbour's share and gives it to the block, at both grades.
+
+The SDC gives cfg_clk a period of exactly twice core_clk's, 1666.666 ps at 9.6 Gb/s, 1 fs under the nominal value,
+as 1882.352 ps is at 8.5 Gb/s.
+
+The other targets are the same at both grades: 350 ps of clock insertion, 80 ps of skew, 80 ps of RX capture
+spread and 80 ps of TX output skew per slice, at most 32% SLVT, 3% static IR drop, signals on M2 to M7 with the
+supply on M9, and the cell estimate. The port-register window is the one that tightens. At 9.6 Gb/s the TX slices'
+branches and any early tap are built to the 41.7 ps window, because a TX flop 45 ps from the mean, which would pass
+at 8.5 Gb/s, fails the grade's clocks check.
+
+The TX strobe rises half a period after the data launch (section TX strobe timing). At 9.6 Gb/s half a period is
+416.7 ps, so the data may lag the strobe by 416.7 - 333 - 25 = 58.7 ps before OCV, against 66 ps at 8.5 Gb/s.
+
+TX latency (at most 11 core cycles) and throughput (1032 core cycles per 1000 beats on TX and 2063 on RX) are
+goals in core cycles and do not change with the grade. The credit check and the read enable of all 8 staging banks
+stay in one cycle at 1.2 GHz, as the requirements fix them, and the path is closed by placement, buffering and Vt
+rather than by a register stage. At most one TX stage may be added (section TX latency). The raw rates at the slice
+pins are 614.4 Gb/s on TX (512 bits at 1.2 GHz) and 153.6 Gb/s on RX (2 x 128 bits at 0.6 GHz), against 544 and
+136 Gb/s at 1.0625 GHz.
+
+Implementation of the 9.6 Gb/s grade
+------------------------------------
+
+Release 2.0 is a full implementation and not an ECO. It has its own synthesis, placement, clock trees, scan order,
+hold repair and routing at 1.2 GHz, on release 1.1's floorplan, macro places, pin placement and supply pins.
+scripts/grade_sources.sh writes ECO 1's patched copy of the frozen RTL and a design description with the grade's
+clocks. The frozen synthesis script gives 48,069 cells for that copy, the same count as ECO 1's synthesis of the
+patched RTL (synthesis statistics of the grade's flow in build/flow-9g6). ECO 1's gate patch is not run, since its
+change is already in the grade's sources, and only the post-route Vt-swap repair stage runs.
+
+The testbench of the grade runs with +period_ns=0.833333, so the workload's activity for the power and IR drop
+checks is that of 1.2 GHz. A testbench at 941 ps would give those checks about 11% too little activity.
+
+constraints/vireo_d2d.sdc holds a table of each grade's periods and budgets, with every number given once. The
+mode files func.sdc and shift.sdc select the 8.5 Gb/s grade, and func_9g6.sdc and shift_9g6.sdc the 9.6 Gb/s grade.
+The flow takes the grade from VIREO_GRADE, which the Makefile sets. The grade's sign-off configuration,
+signoff/vireo_d2d_9g6.toml (vireo_d2d-9g6), carries this section's limits, and its frozen table starts from
+release 1.1's final database and keeps the ports, pins, pin order and outline. ``make 9g6-TARGET`` runs any
+target for the grade, with the flow in build/flow-9g6 (flow variant 9g6) and the checks under build/9g6.
+
+The grade's sign-off run has not been made yet, so these documents give no routed figure of release 2.0.
 
 
 Protocol model results
