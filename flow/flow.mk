@@ -76,7 +76,7 @@ ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan gpl place cts grt route eco do-eco final gds place-report flow-clean check-floorplan \
+.PHONY: synth floorplan gpl place cts grt route eco do-eco final gds place-report path-classes flow-clean check-floorplan \
   check-floorplan-fault unit-cells FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -192,6 +192,19 @@ place-report: $(PLACE_ODB)
 	  > $(PLACE_REPORTS)/report_place.log 2>&1 || { tail -20 $(PLACE_REPORTS)/report_place.log; exit 1; }
 	@cat $(PLACE_REPORTS)/summary.rpt
 	@sed -n '/Final congestion report/,/^Total /p' $(PLACE_REPORTS)/report_place.log
+
+# Worst setup path of each class at SS in functional mode (path_classes.tcl), on the placed database by default:
+# make path-classes [CLASS_STAGE=4_cts|5_1_grt ...] [CLASS_SPEF=FILE]
+CLASS_STAGE ?= 3_place
+CLASS_SPEF ?=
+path-classes:
+	@mkdir -p $(FLOW_WORK)/reports/classes
+	@CLASS_LIBS="$$($(call TARGETS_LIBS,WC))" CLASS_ODB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb CLASS_SDC=$(FLOW_SDC) \
+	  CLASS_SPEF=$(CLASS_SPEF) CLASS_TREE=$(if $(filter 3_%,$(CLASS_STAGE)),0,1) \
+	  CLASS_OUT=$(FLOW_WORK)/reports/classes/$(CLASS_STAGE).txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/path_classes.tcl \
+	  > $(FLOW_WORK)/reports/classes/$(CLASS_STAGE).log 2>&1 || { tail -20 $(FLOW_WORK)/reports/classes/$(CLASS_STAGE).log; exit 1; }
+	@cat $(FLOW_WORK)/reports/classes/$(CLASS_STAGE).txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

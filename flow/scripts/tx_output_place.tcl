@@ -19,17 +19,36 @@ proc cell_driving { net } {
   return [$driver getInst]
 }
 
+# The cell that drives a cell's input A, with any buffers in between removed
+proc upstream_cell { cell } {
+  while { 1 } {
+    set driver [cell_driving [[$cell findITerm A] getNet]]
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set name [$driver getName]
+    remove_buffers [list $name]
+    if { [[ord::get_db_block] findInst $name] != "NULL" } {
+      utl::error FLW 942 "Repair buffer $name was not removed."
+    }
+    incr ::tx_repair_buffers
+  }
+}
+
 set inverter_master [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
 set placed 0
+set ::tx_repair_buffers 0
 foreach slice { 0 1 2 3 } {
   for { set bit 0 } { $bit < 128 } { incr bit } {
     set bterm [$block findBTerm "tx${slice}_data\[$bit\]"]
     if { $bterm == "NULL" } {
       utl::error FLW 940 "No port tx${slice}_data\[$bit\]."
     }
+    # At 1.2 GHz placement repair may buffer the wires between flop, inverter and port buffer where the flop sits far
+    # from its pin. The three cells move together below, so those buffers go.
     set buffer [cell_driving [$bterm getNet]]
-    set inverter [expr { $buffer == "" ? "" : [cell_driving [[$buffer findITerm A] getNet]] }]
-    set flop [expr { $inverter == "" ? "" : [cell_driving [[$inverter findITerm A] getNet]] }]
+    set inverter [expr { $buffer == "" ? "" : [upstream_cell $buffer] }]
+    set flop [expr { $inverter == "" ? "" : [upstream_cell $inverter] }]
     if { $flop == "" || ![string match BUF* [[$buffer getMaster] getName]] || \
       ![string match INV* [[$inverter getMaster] getName]] || ![is_sequential [$flop getMaster]] } {
       utl::error FLW 941 "tx${slice}_data\[$bit\] is not driven by a flop, an inverter and a port buffer."
@@ -49,4 +68,4 @@ foreach slice { 0 1 2 3 } {
     incr placed
   }
 }
-puts "TX output cells placed at their pins: $placed bits"
+puts "TX output cells placed at their pins: $placed bits, $::tx_repair_buffers repair buffers removed"

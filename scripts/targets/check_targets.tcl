@@ -71,6 +71,8 @@ set formats {
   clock {w n {0 1}}
   unclocked_sinks {i}
   capture_other_endpoints {i i}
+  port_register {w w n n w}
+  port_register_count {w i}
   tx_strobe {i n n w}
   port_slack {w {setup hold} n i}
   clock_slew {w n i w}
@@ -232,6 +234,27 @@ foreach session { func_SS func_FF func_TT } {
     }
   } else {
     say FAIL balance "$session: core_clk or cfg_clk has no sinks to balance"
+  }
+}
+
+# Port registers
+# Sign-off holds them within 5% of the period of their clock's mean arrival. Their spread is reported here, against
+# the mean late arrival of the clock's sinks, for the tree's record; the check itself is sign-off's.
+foreach session { func_SS func_FF func_TT } {
+  foreach group { fabric_in fabric_out axi_in axi_out tx } {
+    set lines [lmap line [fact $session port_register] { expr { [lindex $line 0] == $group ? $line : [continue] } }]
+    set clock [lindex $lines 0 1]
+    if { [llength $lines] == 0 || ![dict exists $trees $session $clock] } {
+      say FAIL port_window "$session: no port registers of $group, or no tree of their clock"
+      continue
+    }
+    set mean [dict get $trees $session $clock mean]
+    set late [lmap line $lines { lindex $line 2 }]
+    set away [tcl::mathfunc::max {*}[lmap value $late { expr { abs($value - $mean) } }]]
+    set period [lindex [lmap line [fact $session clock] { expr { [lindex $line 0] == $clock ? [lindex $line 1] : [continue] } }] 0]
+    say INFO "" [format "port registers %s %s (%s): %d, late arrival %s to %s ps, up to %s ps from the mean %s (5%% of the period: %s)" \
+      $group $session $clock [llength $lines] [ps [tcl::mathfunc::min {*}$late]] [ps [tcl::mathfunc::max {*}$late]] \
+      [ps $away] [ps $mean] [ps [expr { 0.05 * $period }]]]
   }
 }
 

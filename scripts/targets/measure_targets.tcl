@@ -207,6 +207,42 @@ foreach slice { 0 1 } {
   puts $out "capture_other_endpoints $slice $others"
 }
 
+# Port registers
+# The registers that each group of data ports reaches, or is reached from, with their clock arrival, for the spread
+# about their clock's mean arrival. Each output port gives the register of its worst path.
+if { $mode == "func" } {
+  set port_groups {
+    fabric_in core_clk from {fab_tx_valid fab_tx_data[*] fab_tx_keep[*] fab_tx_last fab_tx_type[*] fab_rx_ready}
+    fabric_out core_clk to {fab_tx_ready fab_rx_valid fab_rx_data[*] fab_rx_keep[*] fab_rx_last fab_rx_type[*]
+      fab_rx_error}
+    axi_in cfg_clk from {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready
+      s_axi_arvalid s_axi_araddr[*] s_axi_rready}
+    axi_out cfg_clk to {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+      s_axi_rdata[*] s_axi_rresp[*]}
+    tx core_clk to {tx0_data[*] tx1_data[*] tx2_data[*] tx3_data[*]}
+  }
+  foreach { group clock direction names } $port_groups {
+    set ends [find_timing_paths -$direction [get_ports $names] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set seen {}
+    foreach path_end $ends {
+      set pin [get_property $path_end [expr { $direction == "from" ? "endpoint" : "startpoint" }]]
+      set instance [get_cells -quiet -of_objects $pin]
+      if { $instance == "" || [is_macro $instance] } {
+        continue
+      }
+      set clock_pin [clock_pin $instance]
+      set name [expr { $clock_pin == "" ? "" : [get_full_name $clock_pin] }]
+      if { $name == "" || [dict exists $seen $name] || ![dict exists $sink_latency $name $clock] } {
+        continue
+      }
+      dict set seen $name 1
+      puts $out "port_register $group $clock [join [dict get $sink_latency $name $clock]] $name"
+    }
+    puts $out "port_register_count $group [dict size $seen]"
+  }
+}
+
 # TX slices: each data port's latest arrival after the launching core_clk edge, and the strobe's rising edge
 # at its port after its own ideal edge, which is half a core_clk period after that launching edge
 foreach slice { 0 1 2 3 } {
