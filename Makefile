@@ -90,7 +90,7 @@ define CHAIN_RUN
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: test-chain-flow test-chain-grade test-chain-function test-chain-eco1
+# A pattern rule, so no .PHONY: make searches no implicit rule for a phony target
 test-chain-%:
 	$(call PART_LOOP,$(TEST_CHAIN_$*))
 

@@ -165,8 +165,8 @@ RX0 alone.
 
 Every PHY budget holds at the block's pins (the interface document, section Slice pin timing). Any mismatch that
 the top adds between the wires of one slice on their way to the PHY therefore comes out of the margins in the pin
-timing table, which at 8.5 Gb/s are at least 71.9 ps of setup and 308.8 ps of hold on TX, and at least 27.1 ps of
-hold on RX.
+timing table, which at 8.5 Gb/s are at least 71.9 ps of setup and 320.9 ps of hold on TX, and at least 25.9 ps of
+hold on RX (run R9).
 
 
 Clocks

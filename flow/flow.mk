@@ -187,7 +187,7 @@ place-report: $(PLACE_ODB)
 	@mkdir -p $(PLACE_REPORTS)
 	QT_QPA_PLATFORM=offscreen REPORT_ODB=$(PLACE_ODB) REPORT_SDC=$(FLOW_SDC) REPORT_DIR=$(PLACE_REPORTS) \
 	FLOW_SCRIPTS=$(FLOW_SCRIPTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	LIB_FILES="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	LIB_FILES="$$($(call TARGETS_LIBS,WC))" \
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/report_place.tcl \
 	  > $(PLACE_REPORTS)/report_place.log 2>&1 || { tail -20 $(PLACE_REPORTS)/report_place.log; exit 1; }
 	@cat $(PLACE_REPORTS)/summary.rpt

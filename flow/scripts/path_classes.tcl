@@ -104,6 +104,27 @@ foreach path_end $ends {
   dict set worst $class [list $slack $cells [expr { abs($x2 - $x1) + abs($y2 - $y1) }] $start_name $end_name]
 }
 
+# The credit check's one-cycle decision, whatever its slack: into the read enable of the eight staging banks and into
+# the credit counter
+set named {}
+foreach { label pattern } {
+  "credit check to bank read enable" {u_tx_staging.*/ren_in}
+  "credit check to credit counter" {u_tx_credit_check.tx_credits*/D}
+} {
+  set pins [get_pins -quiet $pattern]
+  set path_end [lindex [find_timing_paths -path_delay max -to $pins -sort_by_slack] 0]
+  if { [llength $pins] == 0 || $path_end == "" } {
+    lappend named [format "%-32s no path to %s" $label $pattern]
+    continue
+  }
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  lassign [location $start] x1 y1
+  lassign [location $end] x2 y2
+  lappend named [format "%-32s %9.1f %9s %6s %9.1f  %s -> %s" $label [expr { [$path_end slack] * 1e12 }] - - \
+    [expr { abs($x2 - $x1) + abs($y2 - $y1) }] [get_full_name $start] [get_full_name $end]]
+}
+
 set out [open $::env(CLASS_OUT) w]
 puts $out "# Worst setup path of each class, func at this corner, $parasitics; [llength $ends] endpoints within 100 ps"
 puts $out [format "%-32s %9s %9s %6s %9s  %s" class slack_ps negative cells span_um "start -> end"]
@@ -111,5 +132,8 @@ foreach item [lsort -real -index 1 [lmap { class figures } $worst { list $class 
   lassign $item class slack cells span start end
   set negative [expr { [dict exists $count $class] ? [dict get $count $class] : 0 }]
   puts $out [format "%-32s %9.1f %9d %6d %9.1f  %s -> %s" $class $slack $negative $cells $span $start $end]
+}
+foreach line $named {
+  puts $out $line
 }
 close $out
