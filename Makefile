@@ -116,12 +116,14 @@ doc/images/layout.png: $(LAYOUT_IMAGE)
 SIGNOFF_OUT := build/signoff/$(if $(filter 9g6,$(GRADE)),vireo_d2d-9g6,vireo_d2d)
 SIGNOFF_LOG := $(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/signoff.log,build/signoff.log)
 SIGNOFF_ARGS ?=
+# Runs that record write runs/signoff.csv, so two of them never run at once
+SIGNOFF_LOCK = $(if $(filter --record,$(SIGNOFF_ARGS)),flock $(CURDIR)/build/record.lock)
 SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes \
   hold-classes-fault
 
 signoff-run: $(FINAL_GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; \
+	$(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(FLOW_LATE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; \
 	status=$$?; tail -40 $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && [ $$status -eq 0 ]
 

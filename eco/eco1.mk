@@ -194,7 +194,7 @@ ECO1_HOLD = HOLD_FINAL_ODB=$(ECO1_FINAL_ODB) HOLD_CLASSES=$(ECO1_DIR)/hold-class
   eco1-reset-sim eco1-reset-sim-fault eco1-hold-classes eco1-hold-classes-fault eco1-paths
 
 eco1-signoff-run: $(ECO1_FINAL_GDS) eco1-sources
-	signoff run $(ECO1_CONFIG) -j $(FLOW_LATE_THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	$(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) -j $(FLOW_LATE_THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(ECO1_DIR)/signoff.log 2>&1; \
 	status=$$?; tail -40 $(ECO1_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(ECO1_DIR)/signoff.log && [ $$status -eq 0 ]

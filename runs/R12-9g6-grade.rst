@@ -1,0 +1,128 @@
+=====================================================
+R12: the 9.6 Gb/s grade from constraints to sign-off
+=====================================================
+
+This record covers release 2.0, the 9.6 Gb/s grade with core_clk at 833.333 ps, in the working build at 4 threads
+(synthesis to placement) and 7 threads (tree to GDS): the constraints by grade, the grade's sources, synthesis and
+bench, the path classes at each stage, and the routed grade's sign-off. Figures of the signing run are in record
+R13.
+
+Constraints by grade
+--------------------
+
+constraints/vireo_d2d.sdc now takes every period and budget from a table of the two grades. The mode files set the
+grade (func.sdc and shift.sdc 8g5, func_9g6.sdc and shift_9g6.sdc 9g6), and the flow and the project's scripts take
+it from VIREO_GRADE. The 8.5 Gb/s grade's constraints must stay value for value as frozen. ``make sdc-compare``
+reads each mode file of the frozen tree (commit 0a36989) and of the new one on release 1.1's synthesized database
+and compares what the timer writes back (write_sdc, 4 digits)::
+
+    PASS sdc-compare: func: 5135 lines written back, equal to 0a36989's
+    PASS sdc-compare: shift: 5987 lines written back, equal to 0a36989's
+
+Its fault case (``make sdc-compare-fault``) sets the 8.5 Gb/s fabric budget to 377 ps, and func then differs in 1578
+lines, the first being::
+
+    < set_input_delay 376.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {_84222_/CLK}] [get_ports {fab_rx_ready}]
+    > set_input_delay 377.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {_84222_/CLK}] [get_ports {fab_rx_ready}]
+
+The hand-off SDC generator (scripts/handoff_sdc.tcl) takes the same table. On release 1.1's final database at SS it
+writes func and shift files equal to those of the previous generator in every line but the title, which now names
+the grade.
+
+Sources, synthesis and bench
+----------------------------
+
+``scripts/grade_sources.sh`` applies ECO 1's patches to a copy of rtl/ and tb/ in build/9g6/eco1 and writes the
+grade's design description with core_clk at 0.833333 ns and cfg_clk and rx_clkN at 1.666667 ns. Sign-off hands the
+first clock's period to every bench run, so each of the twelve runs carries ``+period_ns=0.833333`` (the runs'
+command files show it), and the workload's activity for power and IR drop is that of 1.2 GHz (review row R26).
+
+The frozen synthesis script at ABC_CLOCK_PERIOD_IN_PS = 833 gives 48,069 cells and 9,598.1 um2, the same netlist
+size as ECO 1's synthesis of the same sources at 941 ps (48,069 cells), since the script maps without ABC. This
+netlist is the grade's equivalence reference.
+
+``signoff run signoff/vireo_d2d_9g6.toml --only lock,design,bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design
+     - pass (3 and 14 items)
+   * - bench
+     - 19 of 19 items; tx_latency_cycles 9, tx_cycles_per_1000_beats 1032, rx_cycles_per_1000_beats 2062; far TX at
+       limit 12: 6754 (width 1) and 2605 (width 2) RX cycles per 1000 beats
+   * - coverage
+     - pass (3 items)
+   * - mutants
+     - pass (2 items), one control survivor: the unpacker's frame flag without its reset, as on releases 1.1 and 1.2
+
+Placement
+---------
+
+The grade starts from release 1.1's floorplan: the same outline, macro places, pins and supply pins, from the same
+flow scripts. The first placement stopped in tx_output_place.tcl: at 1.2 GHz placement repair had buffered two TX
+output chains (place9438 between the flop of tx3_data[82] and its inverter, place8747 between the inverter of
+tx3_data[118] and its port buffer). The script now removes such buffers before it moves the three cells to their
+pin, which it did for those two; on release 1.1's placement it finds none.
+
+``make 9g6-path-classes`` gives the worst setup path of each class at SS in func mode, with placement estimates,
+ideal clocks on 3_place and propagated ones from the tree on. Slack is in ps, cells is the path's depth and span
+the Manhattan distance from start to end point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed (3_place)
+     - After the tree (4_cts)
+     - Global route (5_1_grt)
+     - Worst path at global route (cells, span)
+   * - credit check to the eight banks' read enable
+     - +116.0
+     - +104.8
+     - +104.8
+     - row_width[0] to bank[1]'s ren_in (115 um)
+   * - credit check to the credit counter
+     - +105.1
+     - +102.2
+     - +102.2
+     - tx_credits[2] to tx_credits[7] (1.7 um)
+   * - CRC
+     - +44.9
+     - +17.3
+     - +29.2
+     - queue_read_pointer[1] to header_crc[2] (13, 38 um)
+   * - unpacker header parse
+     - +18.7
+     - +4.1
+     - +33.0
+     - position[1] to beat_expected[1] (16, 29 um)
+   * - packer
+     - +83.6
+     - +54.0
+     - +54.0
+     - stage_flit_shift[1] to residue_words[477] (11, 23 um)
+   * - RX deskew
+     - +5.9
+     - +2.4
+     - +24.6
+     - slice 1's head_data[103] to slice 0's head_data[87] (14, 73 um)
+   * - input ports (fabric, AXI)
+     - +52.8
+     - +2.0
+     - +22.2
+     - fab_rx_ready to the unpacker's fab_rx_data[25] (7, 57 um)
+   * - output ports (TX)
+     - -34.8
+     - +71.4
+     - +71.4
+     - tx3_data[89] (3, 5 um)
+
+On 3_place the TX ports read -34.8 ps because the ideal strobe carries only the 50 ps that the SDC gives it before
+the tree; once the strobe chains are built they have +71.4 ps. Every other class is within 6 ps of zero or better
+at placement, so no class asked for an RTL change, and the credit check and read enable stay one cycle (review row
+R25) with over 100 ps to spare. The flow's own repair after the tree took setup from -35.4 to +2.4 ps with 5 cells
+resized (4 by Vt) and added 530 hold buffers; at global route it took -31.1 to +1.0 ps with 16 resized (12 by Vt)
+and added 123 hold buffers. Global route ended with no overflow (25.9% of the resources, 488,106 um of wire).
