@@ -98,7 +98,7 @@ test:
 	$(call CHAIN_RUN,$(TEST_CHAINS),test-chain-)
 
 # The README's picture of the routed block
-LAYOUT_IMAGE := $(CURDIR)/build/flow/reports/final/layout.png
+LAYOUT_IMAGE := $(FLOW_WORK)/reports/final/layout.png
 
 $(LAYOUT_IMAGE): $(FINAL_ODB) scripts/layout_image.tcl
 	@mkdir -p $(@D)

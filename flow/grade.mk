@@ -31,3 +31,9 @@ sdc-compare-fault: $(FLOW_RESULTS)/1_synth.odb
 	  grep -q '^FAIL sdc-compare: func: [1-9]' build/sdc-compare-fault.log \
 	    || { echo "sdc-compare-fault: the func comparison did not fail"; exit 1; }; \
 	  echo "sdc-compare-fault: the changed budget failed as it should"
+
+# The README's picture of the grade's routed block
+.PHONY: layout-9g6
+layout-9g6:
+	$(GRADE_MAKE) $(CURDIR)/build/flow-9g6/reports/final/layout.png
+	convert $(CURDIR)/build/flow-9g6/reports/final/layout.png -resize 500x -colors 64 doc/images/layout-9g6.png

@@ -126,3 +126,71 @@ at placement, so no class asked for an RTL change, and the credit check and read
 R25) with over 100 ps to spare. The flow's own repair after the tree took setup from -35.4 to +2.4 ps with 5 cells
 resized (4 by Vt) and added 530 hold buffers; at global route it took -31.1 to +1.0 ps with 16 resized (12 by Vt)
 and added 123 hold buffers. Global route ended with no overflow (25.9% of the resources, 488,106 um of wire).
+
+Route and repair
+----------------
+
+Detailed route took 17 minutes at 7 threads and ended with no violation. The Vt-swap repair after routing, the only
+repair stage that runs on the grade (review row R30), found no setup miss and one hold miss at FF (-1.2 ps), and
+made 5 swaps, 2 for hold and 3 to trim the strobe lag::
+
+    Before repair: worst setup slack, slow 6.83 ps; worst hold slack, fast -1.24 ps; 1 hold endpoint below 0
+    After repair:  worst setup slack, slow 6.83 ps; worst hold slack, fast  4.23 ps; strobe lag 42.5 to 46.8 ps
+
+ECO 1's gate patch did not run; nothing in the grade's flow calls it.
+
+Sign-off of the working build
+-----------------------------
+
+``make 9g6-signoff-run SIGNOFF_ARGS=--record`` on the working build of commit fddb32e::
+
+    SIGNOFF PASS vireo_d2d-9g6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R9), 941.176 ps
+     - Release 2.0, 833.333 ps
+   * - Setup, func at SS
+     - +27.2 ps
+     - +6.8 ps
+   * - Hold at FF
+     - +3.6 ps
+     - +4.2 ps
+   * - Port registers of core_clk from their mean (clocks check), SS / FF
+     - within 47.1 ps
+     - 27.1 / 29.2 ps, within 41.7 ps
+   * - Power at the workload
+     - 138.59 mW
+     - 156.24 mW (+12.7%)
+   * - Static IR drop
+     - 2.42%
+     - 2.72% (19.1 mV)
+   * - Standard cells routed
+     - 51,555
+     - 51,335
+   * - SLVT share
+     - 4.9%
+     - 6.2%
+   * - Hold buffers
+     - 1,537 (147.3 um2)
+     - 1,239 (121.1 um2), 697 of them on the fabric inputs
+
+The bench inside that run took +period_ns=0.833333 (its figures equal those above), so power and IR drop read the
+workload's activity at 1.2 GHz (review row R26). The IR drop of 2.72% is under the 3% limit, so the grid below the
+supply pins was not strengthened. The equivalence check passed against the grade's own synthesis (6 of 6 items):
+unlike ECO 1's patched netlist, the grade's final netlist comes from the same synthesis as its reference.
+
+``make 9g6-targets`` passed (0 failed), with the strobe 42.5 to 46.8 ps after the latest data bit at SS and 24.3 to
+29.7 ps at FF (a warning, as for release 1.1). Its port-register lines, measured from the mean of all of a clock's
+sinks, give up to 30.2 ps (SS) and 32.5 ps (FF) for the fabric registers and 21.0 and 15.5 ps for the TX output
+flops (review row R24). ``make 9g6-targets-fault`` caught all 37 cases, ``make 9g6-scan-sim`` shifted through
+16 chains (8,333 scan flops) and its fault run caught 3 faults, the reset simulation and its faults passed, and
+``make 9g6-hold-classes`` passed (1,239 buffers, 121.07 um2) with both of its faults caught.
+
+The ECO 1 tool row again
+------------------------
+
+With signoff 1.6d, ``signoff run signoff/vireo_d2d_eco1.toml --only equiv`` on release 1.2's database (R11's build)
+still leaves the same 83 registers undecided (5 of 6 items passed, 312 s), so the row stays in signoff/pending.

@@ -5,20 +5,21 @@ ASAP7 on OpenROAD-flow-scripts. It frames 512-bit flit beats from the chiplet fa
 SRAMs until the far die has credits, and sends them on 1, 2 or 4 TX slices of 128 wires, each with a forwarded
 strobe. In the other direction it captures two RX slices on their forwarded clocks, crosses them into core_clk
 through SRAM FIFOs, aligns the slices, checks the CRC and hands 256-bit beats back to the fabric. Credits ride in
-the frame headers. The core runs at 1.0625 GHz at the slow corner, with about 48,000 cells and 12 SRAM macros in an
-L-shaped outline around the fabric router's notch.
+the frame headers. It has about 48,000 cells and 12 SRAM macros in an L-shaped outline around the fabric router's
+notch, and comes in two speed grades on the same outline, pins and macros: 8.5 Gb/s a wire with core_clk at
+1.0625 GHz (releases 1.x) and 9.6 Gb/s with core_clk at 1.2 GHz (release 2.0), both at the slow corner.
 
-<img src="doc/images/layout.png" alt="Routed vireo_d2d: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300">
+<img src="doc/images/layout.png" alt="Routed vireo_d2d at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300"> <img src="doc/images/layout-9g6.png" alt="Routed vireo_d2d at 9.6 Gb/s, the same floorplan" width="300">
 
-The picture is the routed block of the signing run R9 without the supply mesh above M7, made by
-`make doc/images/layout.png`.
+The pictures are the routed block of the signing run R9 (8.5 Gb/s, left) and of the 9.6 Gb/s grade from the working
+build of commit fddb32e (right), without the supply mesh above M7, made by `make doc/images/layout.png` and
+`make layout-9g6`.
 
-The block is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
+Release 1.1 is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
 target checks, the scan shift simulation of the final netlist, the four-state reset simulation and the hold-buffer
 bounds passed in the same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.1 hands
-the block to chip integration with the views of run R9, whose hold repair takes a third of R7's buffers (section
-Release 1.1). Releases 1.0 and 1.0.1 carried the views of run R7.
+the block to chip integration with the views of run R9 (section Release 1.1).
 
 ECO 1 (release 1.2) lowers the return threshold to 4 rows and sets the ID to 0x56440101, as a 5-cell gate patch on
 release 1.1's routed database with every signal net routed again (section ECO 1). Every ECO target is met and every
@@ -26,35 +27,44 @@ check of its sign-off passes but one: the command's equivalence check leaves 83 
 own BDD proof settles and signoff/pending lists as a tool item. Release 1.2 therefore ends SIGNOFF OPEN and is **not
 signed off**.
 
+Release 2.0 is the 9.6 Gb/s grade: release 1.2's function implemented again from synthesis at 833.333 ps on release
+1.1's floorplan (section Release 2.0). Its own sign-off, signoff/vireo_d2d_9g6.toml, passed every check on the
+working build of commit fddb32e (`SIGNOFF PASS vireo_d2d-9g6: 29 passed`, record R12), and the signing run R13 is
+recorded in section Release 2.0.
+
 ## Targets and results
 
-Every figure below is from run R9 on commit 4b9501e, recorded in runs/signoff.csv, unless the row names another run.
-Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it by 10%).
+Release 1.1's figures are from run R9 on commit 4b9501e and release 2.0's from the working build of commit fddb32e
+(record R12), both recorded in runs/signoff.csv, unless the row names another run. Release 1.2's are in section
+ECO 1. Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it
+by 10%). Where the grades' targets differ, the 9.6 Gb/s one follows in brackets.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1, 8.5 Gb/s | Release 2.0, 9.6 Gb/s |
 |---|---|---|---|
-| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | R9 |
-| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | R9 |
-| TX latency, idle link with credits | at most 11 core cycles | 9 | R9 |
-| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed with the trees and repair | R9 |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | R9 |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | R9 |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | R9 |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | R9 |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | R9 |
-| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | R9 |
-| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | R9 |
-| SLVT share of cells | at most 32% | 4.9% | R9 |
-| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | R9 |
-| Utilization of the L at RTL freeze | 52% | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | R2, R9 |
-| Static IR drop per rail | at most 3% | 2.42% (16.9 mV) at 138.6 mW, an estimate | R9 |
-| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | R9 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | R9 |
-| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | R9 |
-| Coverage | 90% of lines and branches | 100% and 100% | R9 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | R9 |
-| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm², half of R7's | 1,537 (147.3 µm²): 1,318 HB4xp67 at the tree, 219 HB1xp67 at global route, none in the ECO | R9 |
-| Power at the workload (release 1.1's own bound) | at most R7's 139.53 mW | 138.59 mW | R9 |
+| core_clk period at SS | 941.176 ps (833.333 ps) | met | met |
+| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | 1032, bench at 0.833333 ns |
+| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | 2062 |
+| TX latency, idle link with credits | at most 11 core cycles | 9 | 9 |
+| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed | 48,057 after synthesis, 51,335 routed |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | met, worst +6.8 ps (func at SS) |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | met, worst +4.2 ps (at FF) |
+| Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met; core_clk's 1,307 port registers up to 27.1 ps from their mean at SS and 29.2 ps at FF (sign-off); up to 30.2 and 32.5 ps from the mean of all core_clk sinks (`make 9g6-targets`) |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | 328.0 ps and 58.7 ps |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | 293.5 ps and 2.8 ps, mean 1.6 ps from core_clk's |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | 154.4 and 192.6 ps; 15.0 and 17.9 ps |
+| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | 50.3 to 59.1 ps at SS, 28.7 to 36.7 ps at FF |
+| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | 42.5 to 46.8 ps at SS; 24.3 to 29.7 ps at FF |
+| SLVT share of cells | at most 32% | 4.9% | 6.2% |
+| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | 27,483 µm², the same outline |
+| Utilization of the L | 52% at RTL freeze | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | 55.2% routed |
+| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.6 mW, an estimate | 2.72% (19.1 mV) at 156.2 mW, an estimate |
+| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | met |
+| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | met |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | the same |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
+| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,537 (147.3 µm²) | 1,239 (121.1 µm²) |
+| Power at the workload | release 1.1: at most R7's 139.53 mW; release 2.0: recorded | 138.59 mW | 156.24 mW (+12.7%) |
 
 ## What is closed and what is open
 
@@ -64,7 +74,10 @@ testbench, coverage, the constraints for both modes, the flow to GDS with the pr
 chains ordered by clock leaf after the tree, hold repair with the kit's hold cells and an ECO stage on the routed
 database, the sign-off of run R9 with release 1.1's hold-buffer and power bounds, the hand-off views built from it
 with their read-back check and the comparison of the timing models with the flat block on every port, and the
-integration notes. signoff/pending holds one tool row, for ECO 1's equiv check.
+integration notes. signoff/pending holds one tool row, for ECO 1's equiv check, which was run again on release
+1.2's database with signoff 1.6d in this session and still leaves the same 83 registers undecided (record R12).
+For release 2.0: the constraints by grade, the grade's sources, bench and flow, and its sign-off on the working
+build (record R12).
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -114,11 +127,64 @@ Open:
   flow/scripts/strobe_measure.tcl's, and eco/eco1_probe.tcl's (database, route session, report) with
   eco/eco1_reroute.tcl's, by shape; each loads a different session.
 
+- Release 2.0's hand-off views and its signing run are recorded in section Release 2.0 once made; until `signoff
+  run --release` passes on the release commit, release 2.0 is not released.
+- The strobe lag at FF is 24 to 30 ps in release 2.0 as in release 1.1 (review row R12).
+- The target script's port-register spread is measured from the mean of all of a clock's sinks; sign-off's clocks
+  check measures it from the port registers' own mean, and only sign-off's figure is held to the 5% window.
+
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
 for the RX capture flops (R9), and R14's crossing check passes in the whole sign-off run. Of ECO 1's rows, R18, R20 and R22 pass in the ECO bench and `make eco1-cross`, R19 (amended) is met by route C
 with its targets, R21 by the frozen-layout check and the rtl check with equiv open as above, and R23 is not met
-(record R11).
+(record R11). Of the 9.6 Gb/s grade's rows, R24 is met by sign-off's clocks check (core_clk's port registers within
+29.2 ps of their mean against 41.7), R25 by the credit check's slack of over +100 ps at placement and after the
+tree with the path kept to one cycle, R26 by the bench at 0.833333 ns behind the power and IR figures, R27 by the
+locked limits and the integration notes' budget table, R28 by the latency of 9 cycles with no stage added, and R30
+by the grade's flow, which runs only the Vt-swap repair after routing (record R12); R29 needs no test.
+
+## Release 2.0 (9.6 Gb/s grade)
+
+The chiplet's second part runs the link at 9.6 Gb/s a wire, so core_clk is 1.2 GHz (833.333 ps) and cfg_clk and
+rx_clkN 600 MHz. Release 2.0 has release 1.2's function (the frozen RTL with ECO 1's patch) and the same outline,
+pins, pin order, macro places and supply pins, so the chiplet top takes either grade in the same place. It is a
+full implementation, not an ECO: its own synthesis, placement, trees, scan order, hold repair, routing and the
+post-route Vt-swap repair at 1.2 GHz. ECO 1's gate patch does not run, since its change is already in the sources.
+
+| Item | 8.5 Gb/s (releases 1.x) | 9.6 Gb/s (release 2.0) |
+|---|---|---|
+| core_clk and tx_fwd_clkN | 941.176 ps | 833.333 ps |
+| cfg_clk and rx_clkN | 1882.353 ps | 1666.667 ps |
+| Setup uncertainty | 28.2 / 56.5 ps | 25.0 / 50.0 ps |
+| Fabric, each way | 376 ps | 333 ps |
+| TX setup and hold against the strobe | 376 ps, 60 ps | 333 ps, 60 ps |
+| RX data after rx_clk, AXI each way | 150 to 850 ps, 1035 ps | unchanged |
+| Register file power for IR drop | 2.5 mW | 2.83 mW |
+
+How it is built:
+
+- constraints/vireo_d2d.sdc gives each grade's periods and budgets once. func.sdc and shift.sdc select the 8.5 Gb/s
+  grade, func_9g6.sdc and shift_9g6.sdc the 9.6 Gb/s one, and the flow takes the grade from VIREO_GRADE. Written
+  back by the timer, release 1.1's func and shift constraints equal those frozen at commit 0a36989 (`make
+  sdc-compare`, in CI, with a fault case that must differ).
+- `scripts/grade_sources.sh` copies ECO 1's patched sources to build/9g6 with a design description whose core_clk
+  is 0.833333 ns, so every bench run gets `+period_ns=0.833333` and the power and IR checks read 1.2 GHz activity.
+- `make 9g6-TARGET` runs any target for the grade: its flow in build/flow-9g6 (flow variant 9g6,
+  flow/config_9g6.mk), its checks under build/9g6, its sign-off with signoff/vireo_d2d_9g6.toml (name
+  vireo_d2d-9g6), whose frozen table starts from release 1.1's final database and keeps ports, pins, pin order and
+  outline.
+
+No RTL change was needed. At placement every path class but the TX ports, whose ideal strobe lacks its chains, was
+within 6 ps of zero or better, the credit check with the eight banks' read enable had +116 ps and kept its one
+cycle (review row R25), and the flow's own repair closed the rest with 5 cells resized after the tree and 16 after
+global route (record R12, table of path classes). The first placement stopped where repair had buffered two TX
+output chains; tx_output_place.tcl now removes such buffers before it places the chain at its pin.
+
+On the working build of commit fddb32e the grade ended `SIGNOFF PASS vireo_d2d-9g6: 29 passed` (not applicable:
+antenna, rebuilt, levels, faults, record), and its targets, scan shift, reset simulation and hold classes passed
+with their fault cases. Setup is +6.8 ps at SS, hold +4.2 ps at FF, power 156.24 mW (12.7% above release 1.1's,
+with the bench at 0.833333 ns), IR drop 2.72%, so the grid was left as it is. The fabric inputs took 697 hold
+buffers, against 1,025 in release 1.1; an earlier tap for their registers was not tried.
 
 ## ECO 1 (release 1.2)
 
@@ -272,11 +338,14 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: signoff's lock, design, bench, coverage and mutants checks; the flow through global placement; `signoff run --early` on the placed database; the unpacker reset proof, the floorplan and scan check, and the four-state reset simulation, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
+| `make test` | The CI test, in four chains side by side (logs in build/chains): signoff's lock, design, bench, coverage and mutants checks for release 1.1 and the 9.6 Gb/s grade; both grades' flows through global placement with `signoff run --early` on each placed database; the 8.5 Gb/s grade's constraints written back against the frozen ones (`make sdc-compare`); the unpacker reset proof, the floorplan and scan check, and the four-state reset simulations, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
 | `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; then the same for ECO 1 (`make eco1-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to the three GDS, in two chains side by side: release 1.1's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases, then the same for ECO 1 (`make eco1-signoff`); and release 2.0's flow and the same parts for it (`make 9g6-signoff-grade`). `SIGNOFF_ARGS=--record` records the figures |
+| `make 9g6-TARGET` | Any target for the 9.6 Gb/s grade (release 2.0): `make 9g6-gds`, `9g6-signoff-run`, `9g6-targets`, `9g6-views`, `9g6-views-compare` and so on, in build/flow-9g6 and build/9g6 |
+| `make sdc-compare`, `make sdc-compare-fault` | The 8.5 Gb/s grade's func and shift constraints, written back by the timer, against those frozen at commit 0a36989, and a changed budget that must differ |
+| `make path-classes` | The worst setup path of each class at SS with its depth and span (`CLASS_STAGE=4_cts` and so on for later stages) |
 | `make eco1-sources`, `make eco1-bench`, `make eco1-cross`, `make eco1-baseline` | ECO 1's patched copy in build/eco1; its bench through signoff; each bench on the other RTL, which must fail; release 1.1's figures from the ECO bench |
 | `make eco1-gds`, `make eco1-signoff`, `make eco1-paths`, `make eco1-views` | ECO 1's gate patch on release 1.1's final database (flow variant eco1), the re-route of its signal nets (`make eco1-route`, in build/eco1/route) and the Vt-swap repair, to GDS; its sign-off parts; the changed paths' slack on both databases; its hand-off views in build/views-eco1 |
 | `make eco1-equiv-standin`, `make eco1-equiv-standin-fault` | The BDD proof of the registers that the command's equiv check leaves undecided, and its fault case |
@@ -301,10 +370,10 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | tb/ | the testbench, the far-die model, the reference model, the reset and scan simulation benches |
 | formal/ | the harness of the unpacker reset proof |
 | model/ | Murphi models of the credit protocol |
-| constraints/ | the SDC for the flow and for each mode |
-| flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks, clock structure included |
+| constraints/ | the SDC for the flow with each grade's periods and budgets, and the mode files of each grade |
+| flow/ | the OpenROAD-flow-scripts configuration of each grade and the project's Tcl hooks, clock structure included |
 | eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage, the route session and re-route, the equivalence stand-in |
-| signoff/ | the sign-off configurations of release 1.1 and ECO 1, their shared settings, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of release 1.1, ECO 1 and the 9.6 Gb/s grade, their shared settings, the locked limits of both grades and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, the recorded sign-off figures and a record of each run that decided something |
