@@ -194,3 +194,21 @@ The ECO 1 tool row again
 
 With signoff 1.6d, ``signoff run signoff/vireo_d2d_eco1.toml --only equiv`` on release 1.2's database (R11's build)
 still leaves the same 83 registers undecided (5 of 6 items passed, 312 s), so the row stays in signoff/pending.
+
+Views of the working build
+--------------------------
+
+``make 9g6-views VIEW_THREADS=2`` wrote the grade's views into build/9g6/views from the working build's final
+database, each corner's steps in sessions of their own, and read every one back (16 read checks ok). ``make
+9g6-views-compare`` then timed the models in a wrapper with each corner's func hand-off SDC against the flat block::
+
+    MODEL SS ok 4948 values over 9 port classes, no credit above 1 ps
+    MODEL TT ok 4948 values over 9 port classes, no credit above 1 ps
+    MODEL FF ok 4948 values over 9 port classes, no credit above 1 ps
+
+As for release 1.1, only two classes read pessimistic: TX setup and hold by 23.1 to 37.0 ps at SS, 19.9 to 29.2 at
+TT and FF (the reconvergence credit that separate strobe and data arcs cannot carry), and scan_out setup by 78 to
+294 ps (its func bound leaves the clock tree out, the model's arc does not).
+
+``make 9g6-views-compare-fault`` (fab_rx_data[0]'s early tables 5 ps late) failed the SS comparison on that pin's hold
+and early arrival, and ``make 9g6-views-read-fault`` caught its 7 broken copies.
