@@ -71,8 +71,8 @@ define PART_LOOP
 	[ $$failed -eq 0 ]
 endef
 
-# Runs the chains named in $(1) side by side (make test-chain-NAME each), prints their logs in order and sums their
-# counts; a chain whose log ends without its count counts as one failed part.
+# Runs the chains named in $(1) side by side (make $(2)NAME each), prints their logs in order and sums their last
+# counts; a chain whose log holds no count counts as one failed part.
 define CHAIN_RUN
 	@mkdir -p build/chains; \
 	for chain in $(1); do rm -f build/chains/$$chain.log; done; \
@@ -80,12 +80,13 @@ define CHAIN_RUN
 	passed=0; failed=0; \
 	for chain in $(1); do \
 	  echo "=== chain $$chain"; cat build/chains/$$chain.log; \
-	  count=$$(tail -1 build/chains/$$chain.log); \
-	  if echo "$$count" | grep -qE '^[0-9]+ passed, [0-9]+ failed$$'; then \
+	  count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' build/chains/$$chain.log | tail -1); \
+	  if [ -n "$$count" ]; then \
 	    passed=$$((passed + $$(echo $$count | cut -d' ' -f1))); failed=$$((failed + $$(echo $$count | cut -d' ' -f3))); \
 	  else echo "FAILED: chain $$chain ended without its count"; failed=$$((failed + 1)); fi; \
 	done; \
-	for chain in $(1); do echo "chain $$chain: $$(tail -1 build/chains/$$chain.log)"; done; \
+	for chain in $(1); do \
+	  echo "chain $$chain: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' build/chains/$$chain.log | tail -1)"; done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef

@@ -568,7 +568,7 @@ Pin timing at 9.6 Gb/s
 The grade has its own placement, clock trees and routing, so its table is measured on its own routed database with
 the grade's budgets (333 ps of TX setup, 60 ps of hold, RX data 150 to 850 ps after an rx_clk edge of 1666.667 ps).
 The table below comes from the grade's working build of commit fddb32e (record R12), whose database the signing run
-R13 builds again. At SS the strobe comes 42.5 to 46.8 ps after the latest data bit, and at FF 24.3 to 29.7 ps. The TX
+R13 built again stage for stage. At SS the strobe comes 42.5 to 46.8 ps after the latest data bit, and at FF 24.3 to 29.7 ps. The TX
 setup margins are 4 to 8 ps below the 8.5 Gb/s grade's. Half a period is 53.9 ps shorter, and the smaller setup
 budget (43 ps) and uncertainty (3.2 ps) give 46.2 ps of it back. The RX hold margins are of the same size at both
 grades.

@@ -376,3 +376,35 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,510
      - R11-eco1-routes.rst
+   * - R12 placement
+     - ad8575e (working build, 4 threads)
+     - 9.6 Gb/s grade placed at 833.333 ps, ideal clocks; every class but the TX ports within 6 ps of zero or better
+     - -34.8 (TX ports before the strobe chains), +5.9 inside
+     - -1,560.7
+     - not repaired
+     - 0
+     - \-
+     - \-
+     - R12-9g6-grade.rst
+   * - R12
+     - fddb32e (working build, 4 and 7 threads)
+     - 9.6 Gb/s grade to GDS: SIGNOFF PASS vireo_d2d-9g6 (29 passed); targets, scan shift, reset and hold classes
+       pass; views compared at SS, TT and FF
+     - +6.8
+     - \-
+     - +4.2 at FF
+     - 0
+     - 0
+     - 7,482.9
+     - R12-9g6-grade.rst
+   * - R13
+     - fddb32e (clean checkout, empty build)
+     - make signoff --record: release 1.1 SIGNOFF PASS (28 passed, figures as R9); ECO 1 SIGNOFF OPEN (28 passed,
+       equiv open on its tool row); 9.6 Gb/s grade SIGNOFF PASS (29 passed, figures as R12); 31 of 32 parts passed
+     - +27.2 / +10.5 / +6.8
+     - \-
+     - +3.6 / +3.9 / +4.2 at FF
+     - 0
+     - 0
+     - 7,482.9 (grade)
+     - R13-signing-run.rst

@@ -15,6 +15,26 @@ vireo_d2d,setup_slack_ns,0.027156
 vireo_d2d,synth_cells,47757
 vireo_d2d,timed_endpoints,45378
 vireo_d2d,wire_length_um,390268
+vireo_d2d-9g6,bench_far_limit12_width1_rx_cycles_per_1000_beats,6754
+vireo_d2d-9g6,bench_far_limit12_width2_rx_cycles_per_1000_beats,2605
+vireo_d2d-9g6,bench_far_limit16_width1_rx_cycles_per_1000_beats,4528
+vireo_d2d-9g6,bench_far_limit16_width2_rx_cycles_per_1000_beats,2064
+vireo_d2d-9g6,bench_rx_cycles_per_1000_beats,2062
+vireo_d2d-9g6,bench_tx_cycles_per_1000_beats,1032
+vireo_d2d-9g6,bench_tx_latency_cycles,9
+vireo_d2d-9g6,cell_area_um2,7482.94
+vireo_d2d-9g6,core_area_um2,26761.9
+vireo_d2d-9g6,die_area_um2,27483.3
+vireo_d2d-9g6,excepted_endpoints,901
+vireo_d2d-9g6,exceptions,10
+vireo_d2d-9g6,hold_slack_ns,0.004234
+vireo_d2d-9g6,max_delays_ns,5.66667
+vireo_d2d-9g6,period_ns,0.833333
+vireo_d2d-9g6,power_mw,156.237
+vireo_d2d-9g6,setup_slack_ns,0.006832
+vireo_d2d-9g6,synth_cells,48057
+vireo_d2d-9g6,timed_endpoints,45378
+vireo_d2d-9g6,wire_length_um,396468
 vireo_d2d-eco1,bench_far_limit12_width1_rx_cycles_per_1000_beats,6754
 vireo_d2d-eco1,bench_far_limit12_width2_rx_cycles_per_1000_beats,2611
 vireo_d2d-eco1,bench_far_limit16_width1_rx_cycles_per_1000_beats,4530

@@ -12,8 +12,8 @@ notch, and comes in two speed grades on the same outline, pins and macros: 8.5 G
 <img src="doc/images/layout.png" alt="Routed vireo_d2d at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300"> <img src="doc/images/layout-9g6.png" alt="Routed vireo_d2d at 9.6 Gb/s, the same floorplan" width="300">
 
 The pictures are the routed block of the signing run R9 (8.5 Gb/s, left) and of the 9.6 Gb/s grade from the working
-build of commit fddb32e (right), without the supply mesh above M7, made by `make doc/images/layout.png` and
-`make layout-9g6`.
+build of commit fddb32e (right, the same database as the signing run R13), without the supply mesh above M7, made by
+`make doc/images/layout.png` and `make layout-9g6`.
 
 Release 1.1 is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
@@ -28,14 +28,16 @@ own BDD proof settles and signoff/pending lists as a tool item. Release 1.2 ther
 signed off**.
 
 Release 2.0 is the 9.6 Gb/s grade: release 1.2's function implemented again from synthesis at 833.333 ps on release
-1.1's floorplan (section Release 2.0). Its own sign-off, signoff/vireo_d2d_9g6.toml, passed every check on the
-working build of commit fddb32e (`SIGNOFF PASS vireo_d2d-9g6: 29 passed`, record R12), and the signing run R13 is
-recorded in section Release 2.0.
+1.1's floorplan (section Release 2.0). It is **signed off**: one `make signoff` from a clean checkout of commit
+fddb32e (run R13) built all three databases and ended `SIGNOFF PASS vireo_d2d-9g6: 29 passed`, with every project
+script of the grade passing with its fault cases, release 1.1 passing again with R9's figures and release 1.2 open
+on its tool row alone.
 
 ## Targets and results
 
-Release 1.1's figures are from run R9 on commit 4b9501e and release 2.0's from the working build of commit fddb32e
-(record R12), both recorded in runs/signoff.csv, unless the row names another run. Release 1.2's are in section
+Release 1.1's figures are from run R9 on commit 4b9501e and release 2.0's from the signing run R13 on commit fddb32e
+(equal to those of the working build in record R12), both recorded in runs/signoff.csv, unless the row names another
+run. Release 1.2's are in section
 ECO 1. Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it
 by 10%). Where the grades' targets differ, the 9.6 Gb/s one follows in brackets.
 
@@ -127,8 +129,6 @@ Open:
   flow/scripts/strobe_measure.tcl's, and eco/eco1_probe.tcl's (database, route session, report) with
   eco/eco1_reroute.tcl's, by shape; each loads a different session.
 
-- Release 2.0's hand-off views and its signing run are recorded in section Release 2.0 once made; until `signoff
-  run --release` passes on the release commit, release 2.0 is not released.
 - The strobe lag at FF is 24 to 30 ps in release 2.0 as in release 1.1 (review row R12).
 - The target script's port-register spread is measured from the mean of all of a clock's sinks; sign-off's clocks
   check measures it from the port registers' own mean, and only sign-off's figure is held to the 5% window.
@@ -180,11 +180,23 @@ cycle (review row R25), and the flow's own repair closed the rest with 5 cells r
 global route (record R12, table of path classes). The first placement stopped where repair had buffered two TX
 output chains; tx_output_place.tcl now removes such buffers before it places the chain at its pin.
 
-On the working build of commit fddb32e the grade ended `SIGNOFF PASS vireo_d2d-9g6: 29 passed` (not applicable:
-antenna, rebuilt, levels, faults, record), and its targets, scan shift, reset simulation and hold classes passed
-with their fault cases. Setup is +6.8 ps at SS, hold +4.2 ps at FF, power 156.24 mW (12.7% above release 1.1's,
-with the bench at 0.833333 ns), IR drop 2.72%, so the grid was left as it is. The fabric inputs took 697 hold
-buffers, against 1,025 in release 1.1; an earlier tap for their registers was not tried.
+The signing run R13 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit fddb32e with an empty
+build, 101 minutes) ended `SIGNOFF PASS vireo_d2d-9g6: 29 passed` (not applicable: antenna, rebuilt, levels,
+faults, record), and the grade's targets, scan shift, reset simulation and hold classes passed with their fault
+cases. Release 1.1 passed again with R9's figures and release 1.2 ended OPEN on its tool row alone, as in R11: 31 of
+the run's 32 parts passed, the one failure being ECO 1's sign-off run. The summary line that the run printed,
+`9 passed, 1 failed`, under-counted the first chain; the chain runner is fixed and record R13 gives the counts from
+the chain logs. The grade's database equals that of the working build (record R12) stage by stage. Setup is +6.8
+ps at SS, hold +4.2 ps at FF, power 156.24 mW (12.7% above release 1.1's, with the bench at 0.833333 ns), IR drop
+2.72%, so the grid was left as it is. The fabric inputs took 697 hold buffers, against 1,025 in release 1.1; an
+earlier tap for their registers was not tried.
+
+Release 2.0 hands over its own views, built by `make 9g6-views` on R13's build into build/9g6/views: the layout,
+the abstract, late and early models at SS, TT and FF, netlist, SPEF and hand-off SDCs for func and shift at each
+corner, whose title names the grade. Their comparison with the flat block passed at SS, TT and FF (4,948 values each,
+no credit above 1 ps), with the same pessimism on TX setup and hold (20 to 37 ps) and on scan_out as release 1.1's.
+The grade's pin timing table is in the interface document, section Pin timing at 9.6 Gb/s, and the integration
+notes give each grade's budgets and views.
 
 ## ECO 1 (release 1.2)
 
