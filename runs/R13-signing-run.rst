@@ -64,3 +64,13 @@ run, read every view back and compared the models with the flat block::
 
 Their hand-off SDCs and late models at SS and FF equal those of the working build's views in record R12, line for
 line apart from the models' dates.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 8c33f62, which records R13's figures. On a clean checkout of it reading R13's build::
+
+    signoff run signoff/vireo_d2d_9g6.toml --release   SIGNOFF PASS vireo_d2d-9g6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff run signoff/vireo_d2d.toml --release       SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's record check passed with 22 of 22 figures within the record.

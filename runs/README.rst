@@ -408,3 +408,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,482.9 (grade)
      - R13-signing-run.rst
+   * - R13 release 2.0
+     - 8c33f62 (clean checkout, R13's build)
+     - signoff run --release: vireo_d2d-9g6 SIGNOFF PASS (30 passed); vireo_d2d SIGNOFF PASS (29 passed)
+     - +6.8 (grade)
+     - \-
+     - +4.2 at FF
+     - 0
+     - 0
+     - 7,482.9
+     - R13-signing-run.rst

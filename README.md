@@ -191,6 +191,10 @@ ps at SS, hold +4.2 ps at FF, power 156.24 mW (12.7% above release 1.1's, with t
 2.72%, so the grid was left as it is. The fabric inputs took 697 hold buffers, against 1,025 in release 1.1; an
 earlier tap for their registers was not tried.
 
+Release 2.0 is commit 8c33f62, which records R13's figures. On a clean checkout of it reading R13's build, `signoff
+run signoff/vireo_d2d_9g6.toml --release` ended `SIGNOFF PASS vireo_d2d-9g6: 30 passed` (record 22 of 22), and
+release 1.1's configuration passed its release run too (29 passed).
+
 Release 2.0 hands over its own views, built by `make 9g6-views` on R13's build into build/9g6/views: the layout,
 the abstract, late and early models at SS, TT and FF, netlist, SPEF and hand-off SDCs for func and shift at each
 corner, whose title names the grade. Their comparison with the flat block passed at SS, TT and FF (4,948 values each,
