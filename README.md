@@ -77,9 +77,9 @@ chains ordered by clock leaf after the tree, hold repair with the kit's hold cel
 database, the sign-off of run R9 with release 1.1's hold-buffer and power bounds, the hand-off views built from it
 with their read-back check and the comparison of the timing models with the flat block on every port, and the
 integration notes. signoff/pending holds one tool row, for ECO 1's equiv check, which was run again on release
-1.2's database with signoff 1.6d in this session and still leaves the same 83 registers undecided (record R12).
-For release 2.0: the constraints by grade, the grade's sources, bench and flow, and its sign-off on the working
-build (record R12).
+1.2's database with signoff 1.6d and still leaves the same 83 registers undecided (record R12). For release 2.0:
+the constraints by grade, the grade's sources, bench and flow, its sign-off in the signing run R13 and its release
+run, and its views with their comparison (records R12 and R13).
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
