@@ -74,3 +74,16 @@ Release 2.0 is commit 8c33f62, which records R13's figures. On a clean checkout 
     signoff run signoff/vireo_d2d.toml --release       SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The grade's record check passed with 22 of 22 figures within the record.
+
+Second signing run on the release commit (R14)
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of the release commit 8c33f62 with an empty build, from
+18:31 to 20:05 (94 minutes), with the fixed chain runner. It gave the same three verdicts, every recorded figure
+equal to R13's (runs/signoff.csv unchanged) and the same grade netlist, and its summary now counts both chains::
+
+    chain releases-1: 22 passed, 1 failed
+    chain release-2: 9 passed, 0 failed
+    31 passed, 1 failed
+
+The one failure is ECO 1's sign-off run, OPEN on its tool row.

@@ -418,3 +418,14 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,482.9
      - R13-signing-run.rst
+   * - R14
+     - 8c33f62 (clean checkout, empty build)
+     - make signoff --record on the release commit: the same verdicts and figures as R13; 31 of 32 parts passed,
+       the summary counting both chains
+     - +27.2 / +10.5 / +6.8
+     - \-
+     - +3.6 / +3.9 / +4.2 at FF
+     - 0
+     - 0
+     - 7,482.9 (grade)
+     - R13-signing-run.rst
