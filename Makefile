@@ -6,9 +6,14 @@ SHELL := /bin/bash
 CONFIG  := signoff/vireo_d2d.toml
 THREADS ?= 4
 
-# Speed grade: 8g5 for releases 1.x, 9g6 for release 2.0 (make 9g6-TARGET, see flow/grade.mk)
+# Speed grade: 8g5 for releases 1.x, 9g6 for release 2.0 (make 9g6-TARGET, see flow/grade.mk). OUTLINE=south at the
+# 9.6 Gb/s grade is derivative S, release 2.1 (make s-TARGET, see flow/s.mk).
 GRADE ?= 8g5
-ifeq ($(GRADE),9g6)
+OUTLINE ?= east
+ifeq ($(OUTLINE),south)
+CONFIG  := signoff/vireo_d2d_s.toml
+TARGETS_WORK := $(CURDIR)/build/s/targets
+else ifeq ($(GRADE),9g6)
 CONFIG  := signoff/vireo_d2d_9g6.toml
 TARGETS_WORK := $(CURDIR)/build/9g6/targets
 endif
@@ -20,6 +25,7 @@ include model/model.mk
 include scripts/targets/targets.mk
 include eco/eco1.mk
 include flow/grade.mk
+include flow/s.mk
 
 .PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes hold-classes-fault
 
@@ -42,7 +48,7 @@ help:
 	@echo "make reset-sim  four-state reset simulation of the RTL in Icarus"
 
 # Function checks: the bench, then mutants once it passes. The grade's bench runs at its core_clk period.
-GRADE_SUFFIX := $(if $(filter 9g6,$(GRADE)),-9g6)
+GRADE_SUFFIX := $(patsubst vireo_d2d%,%,$(PART_NAME))
 test-function: $(FLOW_SOURCES)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function$(GRADE_SUFFIX)
 
@@ -53,9 +59,10 @@ test-flow: gpl
 # CI runs four chains side by side, each in the background with its own log; every part of a chain runs even when
 # an earlier one fails. The chains share no build folder: the flow chain builds release 1.1's placement, the grade
 # chain release 2.0's, and the function and ECO chains only read sources. The last line counts every part.
-TEST_CHAINS := flow grade function eco1
+TEST_CHAINS := flow grade s function eco1
 TEST_CHAIN_flow     := test-flow check-floorplan check-floorplan-fault sdc-compare sdc-compare-fault
 TEST_CHAIN_grade    := 9g6-test-flow
+TEST_CHAIN_s        := s-lock s-test-flow s-check-floorplan s-check-floorplan-fault
 TEST_CHAIN_function := test-function 9g6-test-function unpacker-proof unpacker-proof-fault reset-sim reset-sim-fault \
   9g6-reset-sim
 TEST_CHAIN_eco1     := eco1-bench eco1-cross eco1-baseline eco1-reset-sim
@@ -114,8 +121,8 @@ doc/images/layout.png: $(LAYOUT_IMAGE)
 # The command judges the routed design in both modes at every corner. The project's own checks then measure the
 # targets that it leaves out, and the scan chains of the final netlist. Every part runs, and the last line counts.
 # SIGNOFF_ARGS passes flags to the command, such as --record for the signing run.
-SIGNOFF_OUT := build/signoff/$(if $(filter 9g6,$(GRADE)),vireo_d2d-9g6,vireo_d2d)
-SIGNOFF_LOG := $(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/signoff.log,build/signoff.log)
+SIGNOFF_OUT := build/signoff/$(PART_NAME)
+SIGNOFF_LOG := $(PART_DIR)/signoff.log
 SIGNOFF_ARGS ?=
 # Runs that record write runs/signoff.csv, so two of them never run at once
 SIGNOFF_LOCK = $(if $(filter --record,$(SIGNOFF_ARGS)),flock $(CURDIR)/build/record.lock)
@@ -129,7 +136,7 @@ signoff-run: $(FINAL_GDS)
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) && [ $$status -eq 0 ]
 
 # Hold buffers by class, in the final database and those that global route added to the tree's
-HOLD_CLASSES := $(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/hold-classes,build/hold-classes)
+HOLD_CLASSES := $(PART_DIR)/hold-classes
 
 # The final count is held to release 1.1's bounds, half of run R7's 4,626 buffers and 337.2 um2.
 HOLD_MAX_BUFFERS := 2313
@@ -170,11 +177,12 @@ define SIGNOFF_LOOP
 	[ $$failed -eq 0 ]
 endef
 
-# The whole sign-off runs two chains side by side, each with its own log in build/chains: releases 1.1 and 1.2
-# (release 1.1's flow, then its checks and ECO 1's) and release 2.0 (the grade's flow, then its checks). The grade's
-# checks wait for release 1.1's final database, which its frozen table starts from. A chain whose GDS fails counts
-# one failed part. Late stages run on 8 and 7 threads.
-.PHONY: signoff-chain-releases-1 signoff-chain-release-2 signoff-8g5
+# The whole sign-off runs three chains side by side, each with its own log in build/chains: releases 1.1 and 1.2
+# (release 1.1's flow, then its checks and ECO 1's), release 2.0 (the grade's flow, then its checks) and release 2.1
+# (derivative S's flow, then its checks). Each chain's checks wait for the final database that its frozen table
+# starts from: release 2.0's for release 1.1's, S's for release 2.0's. A chain whose GDS fails counts one failed part.
+# Late stages run on 8, 7 and 8 threads.
+.PHONY: signoff-chain-releases-1 signoff-chain-release-2 signoff-chain-release-2-1 signoff-8g5
 signoff-8g5:
 	$(call SIGNOFF_LOOP,$(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS))
 
@@ -185,10 +193,17 @@ signoff-chain-releases-1:
 	@$(MAKE) --no-print-directory signoff-8g5
 
 signoff-chain-release-2:
-	@$(GRADE_MAKE) gds || { echo "FAILED: make 9g6-gds"; echo "0 passed, 1 failed"; exit 1; }
+	@rm -f build/chains/gds-9g6.status
+	@$(GRADE_MAKE) gds; status=$$?; echo $$status > build/chains/gds-9g6.status; \
+	  if [ $$status -ne 0 ]; then echo "FAILED: make 9g6-gds"; echo "0 passed, 1 failed"; exit 1; fi
 	@until [ -s build/chains/gds-8g5.status ]; do sleep 30; done
 	@$(GRADE_MAKE) signoff-grade
 
+signoff-chain-release-2-1:
+	@$(S_MAKE) gds || { echo "FAILED: make s-gds"; echo "0 passed, 1 failed"; exit 1; }
+	@until [ -s build/chains/gds-9g6.status ]; do sleep 30; done
+	@$(S_MAKE) signoff-s
+
 signoff:
-	@mkdir -p build/chains; rm -f build/chains/gds-8g5.status
-	$(call CHAIN_RUN,releases-1 release-2,signoff-chain-)
+	@mkdir -p build/chains; rm -f build/chains/gds-8g5.status build/chains/gds-9g6.status
+	$(call CHAIN_RUN,releases-1 release-2 release-2-1,signoff-chain-)

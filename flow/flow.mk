@@ -1,12 +1,16 @@
 # Flow from RTL through placement on OpenROAD-flow-scripts
 
-# Speed grade
+# Speed grade and outline
 # GRADE=8g5 (the default) builds releases 1.x at 8.5 Gb/s a wire, GRADE=9g6 release 2.0 at 9.6 Gb/s, each in a build
-# folder and flow variant of its own. The constraints take the grade from VIREO_GRADE.
+# folder and flow variant of its own. The constraints take the grade from VIREO_GRADE. OUTLINE=south with GRADE=9g6
+# builds derivative S (release 2.1), the south-edge link, in a third (flow/s.mk).
 GRADE ?= 8g5
+OUTLINE ?= east
 export VIREO_GRADE := $(GRADE)
 GRADE_DIR := build/9g6
 GRADE_DESIGN := $(GRADE_DIR)/design.json
+S_DIR := build/s
+S_DESIGN := $(S_DIR)/design.json
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_SCRIPTS := $(CURDIR)/flow/scripts
@@ -15,7 +19,23 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps
 # The RTL list is design.json's, the one that sign-off reads. The grade's is the same list in its copy of the
 # sources, which grade-sources writes before synthesis reads it.
 FLOW_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(GRADE),8g5)
+ifeq ($(OUTLINE),south)
+ifneq ($(GRADE),9g6)
+$(error derivative S is built at the 9.6 Gb/s grade alone: GRADE=9g6 OUTLINE=south)
+endif
+FLOW_VARIANT := s
+FLOW_WORK    ?= $(CURDIR)/build/flow-s
+FLOW_CONFIG  := $(CURDIR)/flow/config_s.mk
+FLOW_CONFIG_FILES := $(CURDIR)/flow/config.mk $(CURDIR)/flow/config_9g6.mk $(FLOW_CONFIG)
+FLOW_RTL     ?= $(addprefix $(CURDIR)/$(S_DIR)/eco1/src/,$(FLOW_RTL_LIST))
+FLOW_SOURCES := s-sources
+FLOW_THREADS := 4
+FLOW_LATE_THREADS := 8
+PART_NAME := vireo_d2d-s
+PART_DIR  := $(S_DIR)
+else ifneq ($(OUTLINE),east)
+$(error OUTLINE is '$(OUTLINE)'; the outlines are east and south)
+else ifeq ($(GRADE),8g5)
 FLOW_VARIANT := base
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_CONFIG  := $(CURDIR)/flow/config.mk
@@ -25,6 +45,8 @@ FLOW_SOURCES :=
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 4
 FLOW_LATE_THREADS := 8
+PART_NAME := vireo_d2d
+PART_DIR  := build
 else ifeq ($(GRADE),9g6)
 FLOW_VARIANT := 9g6
 FLOW_WORK    ?= $(CURDIR)/build/flow-9g6
@@ -35,6 +57,8 @@ FLOW_SOURCES := grade-sources
 # Beside the 8.5 Gb/s grade's flow, the two late stages share the 15 cores.
 FLOW_THREADS := 4
 FLOW_LATE_THREADS := 7
+PART_NAME := vireo_d2d-9g6
+PART_DIR  := $(GRADE_DIR)
 else
 $(error GRADE is '$(GRADE)'; the grades are 8g5 and 9g6)
 endif
@@ -109,8 +133,14 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,footprint.tcl pins.tcl macro_pla
                    pdn.tcl scan_swap.tcl netlist_trace.tcl parasitics.tcl)
 PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl parasitics.tcl \
                    supply_connect.tcl tx_output_place.tcl)
+# Derivative S's own geometry scripts (flow/config_s.mk), some of which read the shared ones
+ifeq ($(FLOW_VARIANT),s)
+FLOORPLAN_INPUTS += $(addprefix $(FLOW_SCRIPTS)/,footprint_s.tcl pins_s.tcl macro_place_s.tcl)
+PLACE_INPUTS     += $(FLOW_SCRIPTS)/tx_output_place_s.tcl
+CTS_INPUTS_S     := $(FLOW_SCRIPTS)/clock_plan_s.tcl
+endif
 CTS_INPUTS       = $(FLOW_CONFIG_FILES) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
-                   strobe_measure.tcl netlist_trace.tcl parasitics.tcl scan_order.tcl hold_cells.tcl)
+                   strobe_measure.tcl netlist_trace.tcl parasitics.tcl scan_order.tcl hold_cells.tcl) $(CTS_INPUTS_S)
 ROUTE_INPUTS     = $(FLOW_CONFIG_FILES) $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl supply_connect.tcl route_margins.tcl \
                    hold_cells.tcl)
 ECO_INPUTS       = $(FLOW_CONFIG_FILES) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_apply.tcl strobe_measure.tcl \
@@ -214,7 +244,7 @@ flow-clean:
 # tests/cases break copies of the dump, and each one must fail the rule that it names.
 FLOORPLAN_CHECK_ODB ?= $(PLACE_ODB)
 FLOORPLAN_FACTS     = $(FLOW_WORK)/check/floorplan.facts
-FLOORPLAN_FAULTS    = $(CURDIR)/tests/cases/floorplan_faults.txt
+FLOORPLAN_FAULTS    = $(CURDIR)/tests/cases/floorplan_faults$(if $(filter s,$(FLOW_VARIANT)),_s).txt
 
 $(FLOORPLAN_FACTS): $(FLOORPLAN_CHECK_ODB) $(CURDIR)/scripts/check_floorplan.tcl
 	@mkdir -p $(dir $@)
@@ -260,7 +290,7 @@ unit-cells:
 # a session of its own (scripts/corner_views.sh). Every view is then read back, and the models are timed against the
 # flat block on every port (views-compare); a view that fails stops the rule. The faults in tests/cases break copies
 # of the views, and each one must fail its check.
-VIEW_DIR = $(CURDIR)/$(if $(filter 9g6,$(GRADE)),$(GRADE_DIR)/views,build/views)
+VIEW_DIR = $(CURDIR)/$(PART_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := 4

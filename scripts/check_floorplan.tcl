@@ -2,9 +2,16 @@
 # Run in openroad, it dumps the facts of CHECK_ODB to CHECK_FACTS, and run in tclsh with FACTS and CONFIG,
 # it checks a dump. The dump is plain text, so that a broken copy can show each rule failing, and a
 # missing fact fails its rule.
+# The notch's corner in the settings selects the outline's rules: northwest for the east-edge block (releases 1.x
+# and 2.0), northeast for derivative S, whose PHY strip is on the south edge.
 
 # Macros abut an edge or keep this gap, because shorter rows beside them get no tap.
 set minimum_gap 14.0
+# Derivative S's face-to-face staging pairs share channels of about 6.1 um (specification, Derivative S). Each row
+# segment in such a channel still gets its taps, so S holds a channel between macros or edges to 6 um, and keeps
+# every macro the full gap from the notch, whose fabric TX pins need their escape and a strip of input registers.
+# Gaps above and below a macro leave whole rows and are not held.
+set channel_minimum_s 6.0
 
 # The outline is sized for 52% of the L with the synthesized netlist, and placement keeps room for the
 # clock tree, hold buffers and routing below 70%.
@@ -304,7 +311,7 @@ proc dump_facts { } {
 # Check
 
 proc check_facts { facts_file config } {
-  global minimum_gap utilization_tolerance utilization_ceiling
+  global minimum_gap channel_minimum_s utilization_tolerance utilization_ceiling
   set settings [read_settings $config]
   set facts {}
   set file [open $facts_file]
@@ -356,8 +363,17 @@ proc check_facts { facts_file config } {
     set same [expr { $same && $value ne "" && $setting ne "" && abs($value - $setting) < 0.001 }]
   }
   result outline $same "die is $die, set to [dict get $settings DIE_AREA]"
-  set notch_in_core [list $core_x1 [expr { $notch_y1 - $margin_y }] [expr { $notch_x2 + $margin_x }] $core_y2]
-  result outline [expr { $notch_x1 == $die_x1 && $notch_y2 == $die_y2 }] "the notch is in the northwest corner of the die"
+  if { $notch_x1 == $die_x1 && $notch_y2 == $die_y2 } {
+    set corner northwest
+    set notch_in_core [list $core_x1 [expr { $notch_y1 - $margin_y }] [expr { $notch_x2 + $margin_x }] $core_y2]
+  } elseif { $notch_x2 == $die_x2 && $notch_y2 == $die_y2 } {
+    set corner northeast
+    set notch_in_core [list [expr { $notch_x1 - $margin_x }] [expr { $notch_y1 - $margin_y }] $core_x2 $core_y2]
+  } else {
+    result outline 0 "the notch [dict get $settings NOTCH_AREA] is in neither the northwest nor the northeast corner of the die"
+    return 1
+  }
+  result outline 1 "the notch is in the $corner corner of the die"
 
   # Utilization of the L
   set area {}
@@ -429,31 +445,55 @@ proc check_facts { facts_file config } {
   result pins [expr { [dict size $pins] > 0 && [llength $illegal] == 0 }] \
     "[dict size $pins] signal pins on tracks within [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] ([llength $illegal] not: [lrange $illegal 0 4])"
 
-  # Side of each group: east die edge, notch's south or east inner edge, south die edge
+  # Side of each group: die edges and the notch's inner edges, named by the block's side on which they lie
   proc on_side { pin side position from to } {
     lassign $pin layer legal x1 y1 x2 y2
     switch $side {
-      east { return [expr { $x2 == $position && $y1 >= $from && $y2 <= $to }] }
+      east - notch_west { return [expr { $x2 == $position && $y1 >= $from && $y2 <= $to }] }
       notch_south { return [expr { $y2 == $position && $x1 >= $from && $x2 <= $to }] }
-      notch_east { return [expr { $x1 == $position && $y1 >= $from && $y2 <= $to }] }
+      notch_east - west { return [expr { $x1 == $position && $y1 >= $from && $y2 <= $to }] }
       south { return [expr { $y1 == $position && $x1 >= $from && $x2 <= $to }] }
     }
   }
-  set groups [list \
-    east {^(tx[0-3]_data\[\d+\]|tx_fwd_clk[0-3]|rx[01]_data\[\d+\]|rx_clk[01])$} [list $die_x2 $die_y1 $die_y2] \
-    notch_south {^fab_tx_} [list $notch_y1 $notch_x1 $notch_x2] \
-    notch_east {^fab_rx_} [list $notch_x2 $notch_y1 $notch_y2] \
-    south {^(s_axi_|scan_|core_clk$|cfg_clk$|core_rst_n$|cfg_rst_n$)} [list $die_y1 $die_x1 $die_x2]]
-  foreach { side pattern place } $groups {
+  set phy {^(tx[0-3]_data\[\d+\]|tx_fwd_clk[0-3]|rx[01]_data\[\d+\]|rx_clk[01])$}
+  if { $corner == "northwest" } {
+    set groups [list \
+      east east $phy {} [list $die_x2 $die_y1 $die_y2] \
+      notch_south notch_south {^fab_tx_} {} [list $notch_y1 $notch_x1 $notch_x2] \
+      notch_east notch_east {^fab_rx_} {} [list $notch_x2 $notch_y1 $notch_y2] \
+      south south {^(s_axi_|scan_|core_clk$|cfg_clk$|core_rst_n$|cfg_rst_n$)} {} [list $die_y1 $die_x1 $die_x2]]
+  } else {
+    # S's west edge holds AXI, clocks and resets below the inner corner's height and scan above it, up to 2 um
+    # short of the staging row, since the macros leave no escape for a pin beside them.
+    set leg_y2 [expr { $notch_y1 - $margin_y }]
+    set staging_y1 $core_y2
+    foreach item [fact $facts macro] {
+      if { [lindex $item 1] == "staging" } {
+        set staging_y1 [expr { min($staging_y1, [lindex $item 5]) }]
+      }
+    }
+    set groups [list \
+      south south $phy M5 [list $die_y1 $die_x1 $die_x2] \
+      notch_west notch_west {^fab_tx_} M4 [list $notch_x1 $notch_y1 $notch_y2] \
+      notch_south notch_south {^fab_rx_} M5 [list $notch_y1 $notch_x1 $notch_x2] \
+      west west {^(s_axi_|core_clk$|cfg_clk$|scan_clk$|core_rst_n$|cfg_rst_n$)} M4 [list $die_x1 $die_y1 $leg_y2] \
+      "west (scan)" west {^scan_(in|out|en$|mode$)} M4 [list $die_x1 $leg_y2 [expr { $staging_y1 - 2.0 }]]]
+  }
+  foreach { label side pattern layer place } $groups {
     set members [lsearch -all -inline -regexp [dict keys $pins] $pattern]
     set wrong [lmap name $members { expr { [on_side [dict get $pins $name] $side {*}$place] ? [continue] : $name } }]
     result pins [expr { [llength $members] > 0 && [llength $wrong] == 0 }] \
-      "[llength $members] pins on the $side edge ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
+      "[llength $members] pins on the $label edge ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
+    if { $layer != "" } {
+      set other [lmap name $members { expr { [lindex [dict get $pins $name] 0] == $layer ? [continue] : $name } }]
+      result pins [expr { [llength $members] > 0 && [llength $other] == 0 }] \
+        "[llength $members] pins of the $label edge on $layer ([llength $other] on another layer: [lrange $other 0 4])"
+    }
   }
   set unassigned {}
   dict for { name pin } $pins {
     set known 0
-    foreach { side pattern place } $groups {
+    foreach { label side pattern layer place } $groups {
       if { [regexp $pattern $name] } {
         set known 1
       }
@@ -464,29 +504,38 @@ proc check_facts { facts_file config } {
   }
   result pins [expr { [llength $unassigned] == 0 }] "pins of no group: [lrange $unassigned 0 4]"
 
-  # East edge order: slices south to north, bits rising, strobe or clock in the middle
-  set east {}
+  # PHY strip order: slices in turn along the edge, bits rising, strobe or clock in the middle
+  if { $corner == "northwest" } {
+    set strip_axis 3
+    set strip_order "east edge slices from south to north"
+    set notch_axes { fab_tx_data 2 fab_rx_data 3 }
+  } else {
+    set strip_axis 2
+    set strip_order "south edge slices from west to east"
+    set notch_axes { fab_tx_data 3 fab_rx_data 2 }
+  }
+  set strip {}
   dict for { name pin } $pins {
     if { [regexp {^(tx[0-3]|rx[01])_data\[(\d+)\]$} $name -> slice bit] } {
-      lappend east [list [lindex $pin 3] $slice $bit]
+      lappend strip [list [lindex $pin $strip_axis] $slice $bit]
     } elseif { [regexp {^(?:tx_fwd_clk|rx_clk)([0-3])$} $name -> number] } {
       set slice [expr { [string match tx* $name] ? "tx$number" : "rx$number" }]
-      lappend east [list [lindex $pin 3] $slice strobe]
+      lappend strip [list [lindex $pin $strip_axis] $slice strobe]
     }
   }
-  set east [lsort -real -index 0 $east]
+  set strip [lsort -real -index 0 $strip]
   set slices {}
-  foreach item $east {
+  foreach item $strip {
     dict lappend slices [lindex $item 1] [lindex $item 2]
   }
-  set order [lmap item $east { lindex $item 1 }]
+  set order [lmap item $strip { lindex $item 1 }]
   set runs {}
   foreach slice $order {
     if { [lindex $runs end] != $slice } {
       lappend runs $slice
     }
   }
-  result pin_order [expr { $runs == {tx0 tx1 tx2 tx3 rx0 rx1} }] "east edge slices from south to north: $runs"
+  result pin_order [expr { $runs == {tx0 tx1 tx2 tx3 rx0 rx1} }] "$strip_order: $runs"
   foreach slice { tx0 tx1 tx2 tx3 rx0 rx1 } {
     set bits [expr { [dict exists $slices $slice] ? [dict get $slices $slice] : {} }]
     set strobe [lsearch -exact $bits strobe]
@@ -500,7 +549,7 @@ proc check_facts { facts_file config } {
   }
 
   # Notch edges: bit order rising along the edge
-  foreach { bus axis } { fab_tx_data 2 fab_rx_data 3 } {
+  foreach { bus axis } $notch_axes {
     set bits {}
     dict for { name pin } $pins {
       if { [regexp "^${bus}\\\[(\\d+)\\\]\$" $name -> bit] } {
@@ -512,16 +561,51 @@ proc check_facts { facts_file config } {
       "$bus: [llength $sorted] bits in rising order along the notch edge"
   }
 
+  # S's fabric ports run from the notch's inner corner, handshake first, then keep, type and data
+  if { $corner == "northeast" } {
+    foreach { prefix handshake axis } { fab_tx { valid ready last } 3 fab_rx { valid ready last error } 2 } {
+      set expected [lmap name $handshake { string cat ${prefix}_ $name }]
+      foreach field { keep type data } {
+        lappend expected {*}[lsort -dictionary [lsearch -all -inline -glob [dict keys $pins] "${prefix}_${field}\\\[*"]]
+      }
+      set along {}
+      foreach name [lsearch -all -inline -glob [dict keys $pins] ${prefix}_*] {
+        lappend along [list [lindex [dict get $pins $name] $axis] $name]
+      }
+      set along [lmap item [lsort -real -index 0 $along] { lindex $item 1 }]
+      set first [lsearch -exact [lmap placed $along wanted $expected { expr { $placed eq $wanted } }] 0]
+      result pin_order [expr { [llength $along] > 0 && $first < 0 }] \
+        "$prefix: [llength $along] pins in turn from the notch's inner corner (first out of turn: [lindex $along $first])"
+    }
+  }
+
   # Macros: inside the core, clear of the notch, flush with an edge or 14 um from it, pins facing a channel
   set macros {}
   foreach item [fact $facts macro] {
     lassign $item name group side orient x1 y1 x2 y2
-    dict set macros $name [list $group $side $x1 $y1 $x2 $y2]
+    dict set macros $name [list $group $side $x1 $y1 $x2 $y2 $orient]
+  }
+
+  # S pairs the macros of each group face to face from west to east: pins east, then pins west
+  set facing {}
+  if { $corner == "northeast" } {
+    set members {}
+    dict for { name macro } $macros {
+      dict lappend members [lindex $macro 0] [list [lindex $macro 2] $name]
+    }
+    dict for { group placed } $members {
+      foreach { west east } [lmap item [lsort -real -index 0 $placed] { lindex $item 1 }] {
+        dict set facing $west east
+        if { $east != "" } {
+          dict set facing $east west
+        }
+      }
+    }
   }
   set staging 0
   set rx {}
   dict for { name macro } $macros {
-    lassign $macro group side x1 y1 x2 y2
+    lassign $macro group side x1 y1 x2 y2 orient
     if { $group == "staging" } {
       incr staging
     } else {
@@ -534,10 +618,11 @@ proc check_facts { facts_file config } {
     # Gap to the nearest obstacle on each side: core edge, notch margin or another macro
     set gaps [dict create west [expr { $x1 - $core_x1 }] east [expr { $core_x2 - $x2 }] \
       south [expr { $y1 - $core_y1 }] north [expr { $core_y2 - $y2 }]]
-    if { $y2 > $ky1 && $x1 >= $kx2 } {
-      dict set gaps west [expr { min([dict get $gaps west], $x1 - $kx2) }]
+    if { $y2 > $ky1 && $y1 < $ky2 } {
+      if { $x1 >= $kx2 } { dict set gaps west [expr { min([dict get $gaps west], $x1 - $kx2) }] }
+      if { $x2 <= $kx1 } { dict set gaps east [expr { min([dict get $gaps east], $kx1 - $x2) }] }
     }
-    if { $x1 < $kx2 && $y2 <= $ky1 } {
+    if { $x1 < $kx2 && $x2 > $kx1 && $y2 <= $ky1 } {
       dict set gaps north [expr { min([dict get $gaps north], $ky1 - $y2) }]
     }
     dict for { other box } $macros {
@@ -557,12 +642,29 @@ proc check_facts { facts_file config } {
         if { $oy1 >= $y2 } { dict set gaps north [expr { min([dict get $gaps north], $oy1 - $y2) }] }
       }
     }
-    set short [dict filter $gaps script { edge gap } { expr { $gap > 0.1 && $gap < $minimum_gap - 0.1 } }]
-    result macros [expr { [dict size $short] == 0 }] "$name flush or $minimum_gap um clear on each side ([dict map { edge gap } $gaps { format %.2f $gap }])"
-    result macro_orientation [expr { [dict get $gaps $side] >= $minimum_gap - 0.1 }] \
+    if { $corner == "northeast" } {
+      set limits [dict create west $channel_minimum_s east $channel_minimum_s south 0.0 north 0.0]
+      set clearance [expr { $y2 > $ky1 && $y1 < $ky2 && $x2 <= $kx1 ? $kx1 - $x2 : inf }]
+      if { $x1 < $kx2 && $x2 > $kx1 && $y2 <= $ky1 } {
+        set clearance [expr { min($clearance, $ky1 - $y2) }]
+      }
+      result macros [expr { $clearance >= $minimum_gap - 0.1 }] \
+        "$name [format %.2f $clearance] um from the notch's keep-out, at least $minimum_gap"
+    } else {
+      set limits [dict create west $minimum_gap east $minimum_gap south $minimum_gap north $minimum_gap]
+    }
+    set short [dict filter $gaps script { edge gap } { expr { $gap > 0.1 && $gap < [dict get $limits $edge] - 0.1 } }]
+    result macros [expr { [dict size $short] == 0 }] \
+      "$name flush or clear on each side by [join [dict values $limits] /] um ([dict map { edge gap } $gaps { format %.2f $gap }])"
+    result macro_orientation [expr { [dict get $gaps $side] >= [dict get $limits $side] - 0.1 }] \
       "$name ($group) pins face $side into a channel of [format %.2f [dict get $gaps $side]] um"
-    if { [string match rx_* $group] } {
+    if { $corner == "northwest" && [string match rx_* $group] } {
       result macro_orientation [expr { $side == "east" }] "$name ($group) pins face east towards its RX pins"
+    }
+    if { $corner == "northeast" } {
+      result macro_orientation [expr { $orient == "R0" || $orient == "MY" }] "$name is placed $orient, unrotated (N or MY)"
+      set wanted [dict get $facing $name]
+      result macro_orientation [expr { $side == $wanted }] "$name ($group) pins face $wanted towards its pair"
     }
   }
   result macros [expr { $staging == 8 && [dict size $rx] == 2 && [lsort -unique [dict values $rx]] == 2 }] \

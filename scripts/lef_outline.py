@@ -36,8 +36,12 @@ def main():
     text = open(path).read()
 
     # The notch must be a corner of the die.
-    if notch[0] != die[0] or notch[3] != die[3] or notch[2] >= die[2] or notch[1] <= die[1]:
-        sys.exit(f"notch {notch} is not the upper left corner of the die {die}")
+    west = notch[0] == die[0] and notch[2] < die[2]
+    east = notch[2] == die[2] and notch[0] > die[0]
+    south = notch[1] == die[1] and notch[3] < die[3]
+    north = notch[3] == die[3] and notch[1] > die[1]
+    if west == east or south == north:
+        sys.exit(f"notch {notch} is not a corner of the die {die}")
 
     match = re.search(r"^  OBS\n(.*?)^  END\n", text, re.S | re.M)
     if not match:
@@ -59,17 +63,29 @@ def main():
 
     # Outline
     # OVERLAP goes last: a reader whose technology LEF lacks that layer drops every OBS shape that follows it.
+    # The die's corners counterclockwise from the lower left, the notched one replaced by the notch's three
     x0, y0, x1, y1 = die
-    nx1, ny0 = notch[2], notch[1]
-    outline = [x0, y0, x1, y0, x1, y1, nx1, y1, nx1, ny0, x0, ny0]
+    inner = (notch[2] if west else notch[0], notch[1] if north else notch[3])
+    outline = []
+    corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    for index, (x, y) in enumerate(corners):
+        if (x == x0) != west or (y == y1) != north:
+            outline += [x, y]
+            continue
+        before = corners[index - 1]
+        after = corners[(index + 1) % 4]
+        outline += [inner[0], y] if before[1] == y else [x, inner[1]]
+        outline += inner
+        outline += [inner[0], y] if after[1] == y else [x, inner[1]]
     lines.append("    LAYER OVERLAP ;")
     lines.append("     POLYGON  " + " ".join(number(v) for v in outline) + " ;")
 
     obs = "  OBS\n" + "\n".join(lines) + "\n  END\n"
     text = text[:match.start()] + obs + text[match.end():]
+    corner = ("upper " if north else "lower ") + ("left" if west else "right")
     text = re.sub(r"^(MACRO \S+\n)",
                   r"# The block is L-shaped: its outline is the OBS shape on the OVERLAP layer, which the\n"
-                  r"# technology LEF must define, and the notch at the upper left is free for the top.\n\1",
+                  rf"# technology LEF must define, and the notch at the {corner} is free for the top.\n\1",
                   text, count=1, flags=re.M)
     open(path, "w").write(text)
     print(f"{path}: {count} obstruction rectangles clipped to the L, OVERLAP outline added")

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Hand-off views from the routed block, each read back, then the model comparison: make_views.sh CORNER...
 # Needs what corner_views.sh and read_views.sh need, with VIEW_LIBS_CORNER for each corner in place of VIEW_LIBS.
+# A VIEW_CELL other than vireo_d2d renames the views to that cell (scripts/rename_views.py) before they are read.
 set -euo pipefail
 
 scripts=$(dirname "$0")
@@ -38,6 +39,11 @@ for corner in "$@"; do
 done
 [ $failed = 0 ]
 rm -f "$dir"/*.raw
+
+# Cell name
+if [ "${VIEW_CELL:-vireo_d2d}" != vireo_d2d ]; then
+  python3 "$scripts/rename_views.py" "$dir" "$VIEW_CELL"
+fi
 ls -l "$dir"
 
 # Read back and compare

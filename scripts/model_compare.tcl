@@ -5,7 +5,8 @@
 #   PORT DIRECTION - setup|hold PS       the port's worst setup or hold slack
 # COMPARE_SIDE is flat or model. The flat side needs VIEW_RESULTS, VIEW_TECH_LEF, VIEW_LEFS, VIEW_PARASITICS; the
 # model side COMPARE_LATE, COMPARE_EARLY (empty for a single model read for both analyses), COMPARE_SDC and
-# COMPARE_MODEL_DERATE (1: the instance takes no derate of the top's, since the block's are in the models).
+# COMPARE_MODEL_DERATE (1: the instance takes no derate of the top's, since the block's are in the models), and
+# VIEW_CELL where the models name the cell otherwise than vireo_d2d.
 
 set side $::env(COMPARE_SIDE)
 foreach lib $::env(VIEW_LIBS) {
@@ -31,9 +32,10 @@ if {$side eq "flat"} {
     read_liberty -max $::env(COMPARE_LATE)
     read_liberty -min $::env(COMPARE_EARLY)
   }
-  set cells [get_lib_cells */vireo_d2d]
+  set cell_name [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "vireo_d2d"}]
+  set cells [get_lib_cells */$cell_name]
   if {[llength $cells] != [expr {$::env(COMPARE_EARLY) eq "" ? 1 : 2}]} {
-    error "expected the model cell vireo_d2d in each model, found [llength $cells]"
+    error "expected the model cell $cell_name in each model, found [llength $cells]"
   }
   set wrapper [file rootname $::env(COMPARE_OUT)].v
   write_model_wrapper [lindex $cells 0] $wrapper model_compare

@@ -30,7 +30,7 @@ proc write_model_wrapper {cell path module} {
   set out [open $path w]
   puts $out "module $module ([join $ports ", "]);"
   puts $out [join $declarations "\n"]
-  puts $out "  vireo_d2d block ([join $connections ", "]);"
+  puts $out "  [$cell name] block ([join $connections ", "]);"
   puts $out "endmodule"
   close $out
 }

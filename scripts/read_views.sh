@@ -1,11 +1,12 @@
 #!/bin/sh
 # Read every hand-off view back, each in a fresh session: read_views.sh VIEW_DIR [VIEW]
 # Needs VIEW_TECH_LEF, VIEW_LEFS, VIEW_LIBS_SS, VIEW_LIBS_TT, VIEW_LIBS_FF, VIEW_PARASITICS, PLATFORM_DIR, DIE_AREA and
-# NOTCH_AREA.
+# NOTCH_AREA. VIEW_CELL names the block's cell, vireo_d2d unless the views were renamed (scripts/rename_views.py).
 
 dir=$1
 only=$2
 scripts=$(dirname "$0")
+cell=${VIEW_CELL:-vireo_d2d}
 work=$dir-read
 mkdir -p "$work"
 failed=0
@@ -13,11 +14,11 @@ failed=0
 file_of() {
   case $1 in
     gds) echo "$dir/6_final.gds" ;;
-    lef) echo "$dir/vireo_d2d.lef" ;;
-    lib_*) echo "$dir/vireo_d2d_${1#lib_}.lib" ;;
+    lef) echo "$dir/$cell.lef" ;;
+    lib_*) echo "$dir/${cell}_${1#lib_}.lib" ;;
     netlist) echo "$dir/6_final.v" ;;
     spef) echo "$dir/6_final.spef" ;;
-    sdc_*) echo "$dir/vireo_d2d_${1#sdc_}.sdc" ;;
+    sdc_*) echo "$dir/${cell}_${1#sdc_}.sdc" ;;
   esac
 }
 
@@ -35,7 +36,7 @@ for view in gds lef lib_SS lib_SS_early lib_TT lib_TT_early lib_FF lib_FF_early 
   fi
 
   if [ "$view" = gds ]; then
-    $PYTHON_EXE "$scripts/read_gds.py" "$file" vireo_d2d "$DIE_AREA" > "$log" 2>&1
+    $PYTHON_EXE "$scripts/read_gds.py" "$file" "$cell" "$DIE_AREA" > "$log" 2>&1
   elif [ "${view#lib_}" != "$view" ]; then
     READ_VIEW=$view READ_FILE=$file READ_WORK=$work \
       timeout 600 sta -no_init -no_splash -threads 2 -exit "$scripts/read_views.tcl" > "$log" 2>&1

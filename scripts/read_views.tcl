@@ -2,6 +2,7 @@
 
 set view $::env(READ_VIEW)
 set file $::env(READ_FILE)
+set cell_name [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "vireo_d2d"}]
 
 proc fail {reason} {
   puts "READ $::view FAIL $reason"
@@ -39,9 +40,9 @@ if {$view eq "lef"} {
   }
   read_lef $file
 
-  set master [[ord::get_db] findMaster vireo_d2d]
+  set master [[ord::get_db] findMaster $cell_name]
   if {$master eq "NULL"} {
-    fail "no macro vireo_d2d"
+    fail "no macro $cell_name"
   }
   set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set width [expr {[$master getWidth] / double($micron)}]
@@ -76,6 +77,10 @@ if {$view eq "lef"} {
   }
 
   # Pins
+  # Each pin must sit on an edge of the L: one of the die's, or one of the notch's two inner edges, which are
+  # named by the notch's side (notch_right is its east edge, with the notch at the west).
+  set notch_west [expr {$notch_x0 == $die_x0}]
+  set notch_north [expr {$notch_y1 == $die_y1}]
   set sides [dict create]
   set supplies {}
   foreach mterm [$master getMTerms] {
@@ -91,14 +96,26 @@ if {$view eq "lef"} {
         set y0 [expr {[$box yMin] / double($micron)}]
         set x1 [expr {[$box xMax] / double($micron)}]
         set y1 [expr {[$box yMax] / double($micron)}]
-        if {$y0 == 0} {
+        set along_x [expr {$notch_west ? $x1 <= $notch_x1 : $x0 >= $notch_x0}]
+        set along_y [expr {$notch_north ? $y0 >= $notch_y0 : $y1 <= $notch_y1}]
+        if {$x0 < $notch_x1 && $x1 > $notch_x0 && $y0 < $notch_y1 && $y1 > $notch_y0} {
+          fail "pin $name at $x0 $y0 $x1 $y1 lies in the notch"
+        } elseif {$y0 == 0} {
           set side bottom
         } elseif {$x1 == $width} {
           set side right
-        } elseif {$x0 == $notch_x1 && $y0 >= $notch_y0} {
+        } elseif {$notch_west && $x0 == $notch_x1 && $along_y} {
           set side notch_right
-        } elseif {$y1 == $notch_y0 && $x1 <= $notch_x1} {
+        } elseif {!$notch_west && $x1 == $notch_x0 && $along_y} {
+          set side notch_left
+        } elseif {$notch_north && $y1 == $notch_y0 && $along_x} {
           set side notch_bottom
+        } elseif {!$notch_north && $y0 == $notch_y1 && $along_x} {
+          set side notch_top
+        } elseif {$x0 == 0} {
+          set side left
+        } elseif {$y1 == $height} {
+          set side top
         } else {
           fail "pin $name at $x0 $y0 $x1 $y1 is on no edge of the L"
         }
@@ -113,7 +130,7 @@ if {$view eq "lef"} {
       }
     }
   }
-  puts "READ lef ok macro vireo_d2d $width x $height um, [llength [$master getMTerms]] pins\
+  puts "READ lef ok macro $cell_name $width x $height um, [llength [$master getMTerms]] pins\
     ([join [lmap {key count} $sides {set _ "$key $count"}] ", "]), supplies [lsort -unique $supplies],\
     OVERLAP outline $outline_area um2, OBS on [join $layers " "]"
   exit 0
@@ -123,9 +140,9 @@ if {$view eq "lef"} {
 if {[string match lib_* $view]} {
   read_liberty $file
   set corner [string range $view 4 end]
-  set cell [get_lib_cells -quiet vireo_d2d_$corner/vireo_d2d]
+  set cell [get_lib_cells -quiet ${cell_name}_$corner/$cell_name]
   if {$cell eq ""} {
-    fail "no cell vireo_d2d in library vireo_d2d_$corner"
+    fail "no cell $cell_name in library ${cell_name}_$corner"
   }
   set arcs 0
   foreach arc_set [$cell timing_arc_sets] {
@@ -157,7 +174,7 @@ if {[string match lib_* $view]} {
   report_dcalc -from block/rx_clk0 -to {block/rx0_data[0]} -digits 1
   report_dcalc -from block/core_clk -to {block/fab_tx_data[0]} -digits 1
   set strobes [llength [get_timing_edges -from block/core_clk -to block/tx_fwd_clk0]]
-  puts "READ $view ok cell vireo_d2d, $scalars single and $buses bus pins, $arcs arcs,\
+  puts "READ $view ok cell $cell_name, $scalars single and $buses bus pins, $arcs arcs,\
     $strobes arc sets from core_clk to tx_fwd_clk0"
   exit 0
 }
@@ -166,11 +183,11 @@ if {[string match lib_* $view]} {
 if {$view eq "netlist" || $view eq "spef"} {
   read_cells SS
   read_verilog $::env(READ_NETLIST)
-  link_design vireo_d2d
+  link_design $cell_name
   set instances [llength [get_cells *]]
   set nets [llength [get_nets *]]
   if {$view eq "netlist"} {
-    puts "READ netlist ok vireo_d2d linked, $instances instances, $nets nets, [llength [get_ports *]] ports"
+    puts "READ netlist ok $cell_name linked, $instances instances, $nets nets, [llength [get_ports *]] ports"
     exit 0
   }
   source $::env(VIEW_PARASITICS)
@@ -185,7 +202,7 @@ if {[string match sdc_* $view]} {
   set corner [lindex [split $view _] end]
   read_cells $corner
   read_verilog $::env(READ_NETLIST)
-  link_design vireo_d2d
+  link_design $cell_name
   read_sdc $file
   check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
   report_checks -path_delay max -group_path_count 3 -format end

@@ -9,16 +9,58 @@ set die [$block getDieArea]
 set width [expr { [$die xMax] / $dbu }]
 set height [expr { [$die yMax] / $dbu }]
 
-# The notch from the flow's setting (x1 y1 x2 y2, northwest corner)
-lassign $::env(REGION_NOTCH) notch_left notch_y notch_x notch_top
+# The notch from the flow's setting (x1 y1 x2 y2), in the northwest corner for the east-edge block and in the
+# northeast corner for derivative S
+lassign $::env(REGION_NOTCH) notch_x1 notch_y1 notch_x2 notch_y2
 
-# Regions of the plan, as boxes in um
-set leg_third [expr { $notch_y + 2.0 * ($height - $notch_y) / 3.0 }]
-set regions [list \
-  "south leg, west"            [list 0 0 $notch_x $notch_y] \
-  "corner"                     [list $notch_x 0 $width $notch_y] \
-  "east leg, lower two thirds" [list $notch_x $notch_y $width $leg_third] \
-  "east leg, north third"      [list $notch_x $leg_third $width $height]]
+# Regions of the plan, each a list of boxes in um
+if { $notch_x1 == 0 && abs($notch_y2 - $height) < 0.001 } {
+  set leg_third [expr { $notch_y1 + 2.0 * ($height - $notch_y1) / 3.0 }]
+  set regions [list \
+    "south leg, west"            [list [list 0 0 $notch_x2 $notch_y1]] \
+    "corner"                     [list [list $notch_x2 0 $width $notch_y1]] \
+    "east leg, lower two thirds" [list [list $notch_x2 $notch_y1 $width $leg_third]] \
+    "east leg, north third"      [list [list $notch_x2 $leg_third $width $height]]]
+} elseif { abs($notch_x2 - $width) < 0.001 && abs($notch_y2 - $height) < 0.001 } {
+  # S's west leg is split at the staging row's south edge and, below the row, at half its width. The part along
+  # the notch also takes the strip between the row's east end and the notch, beside the fabric TX pins. The long
+  # leg is split in thirds of the die's width, so that its east third holds both RX macro pairs. With the row at
+  # x < 92.38, y > 105.696 the boxes (x1 y1 x2 y2) are:
+  #   west leg, along the notch   53.73 62.64 107.46 105.696 and 92.38 105.696 107.46 140.4
+  #   west leg, staging row       0 105.696 92.38 140.4
+  #   west leg, west edge         0 62.64 53.73 105.696
+  #   corner                      0 0 107.46 62.64
+  #   long leg, west two thirds   107.46 0 130.5 62.64
+  #   long leg, east third        130.5 0 195.75 62.64
+  set staging_x2 0
+  set staging_y1 $height
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match *tx_staging* [$inst getName]] } {
+      set box [$inst getBBox]
+      set staging_x2 [expr { max($staging_x2, [$box xMax] / $dbu) }]
+      set staging_y1 [expr { min($staging_y1, [$box yMin] / $dbu) }]
+    }
+  }
+  if { $staging_x2 == 0 } {
+    error "no staging macros in $::env(REGION_ODB)"
+  }
+  set leg_half [expr { $notch_x1 / 2.0 }]
+  set leg_third [expr { 2.0 * $width / 3.0 }]
+  set regions [list \
+    "west leg, along the notch" [list [list $leg_half $notch_y1 $notch_x1 $staging_y1] \
+                                      [list $staging_x2 $staging_y1 $notch_x1 $height]] \
+    "west leg, staging row"     [list [list 0 $staging_y1 $staging_x2 $height]] \
+    "west leg, west edge"       [list [list 0 $notch_y1 $leg_half $staging_y1]] \
+    "corner"                    [list [list 0 0 $notch_x1 $notch_y1]] \
+    "long leg, west two thirds" [list [list $notch_x1 0 $leg_third $notch_y1]] \
+    "long leg, east third"      [list [list $leg_third 0 $width $notch_y1]]]
+  foreach { name boxes } $regions {
+    puts [format "%-28s %s" $name [join [lmap box $boxes { join [lmap value $box { format %.2f $value }] " " }] ", "]]
+  }
+  puts ""
+} else {
+  error "the notch $::env(REGION_NOTCH) is in neither the northwest nor the northeast corner"
+}
 
 set cell_area {}
 set macro_area {}
@@ -32,9 +74,13 @@ foreach inst [$block getInsts] {
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
   set area [expr { [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
-  foreach {name rect} $regions {
-    lassign $rect x1 y1 x2 y2
-    if { $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 } {
+  foreach {name boxes} $regions {
+    set inside 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set inside [expr { $inside || ($x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2) }]
+    }
+    if { $inside } {
       if { [$master isBlock] } {
         dict set macro_area $name [expr { [expr { [dict exists $macro_area $name] ? [dict get $macro_area $name] : 0.0 }] + $area }]
       } else {
@@ -48,9 +94,12 @@ foreach inst [$block getInsts] {
 }
 
 puts [format "%-28s %10s %10s %10s %8s" region "area um2" "cells um2" "macros um2" density]
-foreach {name rect} $regions {
-  lassign $rect x1 y1 x2 y2
-  set area [expr { ($x2 - $x1) * ($y2 - $y1) }]
+foreach {name boxes} $regions {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr { $area + ($x2 - $x1) * ($y2 - $y1) }]
+  }
   set cells [expr { [dict exists $cell_area $name] ? [dict get $cell_area $name] : 0.0 }]
   set macros [expr { [dict exists $macro_area $name] ? [dict get $macro_area $name] : 0.0 }]
   puts [format "%-28s %10.0f %10.0f %10.0f %7.0f%%" $name $area $cells $macros \

@@ -1,10 +1,12 @@
 #!/bin/bash
 # Models against flat timing at each corner: views_compare.sh [--old OLD_VIEWS] CORNER...
 # With --old, an earlier release's single model per corner is timed with the top's derate and reported only.
+# The models name VIEW_CELL (vireo_d2d unless renamed), an earlier release's vireo_d2d.
 set -euo pipefail
 
 scripts=$(dirname "$0")
 dir=$VIEW_DIR/compare
+cell=${VIEW_CELL:-vireo_d2d}
 old=
 if [ "${1:-}" = --old ]; then
   old=${2:?--old needs the earlier views}
@@ -14,11 +16,11 @@ fi
 # Model timing
 for corner in "$@"; do
   if [ -z "$old" ]; then
-    "$scripts/model_timing.sh" "$corner" "$VIEW_DIR/vireo_d2d_$corner.lib" "$VIEW_DIR/vireo_d2d_${corner}_early.lib" 1 \
-      "$dir/model_$corner.txt" "$VIEW_DIR/vireo_d2d_func_$corner.sdc"
+    VIEW_CELL=$cell "$scripts/model_timing.sh" "$corner" "$VIEW_DIR/${cell}_$corner.lib" \
+      "$VIEW_DIR/${cell}_${corner}_early.lib" 1 "$dir/model_$corner.txt" "$VIEW_DIR/${cell}_func_$corner.sdc"
   else
-    "$scripts/model_timing.sh" "$corner" "$old/vireo_d2d_$corner.lib" "" 0 "$dir/old_model_$corner.txt" \
-      "$old/vireo_d2d_func_$corner.sdc"
+    VIEW_CELL=vireo_d2d "$scripts/model_timing.sh" "$corner" "$old/vireo_d2d_$corner.lib" "" 0 \
+      "$dir/old_model_$corner.txt" "$old/vireo_d2d_func_$corner.sdc"
   fi
 done
 

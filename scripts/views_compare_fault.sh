@@ -5,6 +5,7 @@ set -euo pipefail
 
 scripts=$(dirname "$0")
 fault=$VIEW_DIR-fault
+cell=${VIEW_CELL:-vireo_d2d}
 
 trim() {
   local text=$1
@@ -32,13 +33,13 @@ while IFS='|' read -r -u 3 corner file expect filter || [ -n "$corner" ]; do
     echo "fault left $file unchanged: $filter"
     exit 1
   fi
-  for model in "vireo_d2d_$corner.lib" "vireo_d2d_${corner}_early.lib"; do
+  for model in "${cell}_$corner.lib" "${cell}_${corner}_early.lib"; do
     [ -f "$fault/$model" ] || ln -s "$VIEW_DIR/$model" "$fault/$model"
   done
 
   # Time it and compare
-  "$scripts/model_timing.sh" "$corner" "$fault/vireo_d2d_$corner.lib" "$fault/vireo_d2d_${corner}_early.lib" 1 \
-    "$fault/model_$corner.txt" "$VIEW_DIR/vireo_d2d_func_$corner.sdc"
+  VIEW_CELL=$cell "$scripts/model_timing.sh" "$corner" "$fault/${cell}_$corner.lib" \
+    "$fault/${cell}_${corner}_early.lib" 1 "$fault/model_$corner.txt" "$VIEW_DIR/${cell}_func_$corner.sdc"
   if python3 "$scripts/model_compare.py" "$VIEW_DIR/compare/flat_$corner.txt" "$fault/model_$corner.txt" "$corner" \
     > "$fault/result"; then
     echo "comparison passed a broken model: $file, $filter"
