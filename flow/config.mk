@@ -16,6 +16,9 @@ export SYNTH_HIERARCHICAL = 0
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT RVT SLVT
 export ADDER_MAP_FILE =
+# -noabc drops only the generic abc step at the end of yosys' synth command. The cells are mapped afterwards by the
+# flow's own ABC run with abc_speed.script, which takes no delay target, so ABC_CLOCK_PERIOD_IN_PS does not change
+# the netlist.
 export SYNTH_ARGS    = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 

@@ -38,8 +38,18 @@ first clock's period to every bench run, so each of the twelve runs carries ``+p
 command files show it), and the workload's activity for power and IR drop is that of 1.2 GHz (review row R26).
 
 The frozen synthesis script at ABC_CLOCK_PERIOD_IN_PS = 833 gives 48,069 cells and 9,598.1 um2, the same netlist
-size as ECO 1's synthesis of the same sources at 941 ps (48,069 cells), since the script maps without ABC. This
-netlist is the grade's equivalence reference.
+as ECO 1's synthesis of the same sources at 941 ps. We compared the two 1_2_yosys.v files of R13's build, and apart
+from their ``(* src`` attribute lines they are identical. The cells are mapped by ABC, which the flow runs after
+yosys' synth command (SYNTH_ARGS = -noabc only drops the generic abc step at the end of that command), and the
+grade's synthesis log shows the period handed to it::
+
+    Setting clock period to 833
+    abc -script /opt/orfs/flow/scripts/abc_speed.script -liberty ... -constr .../abc.constr -D 833
+
+Yosys passes -D on only by filling in {D} in its built-in ABC scripts. With -script it has ABC source the file, and
+abc_speed.script contains no {D}, so its mapping and sizing commands run without a delay target and the netlist is
+the same at 833 and 941 ps. An 8-bit adder mapped with this script at -D 833 and -D 941 gives the same command file
+for ABC and the same netlist. This netlist is the grade's equivalence reference.
 
 ``signoff run signoff/vireo_d2d_9g6.toml --only lock,design,bench,coverage,mutants``:
 
@@ -68,8 +78,9 @@ tx3_data[118] and its port buffer). The script now removes such buffers before i
 pin, which it did for those two; on release 1.1's placement it finds none.
 
 ``make 9g6-path-classes`` gives the worst setup path of each class at SS in func mode, with placement estimates,
-ideal clocks on 3_place and propagated ones from the tree on. Slack is in ps, cells is the path's depth and span
-the Manhattan distance from start to end point:
+ideal clocks on 3_place and propagated ones from the tree on. The final column reads the routed database with
+extracted parasitics (see below). Slack is in ps, cells is the path's depth and span the Manhattan distance from
+start to end point:
 
 .. list-table::
    :header-rows: 1
@@ -78,47 +89,65 @@ the Manhattan distance from start to end point:
      - Placed (3_place)
      - After the tree (4_cts)
      - Global route (5_1_grt)
+     - Final (6_final)
      - Worst path at global route (cells, span)
+     - Worst path at 6_final (cells, span)
    * - credit check to the eight banks' read enable
      - +116.0
      - +104.8
      - +104.8
+     - +92.3
+     - row_width[0] to bank[1]'s ren_in (115 um)
      - row_width[0] to bank[1]'s ren_in (115 um)
    * - credit check to the credit counter
      - +105.1
      - +102.2
      - +102.2
+     - +90.7
+     - tx_credits[2] to tx_credits[7] (1.7 um)
      - tx_credits[2] to tx_credits[7] (1.7 um)
    * - CRC
      - +44.9
      - +17.3
      - +29.2
+     - +10.7
      - queue_read_pointer[1] to header_crc[2] (13, 38 um)
+     - queue_read_pointer[0] to header_crc[9] (12, 29 um)
    * - unpacker header parse
      - +18.7
      - +4.1
      - +33.0
+     - +9.0
      - position[1] to beat_expected[1] (16, 29 um)
+     - position[0] to beat_expected[1] (14, 29 um)
    * - packer
      - +83.6
      - +54.0
      - +54.0
+     - +14.2
      - stage_flit_shift[1] to residue_words[477] (11, 23 um)
+     - the credit check's row_width[0] to residue_words[216] (8, 37 um)
    * - RX deskew
      - +5.9
      - +2.4
      - +24.6
+     - +6.8
      - slice 1's head_data[103] to slice 0's head_data[87] (14, 73 um)
+     - the unpacker's position[1] to slice 0's head_data[51] (16, 51 um)
    * - input ports (fabric, AXI)
      - +52.8
      - +2.0
      - +22.2
+     - +15.3
      - fab_rx_ready to the unpacker's fab_rx_data[25] (7, 57 um)
+     - fab_rx_ready to the unpacker's fab_rx_data[94] (8, 25 um)
    * - output ports (TX)
      - -34.8
      - +71.4
      - +71.4
+     - +69.2
      - tx3_data[89] (3, 5 um)
+     - tx1_data[114] (3, 4 um)
 
 On 3_place the TX ports read -34.8 ps because the ideal strobe carries only the 50 ps that the SDC gives it before
 the tree; once the strobe chains are built they have +71.4 ps. Every other class is within 6 ps of zero or better
@@ -126,6 +155,20 @@ at placement, so no class asked for an RTL change, and the credit check and read
 R25) with over 100 ps to spare. The flow's own repair after the tree took setup from -35.4 to +2.4 ps with 5 cells
 resized (4 by Vt) and added 530 hold buffers; at global route it took -31.1 to +1.0 ps with 16 resized (12 by Vt)
 and added 123 hold buffers. Global route ended with no overflow (25.9% of the resources, 488,106 um of wire).
+
+The final column was taken on R13's build, whose 6_final.odb is the same file as this build's. We ran
+path_classes.tcl by hand with the path-classes rule's settings, CLASS_TREE=1 and sign-off's SS parasitics as
+CLASS_SPEF (the flow's own 6_final.spef gives the same table). At the final stage the RX deskew class limits setup.
+Its worst path, at +6.8 ps, is sign-off's worst setup path at SS in func mode (+6.832 ps to slice 0's
+head_data[51]), and the unpacker header parse follows at +9.0 ps. Every row agrees with sign-off's slack on the same
+endpoint to 0.1 ps. The script used to read the SDC before the SPEF, so the port budgets' reference register was
+chosen by clock arrivals without wire parasitics (crc1_flit_crc[34] of the frame builder instead of sign-off's
+fab_rx_data[140] of the unpacker), and the input ports then read +5.0 ps. It now reads the SPEF before the SDC and
+again after it, as sign-off does.
+
+The columns with placement estimates still read the SDC before estimating, so their port classes have a reference
+register chosen the same way. At global route, estimating before the SDC as well gives the input ports +29.5 ps
+instead of +22.2 ps, with every other class unchanged. Those columns are left as measured.
 
 Route and repair
 ----------------

@@ -52,6 +52,10 @@ figures are therefore those of R12: setup +6.8 ps at SS, hold +4.2 ps at FF, pow
 standard cells, 1,239 hold buffers (121.07 um2), SLVT 6.2%, and the sign-off's port registers of core_clk within
 27.1 ps of their mean at SS and 29.2 ps at FF.
 
+The path classes of this run's final database at SS in func mode, read with sign-off's SS parasitics, are the final
+column of record R12's class table. RX deskew limits setup there at +6.8 ps, on the path from the unpacker's
+position[1] to slice 0's head_data[51] (16 cells, 51 um), and the unpacker header parse follows at +9.0 ps.
+
 Views of release 2.0
 --------------------
 

@@ -9,7 +9,10 @@ foreach lib $::env(CLASS_LIBS) {
 read_db $::env(CLASS_ODB)
 set ::sdc_mode func
 if { [info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) != "" } {
+  # The SDC picks each port budget's reference register by its clock arrival, so the SPEF is read before it, and
+  # again after it, since the loads that it sets reach no net that the timer has already reduced.
   set ::clock_tree_built 1
+  read_spef $::env(CLASS_SPEF)
   source $::env(CLASS_SDC)
   read_spef $::env(CLASS_SPEF)
   set parasitics "extracted"
