@@ -23,7 +23,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_s.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pins_s.tcl
 
 # Placement
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tx_output_place_s.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_s.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_plan_s.tcl

@@ -463,21 +463,23 @@ proc check_facts { facts_file config } {
       notch_east notch_east {^fab_rx_} {} [list $notch_x2 $notch_y1 $notch_y2] \
       south south {^(s_axi_|scan_|core_clk$|cfg_clk$|core_rst_n$|cfg_rst_n$)} {} [list $die_y1 $die_x1 $die_x2]]
   } else {
-    # S's west edge holds AXI, clocks and resets below the inner corner's height and scan above it, up to 2 um
-    # short of the staging row, since the macros leave no escape for a pin beside them.
-    set leg_y2 [expr { $notch_y1 - $margin_y }]
+    # S's west edge holds AXI, clocks and resets below the staging row and scan above it, since the row's macros lie
+    # flush with the west core edge and leave no escape for a pin beside them.
     set staging_y1 $core_y2
+    set staging_y2 $core_y1
     foreach item [fact $facts macro] {
       if { [lindex $item 1] == "staging" } {
         set staging_y1 [expr { min($staging_y1, [lindex $item 5]) }]
+        set staging_y2 [expr { max($staging_y2, [lindex $item 7]) }]
       }
     }
+    set leg_y2 [expr { min($notch_y1 - $margin_y, $staging_y1 - 1.0) }]
     set groups [list \
       south south $phy M5 [list $die_y1 $die_x1 $die_x2] \
       notch_west notch_west {^fab_tx_} M4 [list $notch_x1 $notch_y1 $notch_y2] \
       notch_south notch_south {^fab_rx_} M5 [list $notch_y1 $notch_x1 $notch_x2] \
       west west {^(s_axi_|core_clk$|cfg_clk$|scan_clk$|core_rst_n$|cfg_rst_n$)} M4 [list $die_x1 $die_y1 $leg_y2] \
-      "west (scan)" west {^scan_(in|out|en$|mode$)} M4 [list $die_x1 $leg_y2 [expr { $staging_y1 - 2.0 }]]]
+      "west (scan)" west {^scan_(in|out|en$|mode$)} M4 [list $die_x1 [expr { $staging_y2 + 2.0 }] $die_y2]]
   }
   foreach { label side pattern layer place } $groups {
     set members [lsearch -all -inline -regexp [dict keys $pins] $pattern]

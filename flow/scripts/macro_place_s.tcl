@@ -10,7 +10,9 @@ lassign $::env(NOTCH_AREA) notch_x1 notch_y1 notch_x2 notch_y2
 set margin_x [expr { $core_x1 - [lindex $::env(DIE_AREA) 0] }]
 set margin_y [expr { $core_y1 - [lindex $::env(DIE_AREA) 1] }]
 
-# Rows beside a macro shorter than this get no tap, so a macro abuts an edge or keeps this distance.
+# The notch's fabric TX pins need their escape and a strip of input registers, and the RX pairs' pin channels
+# hold the capture side of two macros, so both keep this distance. The staging pairs' channels are narrower, since
+# the west leg is only 107.46 um wide; every row segment in them still gets its taps.
 set min_gap 14.0
 
 set staging {}
@@ -47,10 +49,14 @@ proc place_at { inst x y orient } {
 }
 
 # Staging row
-# Four face-to-face pairs in bank order from west to east, flush with the north core edge. Each pair's west macro is
-# mirrored (MY) so that its pins face east, across a shared channel, to the pins of its east macro (N). Pairs meet
-# back to back. The row starts flush with the west core edge and stops a tap's distance short of the notch, where
-# the fabric TX pins need their escape and their input registers a strip of rows.
+# Four face-to-face pairs in bank order from west to east, in the west leg just north of the south leg. Each pair's
+# west macro is mirrored (MY) so that its pins face east, across a shared channel, to the pins of its east macro (N).
+# Pairs meet back to back. The row starts flush with the west core edge and stops a tap's distance short of the
+# notch, where the fabric TX pins need their escape and their input registers a strip of rows. The macros' clock
+# pins lie near their north edge: with the row flush with the north core edge, they faced the edge, the nearest
+# register leaf was up to 49 um away, and bank 0's read clock came 56 ps after the latest register, at 352.6 ps of
+# insertion (run S1). Here they face the frame builder north of the row, and the read data's channels open south
+# towards the packer in the corner.
 proc bank_index { inst } {
   if { [regexp {tx_staging.*?(\d+)} [$inst getName] -> index] } {
     return $index
@@ -65,11 +71,11 @@ set channel [expr { ($row_x2 - $core_x1 - 8 * $width) / 4.0 }]
 if { $channel < 4.0 } {
   utl::error FLW 954 [format "Staging channels of %.2f um leave no rows between the macros' halos." $channel]
 }
-set top [expr { floor(($core_y2 - $height) / $pitch) * $pitch }]
+set row_y [expr { ceil(($notch_y1 - $margin_y) / $pitch) * $pitch }]
 set x $core_x1
 foreach { west east } $staging {
-  place_at $west $x $top MY
-  place_at $east [expr { $x + $width + $channel }] $top R0
+  place_at $west $x $row_y MY
+  place_at $east [expr { $x + $width + $channel }] $row_y R0
   set x [expr { $x + 2 * $width + $channel }]
 }
 puts [format "Staging row: channels of %.3f um, %.3f um left to the notch's keep-out" $channel [expr { $leg_x2 - $x }]]

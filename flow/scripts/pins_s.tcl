@@ -47,8 +47,8 @@ set fabric_rx [list fab_rx_valid fab_rx_ready fab_rx_last fab_rx_error {*}[bus f
 place_edge $fabric_rx M5 north $notch_y1 $notch_x1 [expr { $notch_x2 - $margin_x }]
 
 # West edge, on M4: AXI4-Lite, clocks and resets under the south leg, from the south up to the inner corner's height,
-# with core_clk and the resets at the north end; scan above them, up to the staging row, whose macros lie flush
-# with the west core edge and leave no escape for a pin beside them.
+# with core_clk and the resets at the north end; scan above the staging row, whose macros lie flush with the west
+# core edge and leave no escape for a pin beside them.
 set axi {}
 foreach bterm [$block getBTerms] {
   if { [string match s_axi_* [$bterm getName]] } {
@@ -56,21 +56,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 set axi [lsort -dictionary $axi]
-set leg_y2 [expr { $notch_y1 - $margin_y }]
-place_edge [list {*}$axi core_clk cfg_clk scan_clk cfg_rst_n core_rst_n] M4 west $die_x1 $core_y1 $leg_y2
-
 set staging_y1 $core_y2
+set staging_y2 $core_y1
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [string match *tx_staging* [$inst getName]] } {
-    set staging_y1 [expr { min($staging_y1, [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron])) }]
+    set box [$inst getBBox]
+    set staging_y1 [expr { min($staging_y1, [$box yMin] / double([$block getDbUnitsPerMicron])) }]
+    set staging_y2 [expr { max($staging_y2, [$box yMax] / double([$block getDbUnitsPerMicron])) }]
   }
 }
+set leg_y2 [expr { min($notch_y1 - $margin_y, $staging_y1 - 1.0) }]
+place_edge [list {*}$axi core_clk cfg_clk scan_clk cfg_rst_n core_rst_n] M4 west $die_x1 $core_y1 $leg_y2
+
 set scan {}
 foreach scan_in [bus scan_in] scan_out [bus scan_out] {
   lappend scan $scan_in $scan_out
 }
 lappend scan scan_en scan_mode
-place_edge $scan M4 west $die_x1 $leg_y2 [expr { $staging_y1 - 2.0 }]
+place_edge $scan M4 west $die_x1 [expr { $staging_y2 + 2.0 }] $core_y2
 
 # Every signal port has exactly one pin
 foreach bterm [$block getBTerms] {
