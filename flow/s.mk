@@ -15,9 +15,10 @@ s-%: s-sources
 signoff-s: s-sources
 	$(call SIGNOFF_LOOP,$(GRADE_SIGNOFF_PARTS))
 
-# The locked limits of S against the lock, for CI
-s-lock:
-	signoff run signoff/vireo_d2d_s.toml --only lock --out build/signoff-lock-s
+# The locked limits of S against the lock, with its design description, for CI. Without the lock's folder the lock
+# check has nothing to judge, and the design check keeps the run from judging nothing.
+s-lock: s-sources
+	signoff run signoff/vireo_d2d_s.toml --only lock,design --out build/signoff-lock-s
 
 # The README's picture of S's routed block
 layout-s:

@@ -22,38 +22,38 @@ if { $notch_x1 == 0 && abs($notch_y2 - $height) < 0.001 } {
     "east leg, lower two thirds" [list [list $notch_x2 $notch_y1 $width $leg_third]] \
     "east leg, north third"      [list [list $notch_x2 $leg_third $width $height]]]
 } elseif { abs($notch_x2 - $width) < 0.001 && abs($notch_y2 - $height) < 0.001 } {
-  # S's west leg is split at the staging row's south edge and, below the row, at half its width. The part along
-  # the notch also takes the strip between the row's east end and the notch, beside the fabric TX pins. The long
-  # leg is split in thirds of the die's width, so that its east third holds both RX macro pairs. With the row at
-  # x < 92.38, y > 105.696 the boxes (x1 y1 x2 y2) are:
-  #   west leg, along the notch   53.73 62.64 107.46 105.696 and 92.38 105.696 107.46 140.4
-  #   west leg, staging row       0 105.696 92.38 140.4
-  #   west leg, west edge         0 62.64 53.73 105.696
-  #   corner                      0 0 107.46 62.64
+  # S's west leg is cut at the staging row's south and north edges. Below the row lies the corner, and the row's
+  # band holds the row itself and the strip between its east end and the notch, beside the fabric TX pins. The long
+  # leg east of the corner is split at two thirds of the die's width, so that its east third holds both RX macro
+  # pairs. With the row at x < 92.38, y = 61.584 to 95.184 the boxes (x1 y1 x2 y2) are:
+  #   west leg, north of the row  0 95.184 107.46 140.4
+  #   west leg, staging row       0 61.584 92.38 95.184
+  #   west leg, beside the row    92.38 61.584 107.46 95.184
+  #   corner                      0 0 107.46 61.584
   #   long leg, west two thirds   107.46 0 130.5 62.64
   #   long leg, east third        130.5 0 195.75 62.64
   set staging_x2 0
   set staging_y1 $height
+  set staging_y2 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] && [string match *tx_staging* [$inst getName]] } {
       set box [$inst getBBox]
       set staging_x2 [expr { max($staging_x2, [$box xMax] / $dbu) }]
       set staging_y1 [expr { min($staging_y1, [$box yMin] / $dbu) }]
+      set staging_y2 [expr { max($staging_y2, [$box yMax] / $dbu) }]
     }
   }
   if { $staging_x2 == 0 } {
     error "no staging macros in $::env(REGION_ODB)"
   }
-  set leg_half [expr { $notch_x1 / 2.0 }]
   set leg_third [expr { 2.0 * $width / 3.0 }]
   set regions [list \
-    "west leg, along the notch" [list [list $leg_half $notch_y1 $notch_x1 $staging_y1] \
-                                      [list $staging_x2 $staging_y1 $notch_x1 $height]] \
-    "west leg, staging row"     [list [list 0 $staging_y1 $staging_x2 $height]] \
-    "west leg, west edge"       [list [list 0 $notch_y1 $leg_half $staging_y1]] \
-    "corner"                    [list [list 0 0 $notch_x1 $notch_y1]] \
-    "long leg, west two thirds" [list [list $notch_x1 0 $leg_third $notch_y1]] \
-    "long leg, east third"      [list [list $leg_third 0 $width $notch_y1]]]
+    "west leg, north of the row" [list [list 0 $staging_y2 $notch_x1 $height]] \
+    "west leg, staging row"      [list [list 0 $staging_y1 $staging_x2 $staging_y2]] \
+    "west leg, beside the row"   [list [list $staging_x2 $staging_y1 $notch_x1 $staging_y2]] \
+    "corner"                     [list [list 0 0 $notch_x1 $staging_y1]] \
+    "long leg, west two thirds"  [list [list $notch_x1 0 $leg_third $notch_y1]] \
+    "long leg, east third"       [list [list $leg_third 0 $width $notch_y1]]]
   foreach { name boxes } $regions {
     puts [format "%-28s %s" $name [join [lmap box $boxes { join [lmap value $box { format %.2f $value }] " " }] ", "]]
   }
