@@ -5,6 +5,10 @@
 ifeq ($(FLOW_VARIANT),s)
 VIEW_CELL := vireo_d2d_s
 VIEW_ENV += VIEW_CELL=$(VIEW_CELL)
+
+# Fault cases under S's names and on S's outline
+VIEW_FAULTS = $(CURDIR)/tests/cases/read_views_faults_s.txt
+COMPARE_FAULTS = $(CURDIR)/tests/cases/model_compare_faults_s.txt
 endif
 RENAME_FAULTS = $(CURDIR)/tests/cases/rename_views_faults.txt
 

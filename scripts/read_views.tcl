@@ -77,8 +77,9 @@ if {$view eq "lef"} {
   }
 
   # Pins
-  # Each pin must sit on an edge of the L: one of the die's, or one of the notch's two inner edges, which are
-  # named by the notch's side (notch_right is its east edge, with the notch at the west).
+  # Each pin must sit on an edge that carries pins: the south edge, the PHY edge (east for the east-edge block),
+  # derivative S's west edge, or one of the notch's two inner edges, which are named by the notch's side
+  # (notch_right is its east edge, with the notch at the west).
   set notch_west [expr {$notch_x0 == $die_x0}]
   set notch_north [expr {$notch_y1 == $die_y1}]
   set sides [dict create]
@@ -102,7 +103,7 @@ if {$view eq "lef"} {
           fail "pin $name at $x0 $y0 $x1 $y1 lies in the notch"
         } elseif {$y0 == 0} {
           set side bottom
-        } elseif {$x1 == $width} {
+        } elseif {$notch_west && $x1 == $width} {
           set side right
         } elseif {$notch_west && $x0 == $notch_x1 && $along_y} {
           set side notch_right
@@ -112,10 +113,8 @@ if {$view eq "lef"} {
           set side notch_bottom
         } elseif {!$notch_north && $y0 == $notch_y1 && $along_x} {
           set side notch_top
-        } elseif {$x0 == 0} {
+        } elseif {!$notch_west && $x0 == 0} {
           set side left
-        } elseif {$y1 == $height} {
-          set side top
         } else {
           fail "pin $name at $x0 $y0 $x1 $y1 is on no edge of the L"
         }
