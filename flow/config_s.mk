@@ -26,4 +26,5 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pins_s.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_s.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_plan_s.tcl
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/clock_plan_s.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish_s.tcl
