@@ -7,8 +7,9 @@ fault that such a case showed, with the fix that the specification now contains.
 plan, and R14 to R17 when the revised plan was worked through again. R18 to R22 were found when the plan for ECO 1
 was worked through against the specification, the RTL and the testbench, and R19 was amended and R23 found on the
 gate patch's route trials (run record R10). R24 to R30 were found when the plan for the 9.6 Gb/s grade was worked
-through against the requirements and the rest of the plan. The last column names the test or run that must pass
-for the row to count as covered. The README lists which of them pass.
+through against the requirements and the rest of the plan, and R31 to R37 when the plan for derivative S was worked
+through in the same way. The last column names the test or run that must pass for the row to count as covered. The
+README lists which of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,50 @@ for the row to count as covered. The README lists which of them pass.
      - minor
      - Only the post-route Vt-swap repair runs for the grade.
      - the grade's flow log
+   * - R31
+     - Built from ECO 1's patched copy alone, S would miss any patch that release 2.0 needed on top of it. There is
+       none today.
+     - minor
+     - S takes release 2.0's sources by the same rule, and a change of S's own would be a patch with its lines in
+       the reports.
+     - the hash of the sources and of the design description against release 2.0's, in the record of S's signing
+       run
+   * - R32
+     - With the core reset synchroniser at the west edge, fab_tx_ready arrived at about 496 ps against the
+       475.3 ps left inside the block at 9.6 Gb/s (-21 ps). The RX reset synchronisers, 145 and 177 µm from their
+       rx_clk pins, cost the rx_clk trees about 98 ps.
+     - serious
+     - The core reset synchroniser sits at the inner corner beside the fabric handshake pins, each RX reset
+       synchroniser beside its rx_clk pin, and the cfg reset synchroniser at the west edge.
+     - the handshake outputs' slack and the rx_clk insertion in the record of S's signing run
+   * - R33
+     - Making the earlier releases' floorplan scripts read their geometry from a configuration edits the scripts
+       from which releases 1.1 and 1.2 are rebuilt.
+     - serious
+     - S's geometry is in scripts of its own, and the shared scripts stay as they are.
+     - releases 1.1, 1.2 and 2.0 in the signing run, with figures and stage hashes equal to those of runs R9, R11
+       and R13, and a diff of flow/ that touches only S's files and the rules that select them
+   * - R34
+     - The plan replaced three binding floorplan lines of the requirements without listing them.
+     - minor
+     - The plan and the specification list the three lines and state that every other line holds.
+     - the specification, section Derivative S
+   * - R35
+     - A column of 129 flops beside a slice's pins on a horizontal edge puts the far flops 35 to 50 µm from their
+       pins.
+     - minor
+     - Each TX slice is a band of rows along its pins, with each cell under its pin.
+     - S's TX per-slice skew and strobe lag in the record of S's signing run
+   * - R36
+     - Four back-to-back staging pairs in the 107.46 µm west leg need five channels and end macros 14 µm from the
+       edges, which leaves channels of about 4.2 µm.
+     - minor
+     - Four face-to-face pairs meet back to back, with the end macros' backs at the row's ends, and leave four
+       channels of 6.1 µm.
+     - macro places, region densities and the credit check's slack at placement in run record S1
+   * - R37
+     - The comment of the limits copied for S described the notch at the northwest corner.
+     - minor
+     - The comment names the northeast corner. The figure stays 27,484 µm², since S's box has the east block's
+       area.
+     - none needed

@@ -103,6 +103,131 @@ from its own sign-off run. None of them is given in these notes yet, and the fig
 for them. Releases 1.2 and 2.0 read the same ID, so software cannot tell the grades apart by it.
 
 
+East-edge and south-edge links
+==============================
+
+The chiplet has two links, one for each compute die. The east-edge block ``vireo_d2d`` has its PHY strip on its
+east edge and serves the compute die at the chiplet's east edge. Derivative S, ``vireo_d2d_s`` (release 2.1), is
+release 2.0's design at 9.6 Gb/s with its PHY strip on its south edge, and serves the compute die at the chiplet's
+south edge. S has release 2.0's function, ports, clocks and budgets, and differs in its outline, its pin sides and
+its cell name (the specification, section Derivative S).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 11 12 21 18
+
+   * - Release
+     - Grade
+     - PHY strip, compute die
+     - Notch
+     - Cell
+     - Views (built by, folder)
+     - Status
+   * - 1.1
+     - 8.5 Gb/s
+     - east edge
+     - northwest
+     - vireo_d2d
+     - ``make views``, build/views
+     - signed off, run R9
+   * - 2.0
+     - 9.6 Gb/s
+     - east edge
+     - northwest
+     - vireo_d2d
+     - ``make 9g6-views``, build/9g6/views
+     - signed off, run R13
+   * - 2.1 (derivative S)
+     - 9.6 Gb/s
+     - south edge
+     - northeast
+     - vireo_d2d_s
+     - ``make s-views``, build/s/views
+     - not signed off, its sign-off run not yet made
+
+Release 1.2 (ECO 1) is an east-edge block at 8.5 Gb/s as well (section Speed grades). S is built at 9.6 Gb/s
+alone, so none of these releases gives the 8.5 Gb/s part a south-edge link.
+
+Views of S
+----------
+
+``make s-views`` builds S's views from S's routed block and renames them to the cell vireo_d2d_s
+(scripts/rename_views.py) before they are read back and compared with the flat block, so the checks see the files
+as they are handed off. ``make s-views-rename-check`` checks the names in the folder again without changing them.
+The views belong to release 2.1. They are not signed off, and these notes give none of S's figures, since S's
+routed database and sign-off run are not made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - File
+     - Name inside
+   * - GDS
+     - 6_final.gds
+     - top structure vireo_d2d_s
+   * - LEF abstract
+     - vireo_d2d_s.lef
+     - MACRO vireo_d2d_s, with the L on the OVERLAP layer and the notch at the upper right
+   * - Liberty, late
+     - vireo_d2d_s_SS.lib, vireo_d2d_s_TT.lib, vireo_d2d_s_FF.lib
+     - library vireo_d2d_s_SS (TT, FF), cell vireo_d2d_s
+   * - Liberty, early
+     - vireo_d2d_s_SS_early.lib, vireo_d2d_s_TT_early.lib, vireo_d2d_s_FF_early.lib
+     - library vireo_d2d_s_SS_early (TT, FF), cell vireo_d2d_s
+   * - Netlist
+     - 6_final.v
+     - module vireo_d2d_s
+   * - SPEF
+     - 6_final.spef
+     - ``*DESIGN "vireo_d2d_s"``
+   * - Constraints, one per mode and corner
+     - vireo_d2d_s_func_SS.sdc, vireo_d2d_s_func_TT.sdc, vireo_d2d_s_func_FF.sdc, vireo_d2d_s_shift_SS.sdc,
+       vireo_d2d_s_shift_TT.sdc, vireo_d2d_s_shift_FF.sdc
+     - no design name, since they refer to the design through current_design
+
+The GDS, the netlist and the SPEF keep their stage names and carry the cell name inside. Only the cell, library and
+file names are changed. Instance, net and port names and the kit's cell names stay as the flow wrote them, and the
+ports are named as on the east block. The models are read as section Reading the models in OpenSTA describes, with
+S's file names. S's pin sides, pin order and outline are in the specification, section Pins of S. The die is a
+195.75 x 140.4 µm box with its origin at the southwest corner, and the notch takes its northeast corner from
+x = 107.46 µm and y = 62.64 µm to the top and east edges.
+
+Both links in one chip
+----------------------
+
+The two cells have different names, so one netlist can hold an east-edge and a south-edge link, each instantiated
+under its module name with the same port names. Their libraries are named differently as well
+(vireo_d2d_SS and vireo_d2d_s_SS, for example), so a timer can read both of a corner in one session. In one GDS the
+top structures vireo_d2d and vireo_d2d_s stay apart. Both files also hold the kit's cells, the register file
+fakeregfile_128x64 and the vias that the flow generates (named ``VIA_...``) under the same structure names, and the
+merge must keep one structure of each name. Whether each via name stands for the same shapes in both files
+has not been checked, because S's GDS is not built yet.
+
+Each block has separate supply pins, the M8 and M9 straps over its core, drawn by the same grid script (section
+Power gives the layers, widths and pitch). The script counts its offsets from the core, which both blocks inset
+1.08 µm from their southwest corner, so the straps lie at the same offsets from each block's origin. On S's
+floorplan database of run S1 the M8 and M9 straps of VSS start at 2.28 + 10.8 k µm and those of VDD at
+5.48 + 10.8 k µm, as on the east block. Two blocks placed unmirrored, with their origins a multiple of 10.8 µm
+apart in both directions, therefore have their straps on one grid. Neither block puts a strap in its notch. The
+IR-drop limit of 3% per rail holds for the chip, and each block's drop below its straps takes its share of it.
+S's drop is not measured yet.
+
+Each block wraps round its fabric router, which the top places in that block's notch, under the block's
+placement and routing blockage on every layer. The east block's notch is at its northwest corner, with the fabric
+TX pins on the notch's south inner edge and the fabric RX pins on its east inner edge. S's notch is at its
+northeast corner, with the fabric TX pins on the notch's west inner edge and the fabric RX pins on its south inner
+edge, each run starting with its handshake pins at the inner corner.
+
+The east block stands against the chiplet's east edge, with its PHY strip (TX0 to RX1 from south to north) facing
+the compute die there, and takes AXI, clocks, resets and scan from the south. S stands against the chiplet's south
+edge, with its PHY strip (TX0 to RX1 from west to east) facing the other compute die, and takes AXI, clocks, resets
+and scan on its west edge. core_clk and cfg_clk must reach each block's pins with their rising edges aligned
+(section Clocks). The two links of the 9.6 Gb/s part read the same ID (0x56440101), so software tells them apart by
+the addresses at which the top maps their AXI4-Lite slaves.
+
+
 Outline and pins
 ================
 

@@ -1032,6 +1032,336 @@ target for the grade, with the flow in build/flow-9g6 (flow variant 9g6) and the
 The grade's sign-off run has not been made yet, so these documents give no routed figure of release 2.0.
 
 
+Derivative S
+============
+
+The chiplet's second link serves a compute die on the chiplet's south edge, so its PHY strip must lie on a
+horizontal edge of the block. The east-edge block cannot be turned to suit it. Its rows run east to west, and a
+quarter turn would make them run north to south, which the kit's rows cannot do, while a mirror keeps the strip on a
+vertical edge. Derivative S (release 2.1) is therefore a new implementation of release 2.0's design on another
+outline. It has release 2.0's function, speed grade, sources, 12 macros, ports, clocks, modes, constraints and
+targets, and only its floorplan differs. Its ECO level and ID (0x56440101) are release 2.0's, so software cannot
+tell the two apart by the ID.
+
+S's sources are made by release 2.0's rule. scripts/grade_sources.sh writes the frozen RTL with ECO 1's patch into
+build/s, with the grade's design description. S needs no patch of its own. Its synthesis gives release 2.0's
+netlist, as the two 1_2_yosys.v files differ only in their ``(* src`` attribute lines, and S's synthesized database
+in run S1 has the stage hash fa56acfe that release 2.0's has in run R13.
+
+Floorplan lines for S
+---------------------
+
+Three floorplan lines of the requirements are replaced for S alone:
+
+* The fabric router's notch is at the northeast corner of the bounding box instead of the northwest.
+* The PHY strip, with TX0 to TX3, RX0 and RX1 in the PHY's bump order, is on the south edge instead of the east
+  edge.
+* AXI, clocks, resets and scan enter on the west edge instead of the south edge.
+
+Every other line holds as it stands. The fabric ports sit on the notch's inner edges, the starting utilization of
+52% fixes the outline, signals use M1 to M7 (the flow routes them on M2 to M7), M8 and M9 carry the supply, and the
+static IR drop stays at most 3% per rail.
+
+Outline of S
+------------
+
+S's outline is the east block's L turned a quarter clockwise. The east block's long east leg becomes S's south leg
+along the PHY strip, its south leg becomes S's west leg, and the notch moves from the northwest corner to the
+northeast. The die is 195.75 µm wide and 140.4 µm high, with the same box area as the east block. The notch takes
+x = 107.46 to 195.75 µm and y = 62.64 to 140.4 µm. The south leg, the long one, is 195.75 µm long and 62.64 µm high,
+and the west leg is 107.46 µm wide and runs the full height. The die's height is 520 row heights of 0.27 µm, of
+which the south leg takes 232, and the west leg's width is 1,990 sites of 0.054 µm, so the notch's edges fall on
+the row and site grid.
+
+The core lies inside a 1.08 µm margin from the die edges and from the notch. Its box of 193.59 x 138.24 µm less the
+notch's keep-out (x = 106.38 to 194.67 µm, y = 61.56 to 139.32 µm) leaves the east block's core area, so the
+frozen netlist with scan fills the same share of it (section Outline at RTL freeze):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Bounding box (die)
+     - 195.75 x 140.4 µm = 27,483.3 µm²
+   * - Notch, at the northeast corner
+     - 88.29 x 77.76 µm = 6,865.4 µm², 25.0% of the box
+   * - Die area of the L (box less notch)
+     - 20,617.9 µm²
+   * - Core box inside the 1.08 µm margin
+     - 193.59 x 138.24 µm = 26,761.9 µm²
+   * - Notch's keep-out in the core
+     - 88.29 x 77.76 µm = 6,865.4 µm²
+   * - L core
+     - 19,896 µm², the east block's
+   * - Cells and macros of the frozen netlist, with scan
+     - 10,187.7 µm², so 51.2% of the L core
+
+The die area that joins the limits stays the bounding box of 27,483.3 µm², under the goal of 27,484 µm².
+
+Regions of S
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - corner (southwest)
+     - TX0 to TX2 and the west end of TX3 along the south edge (section TX output bands), packer, TX credit
+       counter, link control, credit manager, the cfg registers next to the AXI pins on the west edge, and core_clk's
+       root and the core reset synchroniser at the L's inner corner
+   * - long leg, west two thirds
+     - the east end of TX3's band, and the west end of the strip of rx_deskew and rx_unpacker under the notch
+   * - long leg, east third
+     - RX0 and RX1, with the capture flops in a band along the pins and each slice's macro pair above them. Above
+       the pairs a strip under the notch's south inner edge holds rx_deskew and rx_unpacker beside the fabric RX
+       pins.
+   * - west leg, along the notch
+     - fabric TX input registers beside the fabric TX pins on the notch's west inner edge, frame builder and CRC,
+       header queue
+   * - west leg, staging row
+     - the 8 staging macros in one row at the north core edge, in four face-to-face pairs, with the staging inputs'
+       hold buffers in their channels
+   * - west leg, west edge
+     - the staging read register under the row, and the rest of the frame builder
+
+The regions of run S1's placement (3_place.odb) are boxes in the die's coordinates. The west leg is cut at the
+staging row's south edge (y = 105.70 µm) and, below the row, at half its width. The long leg is cut at two thirds of
+the die's width (x = 130.50 µm), so that its east third holds both RX macro pairs, and the corner is where the legs
+overlap.
+
+.. list-table:: Region areas at placement of run S1
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Region (box in µm, x1 y1 x2 y2)
+     - Area (µm²)
+     - Cells (µm²)
+     - Macros (µm²)
+     - Local density
+   * - west leg, along the notch (53.73 62.64 107.46 105.70 and 92.38 105.70 107.46 140.40)
+     - 2,837
+     - 1,321
+     - 0
+     - 47%
+   * - west leg, staging row (0 105.70 92.38 140.40)
+     - 3,206
+     - 72
+     - 2,247
+     - 8%
+   * - west leg, west edge (0 62.64 53.73 105.70)
+     - 2,313
+     - 916
+     - 0
+     - 40%
+   * - corner (0 0 107.46 62.64)
+     - 6,731
+     - 2,865
+     - 0
+     - 43%
+   * - long leg, west two thirds (107.46 0 130.50 62.64)
+     - 1,443
+     - 775
+     - 0
+     - 54%
+   * - long leg, east third (130.50 0 195.75 62.64)
+     - 4,087
+     - 1,063
+     - 1,124
+     - 36%
+
+Local density is taken as in section Regions, from scripts/region_areas.tcl. The corner holds most of the packer
+(1,722 flops), the flops of TX0 to TX2 (130 each) and 42 of TX3's, the cfg registers (86) next to the AXI pins, and
+52 of the credit check's flops. The frame builder lies along the notch (1,389 flops) and along the west edge
+(628), and the staging read register under the row (400 flops at the west edge, 112 along the notch). The deskew
+and the unpacker spread west of the RX macros and into the corner, with 558 and 500 flops in the long leg's east
+third, 479 and 191 in its west part, and 623 and 241 in the corner. That west part, 23 µm wide between the corner
+and the RX macros, also takes 87 of TX3's flops and 86 of the RX capture units' and is the densest region at 54%.
+
+At that placement the worst setup class other than the TX output ports was the unpacker's header parse at
++39.5 ps. The TX ports read short before the tree, as in release 2.0, because the ideal strobe has no chains yet.
+The credit check to the banks' read enable had +41.6 ps over a span of 110.9 µm, and the global route estimate
+used 24.5% of the resources with no overflow on any layer. After the tree (4_cts) all classes were positive, the
+smallest being the input ports at +1.4 ps (s_axi_wvalid to cfg_regs) and CRC at +2.8 ps, and the credit check to
+the read enable had +27.4 ps over 128.6 µm.
+
+Macro places of S
+-----------------
+
+The macros are not rotated, since fakeregfile_128x64 has its pins on M4 along its west edge. Each is placed N or
+MY, and an MY macro has its pins on its east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Macro
+     - Orientation
+     - x (µm)
+     - y (µm)
+   * - staging banks 0, 2, 4, 6
+     - MY
+     - 1.080, 23.905, 46.730, 69.555
+     - 105.696 to 139.296
+   * - staging banks 1, 3, 5, 7
+     - N
+     - 15.545, 38.370, 61.195, 84.020
+     - 105.696 to 139.296
+   * - RX0 (u_ram_high, u_ram_low)
+     - MY, N
+     - 133.230, 155.590
+     - 11.904 to 45.504
+   * - RX1 (u_ram_high, u_ram_low)
+     - MY, N
+     - 163.950, 186.310
+     - 11.904 to 45.504
+
+The staging row runs from the west core edge eastwards at the north core edge, its top snapped down to the M4
+pitch so that the macros' pins sit on M4 tracks. The banks form four pairs in bank order. In each pair the MY macro
+faces the N macro across a shared pin channel, and the pairs meet back to back. The west leg's core is 105.30 µm
+wide, from x = 1.08 µm to the notch's keep-out at 106.38 µm. The row stops 14 µm short of the keep-out, at
+x = 92.38 µm, to leave a strip along the notch's west inner edge for the fabric TX pins' escape and their input
+registers. The eight macros take 8 x 8.36 = 66.88 µm of the remaining 91.30 µm, and the other 24.42 µm make four
+channels of 6.105 µm.
+
+Each RX slice's pair faces itself across a 14 µm channel, MY then N, over the slice's pins in the long leg's east
+third. RX1 is flush with the east core edge and RX0 meets it back to back, so the two pairs take
+2 x (2 x 8.36 + 14) = 61.44 µm from x = 133.23 µm to the core edge at 194.67 µm. Below the pairs a band of 10.8 µm,
+snapped up to the M4 pitch (y = 11.904 µm), holds the capture flops along the RX pins. Above them the strip to the notch's keep-out at
+y = 61.56 µm is 16.06 µm high and holds the deskew and unpacker beside the fabric RX pins.
+
+The staging channels are 6.1 µm rather than the east block's 14 µm because the west leg is narrower than the east
+block's south leg, 107.46 µm against 140.4 µm. Channels of 14 µm would need 56 µm of the 24.4 µm left beside the
+macros. Back-to-back pairs would need five channels, with the end macros 14 µm from the edges (review row R36).
+The east block keeps its macros flush with an edge or at least 14 µm from it so that no short row is left without
+taps. On this kit a 6.1 µm channel still gets its taps. Each of a channel's 124 rows is 2.05 µm long between the
+macros' 2 µm halos and takes two tap cells, 248 in each channel (run S1). For S the rule is therefore held as flush
+or at least 6 µm between macros, with each macro at least 14 µm from the notch's keep-out, and the floorplan check
+(scripts/check_floorplan.tcl) holds S to it. The staging inputs need hold buffers, and release 2.0 put 370 of them
+(35.8 µm²) on its register files' inputs (run R12). Each channel has about 70 µm² of rows for them.
+
+Pins of S
+---------
+
+S has the east block's 1,708 signal pins. The pins are made by script after the grid, with the edge placer of
+flow/scripts/pins.tcl, on the tracks of their edge that are clear of the supply straps. Pins on a horizontal edge
+are on M5 and pins on a vertical edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 7 7 18 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (µm)
+     - Order
+   * - south edge (y = 0)
+     - TX0 to TX3, RX0, RX1
+     - 774
+     - M5
+     - x = 1.08 to 194.67
+     - west to east TX0, TX1, TX2, TX3, RX0, RX1, each slice data[0] to [63], its strobe or clock, data[64] to
+       [127]
+   * - notch, west inner edge (x = 107.46)
+     - fabric TX
+     - 523
+     - M4
+     - y = 62.64 to 139.32
+     - from the inner corner northwards fab_tx_valid, fab_tx_ready, fab_tx_last, fab_tx_keep, fab_tx_type,
+       fab_tx_data[0] to [511]
+   * - notch, south inner edge (y = 62.64)
+     - fabric RX
+     - 266
+     - M5
+     - x = 107.46 to 194.67
+     - from the inner corner eastwards fab_rx_valid, fab_rx_ready, fab_rx_last, fab_rx_error, fab_rx_keep,
+       fab_rx_type, fab_rx_data[0] to [255]
+   * - west edge (x = 0), under the notch's height
+     - AXI4-Lite, clocks, resets
+     - 111
+     - M4
+     - y = 1.08 to 61.56
+     - south to north the AXI4-Lite ports in alphabetical order, then core_clk, cfg_clk, scan_clk, cfg_rst_n,
+       core_rst_n
+   * - west edge (x = 0), above
+     - scan
+     - 34
+     - M4
+     - y = 61.56 to 103.70
+     - south to north scan_in[i] and scan_out[i] in pairs from chain 0 to 15, then scan_en, scan_mode
+
+The 774 PHY pins over the 193.59 µm of the south core edge give each slice of 129 pins about 32.3 µm, so TX0 to TX3
+fill the west two thirds of the edge and RX0 and RX1 the east third, under their macro pairs. The fabric TX pins
+have 76.68 µm of the notch's west inner edge (about 6.8 pins per µm) and the fabric RX pins 87.21 µm of its south
+inner edge (about 3.1 pins per µm). Both notch edges start with their handshake pins at the inner corner, beside
+the core reset synchroniser, whose output gates fab_tx_ready and fab_rx_valid (review row R32). The clocks and
+resets sit at the north end of their run, level with the inner corner and the core clock root. The scan pins stop
+2 µm below the staging row, because the row's macros lie flush with the west core edge and leave no escape for a
+pin beside them.
+
+Power grid of S
+---------------
+
+The shared grid script (flow/scripts/pdn.tcl) holds no figure of the outline, since its pitches and offsets count
+from the core, so S uses it unchanged and the grid generator draws it for S's core. It has the M1 and M2 rails,
+the M5 and M6 straps, and M7 to M9 every 10.8 µm, with the M8 and M9 straps as the supply pins. No strap enters the
+notch. Run S1's floorplan database has 49 straps on M7 to M9 for each net, and none of them lies in the notch.
+
+Clock structure of S
+--------------------
+
+S's clock structure is release 2.0's (section Tree structure), with two items that follow the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Structure
+   * - core_clk root
+     - flow/scripts/clock_plan_s.tcl runs the shared clock_plan.tcl and then moves the core clock mux, its select
+       inverter and the BUFx16f root buffer to S's inner corner, the notch's southwest corner, at (105.96, 61.14) µm
+       just inside the core.
+   * - TX slices
+     - Each slice's branch buffer sits at the centre of its loads, along the south edge: TX0 at (16.8, 3.0), TX1 at
+       (48.6, 2.9), TX2 at (80.6, 3.1) and TX3 at (112.5, 3.1) µm (run S1).
+
+The rest is as in release 2.0: cfg_clk balanced to core_clk, the macros' clock pins set aside before the tree and
+hung on the register tree after it, the RX write clocks, and the strobe chains trimmed to their lag.
+
+TX output bands
+---------------
+
+flow/scripts/tx_output_place_s.tcl runs after the shared tx_output_place.tcl, which finds each data bit's output
+flop, inverter and port buffer. It then moves them from the east edge to a band of rows along the slice's pins on
+the south edge. The port buffers take the 2 rows at the core edge, the inverters the next 2 and the flops the next
+8, each cell under its pin and the cells of a kind spread over their rows in turn. Each kind gets as many rows as
+its cells need at 70% fill over the span of the slice's pins, and in run S1 each slice's band is 12 rows (3.24 µm)
+deep. A column of a slice's 129 flops, as on the east block's vertical edge, would put the far flops 35 to 50 µm
+from their pins (review row R35).
+
+Flow and sign-off of S
+----------------------
+
+S is flow variant s, in build/flow-s, with flow/config_s.mk on top of release 2.0's settings. Its geometry is in
+scripts of its own (footprint_s.tcl, macro_place_s.tcl, pins_s.tcl, tx_output_place_s.tcl and clock_plan_s.tcl in
+flow/scripts), and the shared scripts that rebuild the earlier releases stay as they are (review row R33).
+``make s-TARGET`` runs any target for S (flow/s.mk). S's sign-off configuration, signoff/vireo_d2d_s.toml
+(vireo_d2d-s), carries the locked limits of signoff/vireo_d2d_s.limits.toml, and its frozen table starts from
+release 2.0's final database and keeps the ports alone, since S's pins, pin order and outline differ by design.
+
+S's hand-off views name the cell vireo_d2d_s, so that one chip can hold both links. scripts/rename_views.py renames
+the views as built, and their read-back and the model comparison run on the renamed files. The integration notes
+list the files (section East-edge and south-edge links).
+
+S's routed database and its sign-off run are not made yet, so this section gives no routed figure of S.
+
+
 Protocol model results
 ======================
 
