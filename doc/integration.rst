@@ -95,12 +95,12 @@ hand-off constraints name the grade in their header.
      - 0x56440101
      - ``make 9g6-views``
      - build/9g6/views
-     - the grade's own routed block (flow in build/flow-9g6), sign-off run not yet made
+     - the grade's own routed block (flow in build/flow-9g6), signed off in run R13
 
 ``make 9g6-TARGET`` runs any target of the project for the 9.6 Gb/s grade, and ``make signoff`` builds the
-databases of all three releases. The grade's timing, pin timing table, clock tree figures and static drop will come
-from its own sign-off run. None of them is given in these notes yet, and the figures of release 1.1 do not stand in
-for them. Releases 1.2 and 2.0 read the same ID, so software cannot tell the grades apart by it.
+databases of every release. The grade's timing and clock tree figures are in the README and record R13, and its pin
+timing table is in the interface document, section Pin timing at 9.6 Gb/s. The figures of release 1.1 do not stand
+in for them. Releases 1.2, 2.0 and 2.1 read the same ID, so software cannot tell the grades apart by it.
 
 
 East-edge and south-edge links
@@ -525,7 +525,8 @@ alone gives a larger drop inside the block, which must then be analysed at the t
 The static drop of the block is 2.42% (16.9 mV) on VDD and 2.35% (16.5 mV) on VSS at 0.7 V, with 138.6 mW in all, at
 the typical corner with the testbench's switching activity. The 12 register files are counted at 2.5 mW each
 (30 mW), as the specification sets for the 8.5 Gb/s grade. The 9.6 Gb/s grade counts 2.83 mW each, and its testbench
-runs at the grade's period, so that the activity is that of 1.2 GHz. Its drop is not yet measured. The limit of 3%
+runs at the grade's period, so that the activity is that of 1.2 GHz. Its drop is 2.72% (19.1 mV) with 156.2 mW in
+all (run R13). The limit of 3%
 per rail holds for the chip as a whole, and the drops of its levels add, so the block's share leaves the rest to the
 levels above its M9 straps.
 

@@ -1109,31 +1109,43 @@ Regions of S
 
    * - Region
      - Contents
-   * - corner (southwest)
-     - TX0 to TX2 and the west end of TX3 along the south edge (section TX output bands), packer, TX credit
-       counter, link control, credit manager, the cfg registers next to the AXI pins on the west edge, and core_clk's
-       root and the core reset synchroniser at the L's inner corner
-   * - long leg, west two thirds
-     - the east end of TX3's band, and the west end of the strip of rx_deskew and rx_unpacker under the notch
-   * - long leg, east third
-     - RX0 and RX1, with the capture flops in a band along the pins and each slice's macro pair above them. Above
-       the pairs a strip under the notch's south inner edge holds rx_deskew and rx_unpacker beside the fabric RX
-       pins.
-   * - west leg, along the notch
+   * - west leg, north of the staging row
      - fabric TX input registers beside the fabric TX pins on the notch's west inner edge, frame builder and CRC,
        header queue
    * - west leg, staging row
-     - the 8 staging macros in one row at the north core edge, in four face-to-face pairs, with the staging inputs'
-       hold buffers in their channels
-   * - west leg, west edge
-     - the staging read register under the row, and the rest of the frame builder
+     - the 8 staging macros in one row just north of the south leg, in four face-to-face pairs, with the staging
+       inputs' hold buffers in their channels, and the strip between the row's east end and the notch beside the
+       fabric TX pins
+   * - corner (southwest)
+     - the staging read register under the row, packer, TX credit counter, TX0 to TX2 and the west end of TX3
+       along the south edge (section TX output bands), link control, credit manager, the cfg registers next to the
+       AXI pins on the west edge, and core_clk's root and the core reset synchroniser at the L's inner corner
+   * - long leg, west two thirds
+     - the east end of TX3's band, and the west end of rx_deskew and rx_unpacker
+   * - long leg, east third
+     - RX0 and RX1, with the capture flops in a band along the pins, each slice's reset synchroniser beside its
+       rx_clk pin, and each slice's macro pair above them. Above the pairs a strip under the notch's south inner
+       edge holds rx_deskew and rx_unpacker beside the fabric RX pins.
 
-The regions of run S1's placement (3_place.odb) are boxes in the die's coordinates. The west leg is cut at the
-staging row's south edge (y = 105.70 µm) and, below the row, at half its width. The long leg is cut at two thirds of
-the die's width (x = 130.50 µm), so that its east third holds both RX macro pairs, and the corner is where the legs
-overlap.
+Data flows round the L as in the east block. Fabric TX beats come in at the notch and pass through the frame
+builder into staging from the north, the read data leave the row southwards into the packer at the corner, and the
+packer's rows run west and east along the south edge to the four TX bands. RX comes in along the south edge's east
+third, passes through the macro pairs into the deskew and unpacker under the notch, and leaves on the notch's south
+inner edge.
 
-.. list-table:: Region areas at placement of run S1
+The plan's first floorplan put the staging row at the north core edge (run S1). The register files' clock pins lie
+near the macros' north edge, so there they faced the edge, 43 and 49 µm from the nearest register leaf for banks 1
+and 0, and bank 0's read clock reached 352.6 ps of insertion with 91.8 ps of skew against 350 and 80. The macros
+cannot flip to bring the pins south, since they are placed N or MY only. With the row at the south end of the west
+leg the clock pins face the frame builder, the read data's channels open towards the packer, and the credit check's
+read enables gained about 49 ps at placement (run S2).
+
+The regions of run S2's placement (3_place.odb) are boxes in the die's coordinates. The west leg is cut at the
+staging row's south and north edges, and the band of the row also holds the strip between its east end and the
+notch. The long leg east of the corner is cut at two thirds of the die's width (x = 130.50 µm), so that its east
+third holds both RX macro pairs.
+
+.. list-table:: Region areas at placement of run S2
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -1142,51 +1154,46 @@ overlap.
      - Cells (µm²)
      - Macros (µm²)
      - Local density
-   * - west leg, along the notch (53.73 62.64 107.46 105.70 and 92.38 105.70 107.46 140.40)
-     - 2,837
-     - 1,321
+   * - west leg, north of the row (0 95.18 107.46 140.40)
+     - 4,859
+     - 1,655
      - 0
-     - 47%
-   * - west leg, staging row (0 105.70 92.38 140.40)
-     - 3,206
-     - 72
+     - 34%
+   * - west leg, staging row (0 61.58 92.38 95.18)
+     - 3,104
+     - 92
      - 2,247
-     - 8%
-   * - west leg, west edge (0 62.64 53.73 105.70)
-     - 2,313
-     - 916
+     - 11%
+   * - west leg, beside the row (92.38 61.58 107.46 95.18)
+     - 507
+     - 254
      - 0
-     - 40%
-   * - corner (0 0 107.46 62.64)
-     - 6,731
-     - 2,865
+     - 50%
+   * - corner (0 0 107.46 61.58)
+     - 6,618
+     - 3,035
      - 0
-     - 43%
+     - 46%
    * - long leg, west two thirds (107.46 0 130.50 62.64)
      - 1,443
-     - 775
+     - 774
      - 0
      - 54%
    * - long leg, east third (130.50 0 195.75 62.64)
      - 4,087
-     - 1,063
+     - 1,229
      - 1,124
-     - 36%
+     - 41%
 
-Local density is taken as in section Regions, from scripts/region_areas.tcl. The corner holds most of the packer
-(1,722 flops), the flops of TX0 to TX2 (130 each) and 42 of TX3's, the cfg registers (86) next to the AXI pins, and
-52 of the credit check's flops. The frame builder lies along the notch (1,389 flops) and along the west edge
-(628), and the staging read register under the row (400 flops at the west edge, 112 along the notch). The deskew
-and the unpacker spread west of the RX macros and into the corner, with 558 and 500 flops in the long leg's east
-third, 479 and 191 in its west part, and 623 and 241 in the corner. That west part, 23 µm wide between the corner
-and the RX macros, also takes 87 of TX3's flops and 86 of the RX capture units' and is the densest region at 54%.
+Local density is taken as in section Regions, from scripts/region_areas.tcl. The frame builder lies north of the
+row (1,895 flops) and beside it (246), the staging read register under the row (449 flops) and the packer in the
+corner (1,739). The deskew and the unpacker spread west of the RX macros and into the corner, with 771 and 520
+flops in the long leg's east third, 426 and 163 in its west part and 463 and 235 in the corner. That west part,
+23 µm wide between the corner and the RX macros, also takes 90 of TX3's flops and is the densest region at 54%.
 
-At that placement the worst setup class other than the TX output ports was the unpacker's header parse at
-+39.5 ps. The TX ports read short before the tree, as in release 2.0, because the ideal strobe has no chains yet.
-The credit check to the banks' read enable had +41.6 ps over a span of 110.9 µm, and the global route estimate
-used 24.5% of the resources with no overflow on any layer. After the tree (4_cts) all classes were positive, the
-smallest being the input ports at +1.4 ps (s_axi_wvalid to cfg_regs) and CRC at +2.8 ps, and the credit check to
-the read enable had +27.4 ps over 128.6 µm.
+At that placement every setup class but the TX output ports had at least +22.2 ps (RX deskew), and the credit check
+to the banks' read enable had +90.4 ps over 101.9 µm, with the path kept to one cycle. The TX ports read short
+before the tree, as in release 2.0, because the ideal strobe has no chains yet.
 
 Macro places of S
 -----------------
@@ -1205,11 +1212,11 @@ MY, and an MY macro has its pins on its east edge.
    * - staging banks 0, 2, 4, 6
      - MY
      - 1.080, 23.905, 46.730, 69.555
-     - 105.696 to 139.296
+     - 61.584 to 95.184
    * - staging banks 1, 3, 5, 7
      - N
      - 15.545, 38.370, 61.195, 84.020
-     - 105.696 to 139.296
+     - 61.584 to 95.184
    * - RX0 (u_ram_high, u_ram_low)
      - MY, N
      - 133.230, 155.590
@@ -1219,19 +1226,19 @@ MY, and an MY macro has its pins on its east edge.
      - 163.950, 186.310
      - 11.904 to 45.504
 
-The staging row runs from the west core edge eastwards at the north core edge, its top snapped down to the M4
-pitch so that the macros' pins sit on M4 tracks. The banks form four pairs in bank order. In each pair the MY macro
-faces the N macro across a shared pin channel, and the pairs meet back to back. The west leg's core is 105.30 µm
-wide, from x = 1.08 µm to the notch's keep-out at 106.38 µm. The row stops 14 µm short of the keep-out, at
-x = 92.38 µm, to leave a strip along the notch's west inner edge for the fabric TX pins' escape and their input
+The staging row runs from the west core edge eastwards, its bottom on the first M4 track above the notch's
+keep-out height, so that the macros' pins sit on M4 tracks. The banks form four pairs in bank order. In each pair
+the MY macro faces the N macro across a shared pin channel, and the pairs meet back to back. The west leg's core is
+105.30 µm wide, from x = 1.08 µm to the notch's keep-out at 106.38 µm. The row stops 14 µm short of the keep-out,
+at x = 92.38 µm, to leave a strip along the notch's west inner edge for the fabric TX pins' escape and their input
 registers. The eight macros take 8 x 8.36 = 66.88 µm of the remaining 91.30 µm, and the other 24.42 µm make four
 channels of 6.105 µm.
 
 Each RX slice's pair faces itself across a 14 µm channel, MY then N, over the slice's pins in the long leg's east
 third. RX1 is flush with the east core edge and RX0 meets it back to back, so the two pairs take
 2 x (2 x 8.36 + 14) = 61.44 µm from x = 133.23 µm to the core edge at 194.67 µm. Below the pairs a band of 10.8 µm,
-snapped up to the M4 pitch (y = 11.904 µm), holds the capture flops along the RX pins. Above them the strip to the notch's keep-out at
-y = 61.56 µm is 16.06 µm high and holds the deskew and unpacker beside the fabric RX pins.
+snapped up to the M4 pitch (y = 11.904 µm), holds the capture flops along the RX pins. Above them the strip to the
+notch's keep-out at y = 61.56 µm is 16.06 µm high and holds the deskew and unpacker beside the fabric RX pins.
 
 The staging channels are 6.1 µm rather than the east block's 14 µm because the west leg is narrower than the east
 block's south leg, 107.46 µm against 140.4 µm. Channels of 14 µm would need 56 µm of the 24.4 µm left beside the
@@ -1240,8 +1247,8 @@ The east block keeps its macros flush with an edge or at least 14 µm from it so
 taps. On this kit a 6.1 µm channel still gets its taps. Each of a channel's 124 rows is 2.05 µm long between the
 macros' 2 µm halos and takes two tap cells, 248 in each channel (run S1). For S the rule is therefore held as flush
 or at least 6 µm between macros, with each macro at least 14 µm from the notch's keep-out, and the floorplan check
-(scripts/check_floorplan.tcl) holds S to it. The staging inputs need hold buffers, and release 2.0 put 370 of them
-(35.8 µm²) on its register files' inputs (run R12). Each channel has about 70 µm² of rows for them.
+(scripts/check_floorplan.tcl) holds S to it. The staging inputs need hold buffers. In run S2 they took 367
+(32.9 µm²), about 8 µm² in each channel's 70 µm² of rows.
 
 Pins of S
 ---------
@@ -1281,18 +1288,18 @@ are on M5 and pins on a vertical edge on M4.
      - x = 107.46 to 194.67
      - from the inner corner eastwards fab_rx_valid, fab_rx_ready, fab_rx_last, fab_rx_error, fab_rx_keep,
        fab_rx_type, fab_rx_data[0] to [255]
-   * - west edge (x = 0), under the notch's height
+   * - west edge (x = 0), under the staging row
      - AXI4-Lite, clocks, resets
      - 111
      - M4
-     - y = 1.08 to 61.56
+     - y = 1.08 to 60.58
      - south to north the AXI4-Lite ports in alphabetical order, then core_clk, cfg_clk, scan_clk, cfg_rst_n,
        core_rst_n
-   * - west edge (x = 0), above
+   * - west edge (x = 0), above the staging row
      - scan
      - 34
      - M4
-     - y = 61.56 to 103.70
+     - y = 97.18 to 139.32
      - south to north scan_in[i] and scan_out[i] in pairs from chain 0 to 15, then scan_en, scan_mode
 
 The 774 PHY pins over the 193.59 µm of the south core edge give each slice of 129 pins about 32.3 µm, so TX0 to TX3
@@ -1300,9 +1307,9 @@ fill the west two thirds of the edge and RX0 and RX1 the east third, under their
 have 76.68 µm of the notch's west inner edge (about 6.8 pins per µm) and the fabric RX pins 87.21 µm of its south
 inner edge (about 3.1 pins per µm). Both notch edges start with their handshake pins at the inner corner, beside
 the core reset synchroniser, whose output gates fab_tx_ready and fab_rx_valid (review row R32). The clocks and
-resets sit at the north end of their run, level with the inner corner and the core clock root. The scan pins stop
-2 µm below the staging row, because the row's macros lie flush with the west core edge and leave no escape for a
-pin beside them.
+resets sit at the north end of their run, level with the inner corner and the core clock root. They stop 1 µm
+below the staging row and the scan pins start 2 µm above it, because the row's macros lie flush with the west core
+edge and leave no escape for a pin beside them.
 
 Power grid of S
 ---------------
@@ -1315,7 +1322,7 @@ notch. Run S1's floorplan database has 49 straps on M7 to M9 for each net, and n
 Clock structure of S
 --------------------
 
-S's clock structure is release 2.0's (section Tree structure), with two items that follow the outline:
+S's clock structure is release 2.0's (section Tree structure), with four items that follow the outline:
 
 .. list-table::
    :header-rows: 1
@@ -1330,6 +1337,17 @@ S's clock structure is release 2.0's (section Tree structure), with two items th
    * - TX slices
      - Each slice's branch buffer sits at the centre of its loads, along the south edge: TX0 at (16.8, 3.0), TX1 at
        (48.6, 2.9), TX2 at (80.6, 3.1) and TX3 at (112.5, 3.1) µm (run S1).
+   * - register file clock buffers
+     - flow/scripts/clock_finish_s.tcl runs the shared clock_finish.tcl, which hangs each macro's clock pins on
+       a buffer beside the nearest register leaf's driver, and then moves any such buffer that lies more than
+       20 µm from its pins into the pin channel beside them. The staging row's west pair has no register leaf
+       near its clock pins (34 and 28 µm away in run S2, where bank 0's write clock reached 359.2 ps at SS), and
+       the move brings its clocks level with the other banks'.
+   * - reset synchronisers
+     - flow/scripts/synchronizer_place_s.tcl places them before detailed placement: the core synchroniser just
+       inside the inner corner beside the fabric handshake pins whose outputs it gates, each RX synchroniser just
+       above its rx_clk pin inside its slice, and the cfg synchroniser at the west edge beside cfg_rst_n (review
+       row R32).
 
 The rest is as in release 2.0: cfg_clk balanced to core_clk, the macros' clock pins set aside before the tree and
 hung on the register tree after it, the RX write clocks, and the strobe chains trimmed to their lag.
@@ -1341,16 +1359,17 @@ flow/scripts/tx_output_place_s.tcl runs after the shared tx_output_place.tcl, wh
 flop, inverter and port buffer. It then moves them from the east edge to a band of rows along the slice's pins on
 the south edge. The port buffers take the 2 rows at the core edge, the inverters the next 2 and the flops the next
 8, each cell under its pin and the cells of a kind spread over their rows in turn. Each kind gets as many rows as
-its cells need at 70% fill over the span of the slice's pins, and in run S1 each slice's band is 12 rows (3.24 µm)
-deep. A column of a slice's 129 flops, as on the east block's vertical edge, would put the far flops 35 to 50 µm
+its cells need at 70% fill over the span of the slice's pins, and each slice's band is 12 rows (3.24 µm) deep
+(runs S1 and S2). A column of a slice's 129 flops, as on the east block's vertical edge, would put the far flops 35 to 50 µm
 from their pins (review row R35).
 
 Flow and sign-off of S
 ----------------------
 
 S is flow variant s, in build/flow-s, with flow/config_s.mk on top of release 2.0's settings. Its geometry is in
-scripts of its own (footprint_s.tcl, macro_place_s.tcl, pins_s.tcl, tx_output_place_s.tcl and clock_plan_s.tcl in
-flow/scripts), and the shared scripts that rebuild the earlier releases stay as they are (review row R33).
+scripts of its own (footprint_s.tcl, macro_place_s.tcl, pins_s.tcl, detail_place_s.tcl with tx_output_place_s.tcl
+and synchronizer_place_s.tcl, clock_plan_s.tcl and clock_finish_s.tcl in flow/scripts), and the shared scripts
+that rebuild the earlier releases stay as they are (review row R33).
 ``make s-TARGET`` runs any target for S (flow/s.mk). S's sign-off configuration, signoff/vireo_d2d_s.toml
 (vireo_d2d-s), carries the locked limits of signoff/vireo_d2d_s.limits.toml, and its frozen table starts from
 release 2.0's final database and keeps the ports alone, since S's pins, pin order and outline differ by design.
@@ -1359,7 +1378,7 @@ S's hand-off views name the cell vireo_d2d_s, so that one chip can hold both lin
 the views as built, and their read-back and the model comparison run on the renamed files. The integration notes
 list the files (section East-edge and south-edge links).
 
-S's routed database and its sign-off run are not made yet, so this section gives no routed figure of S.
+S's routed figures are in the README and in the records of runs S1, S2 and the signing run R15.
 
 
 Protocol model results

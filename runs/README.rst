@@ -429,3 +429,25 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,482.9 (grade)
      - R13-signing-run.rst
+   * - S1
+     - de55668 (working build, 4 and 8 threads)
+     - derivative S, first floorplan, to GDS: every sign-off check passed but the record (no row yet); core_clk
+       insertion 352.6 ps and skew 91.8 ps at the staging row's west end, hold-buffer area 180.78 um2
+     - +7.1
+     - \-
+     - +5.9 at FF
+     - 0
+     - 0
+     - 7,525.5
+     - S1-south-floorplan.rst
+   * - S2
+     - 2c0900e (working build, 4 and 8 threads)
+     - derivative S, staging row at the south end of the west leg, to GDS: every sign-off check passed but the
+       record; hold buffers within bounds; core_clk insertion 359.2 ps and skew 82.4 ps at bank 0
+     - +8.2
+     - \-
+     - +3.7 at FF
+     - 0
+     - 0
+     - 7,540.0
+     - S2-south-staging-row.rst
