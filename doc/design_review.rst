@@ -272,7 +272,7 @@ README lists which of them pass.
      - minor
      - Four face-to-face pairs meet back to back, with the end macros' backs at the row's ends, and leave four
        channels of 6.1 µm.
-     - macro places, region densities and the credit check's slack at placement in run record S1
+     - macro places, region densities and the credit check's slack at placement in run records S1 and S2
    * - R37
      - The comment of the limits copied for S described the notch at the northwest corner.
      - minor
