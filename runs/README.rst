@@ -451,3 +451,15 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,540.0
      - S2-south-staging-row.rst
+   * - R15
+     - 83bee92 (clean checkout, empty build)
+     - make signoff --record: release 1.1 SIGNOFF PASS (28 passed, figures as R9); ECO 1 SIGNOFF OPEN (28 passed,
+       equiv open on its tool row); 9.6 Gb/s grade SIGNOFF PASS (29 passed, figures as R13); derivative S SIGNOFF
+       PASS (29 passed); 40 of 41 parts passed
+     - +27.2 / +10.5 / +6.8 / +8.4
+     - \-
+     - +3.6 / +3.9 / +4.2 / +2.9 at FF
+     - 0
+     - 0
+     - 7,537 (S)
+     - R15-signing-run.rst

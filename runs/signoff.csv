@@ -55,3 +55,23 @@ vireo_d2d-eco1,setup_slack_ns,0.010459
 vireo_d2d-eco1,synth_cells,48057
 vireo_d2d-eco1,timed_endpoints,45378
 vireo_d2d-eco1,wire_length_um,389597
+vireo_d2d-s,bench_far_limit12_width1_rx_cycles_per_1000_beats,6754
+vireo_d2d-s,bench_far_limit12_width2_rx_cycles_per_1000_beats,2605
+vireo_d2d-s,bench_far_limit16_width1_rx_cycles_per_1000_beats,4528
+vireo_d2d-s,bench_far_limit16_width2_rx_cycles_per_1000_beats,2064
+vireo_d2d-s,bench_rx_cycles_per_1000_beats,2062
+vireo_d2d-s,bench_tx_cycles_per_1000_beats,1032
+vireo_d2d-s,bench_tx_latency_cycles,9
+vireo_d2d-s,cell_area_um2,7537
+vireo_d2d-s,core_area_um2,26761.9
+vireo_d2d-s,die_area_um2,27483.3
+vireo_d2d-s,excepted_endpoints,901
+vireo_d2d-s,exceptions,10
+vireo_d2d-s,hold_slack_ns,0.002901
+vireo_d2d-s,max_delays_ns,5.66667
+vireo_d2d-s,period_ns,0.833333
+vireo_d2d-s,power_mw,155.671
+vireo_d2d-s,setup_slack_ns,0.008372
+vireo_d2d-s,synth_cells,48057
+vireo_d2d-s,timed_endpoints,45378
+vireo_d2d-s,wire_length_um,365223

@@ -7,13 +7,16 @@ strobe. In the other direction it captures two RX slices on their forwarded cloc
 through SRAM FIFOs, aligns the slices, checks the CRC and hands 256-bit beats back to the fabric. Credits ride in
 the frame headers. It has about 48,000 cells and 12 SRAM macros in an L-shaped outline around the fabric router's
 notch, and comes in two speed grades on the same outline, pins and macros: 8.5 Gb/s a wire with core_clk at
-1.0625 GHz (releases 1.x) and 9.6 Gb/s with core_clk at 1.2 GHz (release 2.0), both at the slow corner.
+1.0625 GHz (releases 1.x) and 9.6 Gb/s with core_clk at 1.2 GHz (release 2.0), both at the slow corner. Derivative
+S (release 2.1, cell `vireo_d2d_s`) is the 9.6 Gb/s design on a second outline, with the PHY strip on the south
+edge, for the chiplet's link to its south compute die.
 
-<img src="doc/images/layout.png" alt="Routed vireo_d2d at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="300"> <img src="doc/images/layout-9g6.png" alt="Routed vireo_d2d at 9.6 Gb/s, the same floorplan" width="300">
+<img src="doc/images/layout.png" alt="Routed vireo_d2d at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="220"> <img src="doc/images/layout-9g6.png" alt="Routed vireo_d2d at 9.6 Gb/s, the same floorplan" width="220"> <img src="doc/images/layout-s.png" alt="Routed derivative S: the notch in the northeast, the staging row across the west leg, RX macro pairs in the south leg's east third" width="300">
 
-The pictures are the routed block of the signing run R9 (8.5 Gb/s, left) and of the 9.6 Gb/s grade from the working
-build of commit fddb32e (right, the same database as the signing run R13), without the supply mesh above M7, made by
-`make doc/images/layout.png` and `make layout-9g6`.
+The pictures are the routed block of the signing run R9 (8.5 Gb/s, left), of the 9.6 Gb/s grade from the working
+build of commit fddb32e (middle, the same database as the signing run R13) and of derivative S from the signing run
+R15 on commit 83bee92 (right), without the supply mesh above M7, made by `make doc/images/layout.png`, `make
+layout-9g6` and `make layout-s`.
 
 Release 1.1 is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
 RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
@@ -33,40 +36,45 @@ fddb32e (run R13) built all three databases and ended `SIGNOFF PASS vireo_d2d-9g
 script of the grade passing with its fault cases, release 1.1 passing again with R9's figures and release 1.2 open
 on its tool row alone.
 
+Release 2.1, derivative S, is **signed off**: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 83bee92 (run R15) built all four databases and ended `SIGNOFF PASS vireo_d2d-s: 29 passed`, with every project
+script of S passing with its fault cases, releases 1.1 and 2.0 passing again with the figures of R9 and R13, and
+release 1.2 open on its tool row alone (section Release 2.1).
+
 ## Targets and results
 
-Release 1.1's figures are from run R9 on commit 4b9501e and release 2.0's from the signing run R13 on commit fddb32e
-(equal to those of the working build in record R12), both recorded in runs/signoff.csv, unless the row names another
-run. Release 1.2's are in section
+Release 1.1's figures are from run R9 on commit 4b9501e, release 2.0's from the signing run R13 on commit fddb32e
+(equal to those of the working build in record R12) and derivative S's from the signing run R15 on commit 83bee92,
+all recorded in runs/signoff.csv, unless the row names another run. Release 1.2's are in section
 ECO 1. Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it
 by 10%). Where the grades' targets differ, the 9.6 Gb/s one follows in brackets.
 
-| Target | Specification | Release 1.1, 8.5 Gb/s | Release 2.0, 9.6 Gb/s |
-|---|---|---|---|
-| core_clk period at SS | 941.176 ps (833.333 ps) | met | met |
-| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | 1032, bench at 0.833333 ns |
-| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | 2062 |
-| TX latency, idle link with credits | at most 11 core cycles | 9 | 9 |
-| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed | 48,057 after synthesis, 51,335 routed |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | met, worst +6.8 ps (func at SS) |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | met, worst +4.2 ps (at FF) |
-| Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met; core_clk's 1,307 port registers up to 27.1 ps from their mean at SS and 29.2 ps at FF (sign-off); up to 30.2 and 32.5 ps from the mean of all core_clk sinks (`make 9g6-targets`) |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | 328.0 ps and 58.7 ps |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | 293.5 ps and 2.8 ps, mean 1.6 ps from core_clk's |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | 154.4 and 192.6 ps; 15.0 and 17.9 ps |
-| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | 50.3 to 59.1 ps at SS, 28.7 to 36.7 ps at FF |
-| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | 42.5 to 46.8 ps at SS; 24.3 to 29.7 ps at FF |
-| SLVT share of cells | at most 32% | 4.9% | 6.2% |
-| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | 27,483 µm², the same outline |
-| Utilization of the L | 52% at RTL freeze | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | 55.2% routed |
-| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.6 mW, an estimate | 2.72% (19.1 mV) at 156.2 mW, an estimate |
-| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | met |
-| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | met |
-| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | the same |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
-| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,537 (147.3 µm²) | 1,239 (121.1 µm²) |
-| Power at the workload | release 1.1: at most R7's 139.53 mW; release 2.0: recorded | 138.59 mW | 156.24 mW (+12.7%) |
+| Target | Specification | Release 1.1, 8.5 Gb/s | Release 2.0, 9.6 Gb/s | Release 2.1, derivative S |
+|---|---|---|---|---|
+| core_clk period at SS | 941.176 ps (833.333 ps) | met | met | met |
+| TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | 1032, bench at 0.833333 ns | 1032 |
+| RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | 2062 | 2062 |
+| TX latency, idle link with credits | at most 11 core cycles | 9 | 9 | 9 |
+| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed | 48,057 after synthesis, 51,335 routed | 48,057 after synthesis (release 2.0's netlist), 51,824 routed |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | met, worst +6.8 ps (func at SS) | met, worst +8.4 ps (func at SS) |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | met, worst +4.2 ps (at FF) | met, worst +2.9 ps (at FF) |
+| Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met; core_clk's 1,307 port registers up to 27.1 ps from their mean at SS and 29.2 ps at FF (sign-off); up to 30.2 and 32.5 ps from the mean of all core_clk sinks (`make 9g6-targets`) | met; core_clk's 1,307 port registers up to 27.2 ps from their mean at SS and 20.5 ps at FF (sign-off) |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | 328.0 ps and 58.7 ps | 335.4 ps and 58.5 ps |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | 293.5 ps and 2.8 ps, mean 1.6 ps from core_clk's | 288.0 ps and 3.9 ps, mean 20.7 ps before core_clk's |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | 154.4 and 192.6 ps; 15.0 and 17.9 ps | 160.8 and 171.8 ps; 18.1 and 11.5 ps |
+| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | 50.3 to 59.1 ps at SS, 28.7 to 36.7 ps at FF | 55.7 to 60.9 ps at SS, 30.9 to 38.9 ps at FF |
+| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | 42.5 to 46.8 ps at SS; 24.3 to 29.7 ps at FF | 43.1 to 46.5 ps at SS; 21.1 to 29.8 ps at FF |
+| SLVT share of cells | at most 32% | 4.9% | 6.2% | 6.2% |
+| Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | 27,483 µm², the same outline | 27,483 µm² (195.75 x 140.4 µm box) |
+| Utilization of the L | 52% at RTL freeze | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | 55.2% routed | 55.4% routed |
+| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.6 mW, an estimate | 2.72% (19.1 mV) at 156.2 mW, an estimate | 2.66% (18.6 mV) at 155.7 mW, an estimate |
+| Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | met | met |
+| Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | met | met |
+| DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | the same | the same |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
+| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,537 (147.3 µm²) | 1,239 (121.1 µm²) | 1,632 (163.0 µm²) |
+| Power at the workload | release 1.1: at most R7's 139.53 mW; release 2.0: recorded | 138.59 mW | 156.24 mW (+12.7%) | 155.67 mW (0.4% below release 2.0) |
 
 ## What is closed and what is open
 
@@ -79,7 +87,10 @@ with their read-back check and the comparison of the timing models with the flat
 integration notes. signoff/pending holds one tool row, for ECO 1's equiv check, which was run again on release
 1.2's database with signoff 1.6d and still leaves the same 83 registers undecided (record R12). For release 2.0:
 the constraints by grade, the grade's sources, bench and flow, its sign-off in the signing run R13 and its release
-run, and its views with their comparison (records R12 and R13).
+run, and its views with their comparison (records R12 and R13). For release 2.1 (derivative S): its own floorplan,
+pin, macro, synchronizer and clock scripts on the south-edge outline, its sign-off and every project script in the
+signing run R15, its release run, and its renamed views with their read-back, comparison and fault cases (records
+S1, S2 and R15).
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
@@ -132,6 +143,22 @@ Open:
 - The strobe lag at FF is 24 to 30 ps in release 2.0 as in release 1.1 (review row R12).
 - The target script's port-register spread is measured from the mean of all of a clock's sinks; sign-off's clocks
   check measures it from the port registers' own mean, and only sign-off's figure is held to the 5% window.
+- In the signing run R15 release 1.1's stage hashes equal R13's at every stage, but release 2.0's only from
+  1_synth to 4_1_cts, and ECO 1's final database differs too. From release 2.0's 5_1_grt on the database files
+  differ, although at 5_1_grt the instances, their places, cells and orientations and every net's route guides are
+  equal, and the final DEF and netlist are byte for byte R13's, the GDS equal by KLayout's layout comparison and
+  every recorded figure equal. What differs inside the files was not found, so review row R33's bar of equal stage
+  hashes is met for release 2.0 only up to the tree (record R15).
+- S's strobe lag at FF is 21.1 to 29.8 ps, as in release 2.0 (review row R12).
+- S's fabric inputs take 1,066 hold buffers (108.7 µm²), against 697 in release 2.0, and its hold-buffer area of
+  163.0 µm² leaves 5.6 µm² under release 1.1's bound. The cause was not analysed.
+- `duplicates` pairs S's geometry scripts with the east block's (macro_place_s.tcl, footprint_s.tcl, pins_s.tcl),
+  since review row R33 keeps the shared scripts unchanged, and scripts/views_rename_fault.sh with the other view
+  fault runners.
+- The views' read-back does not check the SPEF's design name; only the rename check catches a SPEF left as
+  vireo_d2d.
+- No picture of the congestion map was made for S; records S1 and S2 give global route's congestion by layer (no
+  overflow).
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
@@ -141,7 +168,13 @@ with its targets, R21 by the frozen-layout check and the rtl check with equiv op
 29.2 ps of their mean against 41.7), R25 by the credit check's slack of over +100 ps at placement and after the
 tree with the path kept to one cycle, R26 by the bench at 0.833333 ns behind the power and IR figures, R27 by the
 locked limits and the integration notes' budget table, R28 by the latency of 9 cycles with no stage added, and R30
-by the grade's flow, which runs only the Vt-swap repair after routing (record R12); R29 needs no test.
+by the grade's flow, which runs only the Vt-swap repair after routing (record R12); R29 needs no test. Of derivative
+S's rows, R31 is met by S's sources, equal file for file to release 2.0's with the same netlist (record S1), R32 by
+the synchronizers beside their pins, with fab_tx_ready and fab_rx_valid at +77.9 and +216.2 ps of setup and rx_clk's
+insertion at 160.8 and 171.8 ps (records S2 and R15), R33 by S's own scripts with the earlier releases' figures
+equal in R15 (their stage hashes only up to the tree, see Open), R34 by the specification's section Derivative S,
+R35 by S's TX bands with their skew of at most 60.9 ps and strobe lag of 43.1 to 46.5 ps at SS, and R36 by the
+face-to-face staging pairs with the credit check at +90.4 ps at placement (record S2); R37 needs no test.
 
 ## Release 2.0 (9.6 Gb/s grade)
 
@@ -203,6 +236,51 @@ corner, whose title names the grade. Their comparison with the flat block passed
 no credit above 1 ps), with the same pessimism on TX setup and hold (20 to 37 ps) and on scan_out as release 1.1's.
 The grade's pin timing table is in the interface document, section Pin timing at 9.6 Gb/s, and the integration
 notes give each grade's budgets and views.
+
+## Release 2.1 (derivative S, the south-edge link)
+
+The chiplet's other link serves the compute die on its south edge, so it needs the PHY strip on a horizontal edge.
+The east-edge block cannot be turned (rows run east-west) and a mirror keeps the strip on a vertical edge, so
+derivative S is release 2.0's design implemented again on its own outline: the same function, grade, sources,
+macros, ports, clocks, modes, constraints and targets. Three floorplan lines of the specification are replaced for
+S alone: the router's notch is at the northeast corner, the PHY strip runs along the south edge (TX0 to TX3, then
+RX0 and RX1, west to east), and AXI, clocks, resets and scan enter on the west edge. The outline is the east block's
+L turned a quarter clockwise, 195.75 x 140.4 µm with the notch of 88.29 x 77.76 µm, the same box and core areas.
+
+How it is built:
+
+- `make s-TARGET` runs any target for S: flow variant s in build/flow-s (flow/config_s.mk on top of release 2.0's
+  settings), checks in build/s, sign-off with signoff/vireo_d2d_s.toml (name vireo_d2d-s), whose frozen table
+  keeps release 2.0's port list.
+- S's geometry is in scripts of its own (flow/scripts/*_s.tcl: footprint, macro places, pins, TX output bands,
+  reset synchronizers, clock root and register file clock buffers). The scripts that rebuild releases 1.1, 1.2
+  and 2.0 are unchanged, and S shares them where they hold no outline figure (grid, scan, hold cells, repair,
+  parasitics, path classes).
+- S's sources are release 2.0's, written by the same rule into build/s, and its synthesis netlist equals release
+  2.0's (record S1).
+- S's hand-off views name the cell vireo_d2d_s (GDS, LEF, Liberty, netlist, SPEF), renamed by
+  scripts/rename_views.py and read back and compared under that name.
+
+Three floorplans were tried, each from the last one's reports (records S1 and S2, and R15 for the third):
+
+| Run | Floorplan | Result |
+|---|---|---|
+| S1 | the plan's: staging row flush with the north core edge | every sign-off check passed; core_clk insertion 352.6 ps and skew 91.8 ps, since the register files' clock pins, near the macros' north edge, faced the core edge 49 µm from the nearest register leaf; hold-buffer area 180.78 µm² against 168.6 |
+| S2 | staging row at the south end of the west leg, clock pins facing the frame builder; reset synchronizers beside their pins (review row R32) | hold buffers within bounds (166.07 µm²), credit check +90.4 ps at placement; bank 0's clock still 34 µm from its leaf, insertion 359.2 ps, skew 82.4 ps |
+| R15 | S2's floorplan, with any register file clock buffer more than 20 µm from its pins moved beside them | every target met |
+
+The signing run R15 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 83bee92 with an empty
+build, three chains side by side) gave `SIGNOFF PASS vireo_d2d-s: 29 passed` (not applicable: antenna, rebuilt,
+levels, faults, record), and S's targets, scan shift, reset simulation and hold classes passed with their fault
+cases. Setup is +8.4 ps at SS (RX deskew limits it, as in release 2.0), hold +2.9 ps at FF, power 155.67 mW, IR
+drop 2.66%, so the grid was left as it is. The credit check with the read enable of all eight banks kept its one
+cycle. The frozen check holds S's port list to release 2.0's final database. S's placement in R15 is that of the
+working build of run S2 (the same database hash).
+
+S's views, built by `make s-views` on R15's build into build/s/views, were renamed to vireo_d2d_s, read back and
+compared with the flat block at SS, TT and FF (4,948 values each, no credit above 1 ps), with their fault cases
+caught. S's pin order and pin timing table are in the interface document, section Pins and pin timing of
+derivative S, and the integration notes say which views go with which link and how both links sit in one chip.
 
 ## ECO 1 (release 1.2)
 
@@ -356,12 +434,13 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in four chains side by side (logs in build/chains): signoff's lock, design, bench, coverage and mutants checks for release 1.1 and the 9.6 Gb/s grade; both grades' flows through global placement with `signoff run --early` on each placed database; the 8.5 Gb/s grade's constraints written back against the frozen ones (`make sdc-compare`); the unpacker reset proof, the floorplan and scan check, and the four-state reset simulations, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
+| `make test` | The CI test, in five chains side by side (logs in build/chains): signoff's lock, design, bench, coverage and mutants checks for release 1.1 and the 9.6 Gb/s grade, and the lock and design checks for derivative S; the flows of both grades and of S through global placement with `signoff run --early` on each placed database, and S's floorplan and scan check with its fault cases; the 8.5 Gb/s grade's constraints written back against the frozen ones (`make sdc-compare`); the unpacker reset proof, the floorplan and scan check, and the four-state reset simulations, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
 | `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to the three GDS, in two chains side by side: release 1.1's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases, then the same for ECO 1 (`make eco1-signoff`); and release 2.0's flow and the same parts for it (`make 9g6-signoff-grade`). `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to the four GDS, in three chains side by side: release 1.1's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases, then the same for ECO 1 (`make eco1-signoff`); release 2.0's flow and the same parts for it (`make 9g6-signoff-grade`); and derivative S's flow and the same parts for it (`make s-signoff-s`). `SIGNOFF_ARGS=--record` records the figures |
 | `make 9g6-TARGET` | Any target for the 9.6 Gb/s grade (release 2.0): `make 9g6-gds`, `9g6-signoff-run`, `9g6-targets`, `9g6-views`, `9g6-views-compare` and so on, in build/flow-9g6 and build/9g6 |
+| `make s-TARGET` | Any target for derivative S (release 2.1): `make s-gds`, `s-signoff-run`, `s-targets`, `s-views` (built, renamed to vireo_d2d_s, read back and compared), `s-views-rename-check`, `s-views-rename-fault`, `s-check-floorplan` and so on, in build/flow-s and build/s; `make layout-s` makes S's picture |
 | `make sdc-compare`, `make sdc-compare-fault` | The 8.5 Gb/s grade's func and shift constraints, written back by the timer, against those frozen at commit 0a36989, and a changed budget that must differ |
 | `make path-classes` | The worst setup path of each class at SS with its depth and span (`CLASS_STAGE=4_cts` and so on for later stages) |
 | `make eco1-sources`, `make eco1-bench`, `make eco1-cross`, `make eco1-baseline` | ECO 1's patched copy in build/eco1; its bench through signoff; each bench on the other RTL, which must fail; release 1.1's figures from the ECO bench |
@@ -389,9 +468,9 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | formal/ | the harness of the unpacker reset proof |
 | model/ | Murphi models of the credit protocol |
 | constraints/ | the SDC for the flow with each grade's periods and budgets, and the mode files of each grade |
-| flow/ | the OpenROAD-flow-scripts configuration of each grade and the project's Tcl hooks, clock structure included |
+| flow/ | the OpenROAD-flow-scripts configuration of each grade and of derivative S, and the project's Tcl hooks, clock structure included (S's own hooks end in _s.tcl) |
 | eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage, the route session and re-route, the equivalence stand-in |
-| signoff/ | the sign-off configurations of release 1.1, ECO 1 and the 9.6 Gb/s grade, their shared settings, the locked limits of both grades and the pending list |
+| signoff/ | the sign-off configurations of release 1.1, ECO 1, the 9.6 Gb/s grade and derivative S, their shared settings, the locked limits of each and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, the recorded sign-off figures and a record of each run that decided something |
