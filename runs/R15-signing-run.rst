@@ -152,3 +152,14 @@ in another error). They now find a pin by its name and cut the files at a line, 
 where OpenSTA crashes, was dropped since no line cut reproduces it.
 
 The pin timing table of S in the interface document is this run's (``make s-targets``, build/s/targets/out).
+
+Release 2.1
+-----------
+
+Release 2.1 is commit a3b12f0, which records this run's figures. On a clean checkout of it reading this run's
+build::
+
+    signoff run signoff/vireo_d2d_s.toml --release   SIGNOFF PASS vireo_d2d-s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check passed 22 of 22 figures. The CI test (``.ci/run`` with an empty HOME) on a clean checkout of the
+same commit gave ``21 passed, 0 failed`` in 18.5 minutes, with the release run beside it on the machine.

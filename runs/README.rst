@@ -463,3 +463,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,537 (S)
      - R15-signing-run.rst
+   * - R15 release 2.1
+     - a3b12f0 (clean checkout, R15's build)
+     - signoff run --release: vireo_d2d-s SIGNOFF PASS (30 passed, record 22 of 22)
+     - +8.4
+     - \-
+     - +2.9 at FF
+     - 0
+     - 0
+     - 7,537
+     - R15-signing-run.rst

@@ -277,6 +277,10 @@ drop 2.66%, so the grid was left as it is. The credit check with the read enable
 cycle. The frozen check holds S's port list to release 2.0's final database. S's placement in R15 is that of the
 working build of run S2 (the same database hash).
 
+Release 2.1 is commit a3b12f0 (local tag v2.1), which records R15's figures. On a clean checkout of it reading
+R15's build, `signoff run signoff/vireo_d2d_s.toml --release` ended `SIGNOFF PASS vireo_d2d-s: 30 passed` (not
+applicable: antenna, rebuilt, levels, faults), with the record check passing 22 of 22 figures.
+
 S's views, built by `make s-views` on R15's build into build/s/views, were renamed to vireo_d2d_s, read back and
 compared with the flat block at SS, TT and FF (4,948 values each, no credit above 1 ps), with their fault cases
 caught. S's pin order and pin timing table are in the interface document, section Pins and pin timing of
