@@ -60,6 +60,11 @@ final database (6_1_fill afcdd1f3 against 00c1a1f2). We compared what release 2.
 What else differs inside the database files was not found. Review row R33 asks for equal stage hashes, so that
 row's bar is met only up to the tree; the databases that sign-off reads give the same design and figures.
 
+The diff of flow/ from release 2.0 (8c33f62) to this run's commit adds S's own files (config_s.mk, s.mk,
+s_views.mk and the eight ``*_s.tcl`` hooks) and the rules in flow/flow.mk that select them. Two shared files changed
+besides: flow/config.mk gained a comment on -noabc and no setting, and flow/scripts/path_classes.tcl, which no
+flow stage runs, reads the SPEF before the SDC. Every other shared script is as release 2.0 built it.
+
 Derivative S
 ------------
 
