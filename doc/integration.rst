@@ -143,7 +143,7 @@ its cell name (the specification, section Derivative S).
      - northeast
      - vireo_d2d_s
      - ``make s-views``, build/s/views
-     - not signed off, its sign-off run not yet made
+     - signed off, run R15
 
 Release 1.2 (ECO 1) is an east-edge block at 8.5 Gb/s as well (section Speed grades). S is built at 9.6 Gb/s
 alone, so none of these releases gives the 8.5 Gb/s part a south-edge link.
@@ -154,8 +154,9 @@ Views of S
 ``make s-views`` builds S's views from S's routed block and renames them to the cell vireo_d2d_s
 (scripts/rename_views.py) before they are read back and compared with the flat block, so the checks see the files
 as they are handed off. ``make s-views-rename-check`` checks the names in the folder again without changing them.
-The views belong to release 2.1. They are not signed off, and these notes give none of S's figures, since S's
-routed database and sign-off run are not made yet.
+The views belong to release 2.1, signed off in run R15, and were built on that run's database. S's figures are in
+the README and record R15, and its pin timing table in the interface document, section Pins and pin timing of
+derivative S.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +203,8 @@ under its module name with the same port names. Their libraries are named differ
 (vireo_d2d_SS and vireo_d2d_s_SS, for example), so a timer can read both of a corner in one session. In one GDS the
 top structures vireo_d2d and vireo_d2d_s stay apart. Both files also hold the kit's cells, the register file
 fakeregfile_128x64 and the vias that the flow generates (named ``VIA_...``) under the same structure names, and the
-merge must keep one structure of each name. Whether each via name stands for the same shapes in both files
-has not been checked, because S's GDS is not built yet.
+merge must keep one structure of each name. In R15's GDS of release 2.0 and of S, the 183 structures that share a
+name (14 of them vias) hold the same shapes on the same layers.
 
 Each block has separate supply pins, the M8 and M9 straps over its core, drawn by the same grid script (section
 Power gives the layers, widths and pitch). The script counts its offsets from the core, which both blocks inset
@@ -212,7 +213,7 @@ floorplan database of run S1 the M8 and M9 straps of VSS start at 2.28 + 10.8 k 
 5.48 + 10.8 k µm, as on the east block. Two blocks placed unmirrored, with their origins a multiple of 10.8 µm
 apart in both directions, therefore have their straps on one grid. Neither block puts a strap in its notch. The
 IR-drop limit of 3% per rail holds for the chip, and each block's drop below its straps takes its share of it.
-S's drop is not measured yet.
+S's drop is 2.66% (18.6 mV, VSS) with 155.7 mW in all (run R15).
 
 Each block wraps round its fabric router, which the top places in that block's notch, under the block's
 placement and routing blockage on every layer. The east block's notch is at its northwest corner, with the fabric
