@@ -238,7 +238,7 @@ README lists which of them pass.
      - minor
      - S takes release 2.0's sources by the same rule, and a change of S's own would be a patch with its lines in
        the reports.
-     - the hash of the sources and of the design description against release 2.0's, in the record of S's signing
+     - the hash of the sources and of the design description against release 2.0's, in record R15, S's signing
        run
    * - R32
      - With the core reset synchroniser at the west edge, fab_tx_ready arrived at about 496 ps against the
@@ -247,7 +247,7 @@ README lists which of them pass.
      - serious
      - The core reset synchroniser sits at the inner corner beside the fabric handshake pins, each RX reset
        synchroniser beside its rx_clk pin, and the cfg reset synchroniser at the west edge.
-     - the handshake outputs' slack and the rx_clk insertion in the record of S's signing run
+     - the handshake outputs' slack and the rx_clk insertion in record R15, S's signing run
    * - R33
      - Making the earlier releases' floorplan scripts read their geometry from a configuration edits the scripts
        from which releases 1.1 and 1.2 are rebuilt.
@@ -265,7 +265,7 @@ README lists which of them pass.
        pins.
      - minor
      - Each TX slice is a band of rows along its pins, with each cell under its pin.
-     - S's TX per-slice skew and strobe lag in the record of S's signing run
+     - S's TX per-slice skew and strobe lag in record R15, S's signing run
    * - R36
      - Four back-to-back staging pairs in the 107.46 µm west leg need five channels and end macros 14 µm from the
        edges, which leaves channels of about 4.2 µm.

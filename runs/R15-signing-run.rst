@@ -68,8 +68,10 @@ flow stage runs, reads the SPEF before the SDC. Every other shared script is as 
 Derivative S
 ------------
 
-S's placement is run S2's, with the same database hash (3_5_place_dp 994daffc), and its synthesis gives release
-2.0's netlist (1_synth fa56acfe). The tree step moved the buffers of the two register files that run S2 left far
+S's sources in this run's build are release 2.0's file for file (equal SHA-256 under build/s/eco1/src and
+build/9g6/eco1/src), and the two design descriptions differ only in the folder of each file and in the flow
+configuration they name (review row R31). S's synthesis gives release 2.0's netlist (1_synth fa56acfe), and its
+placement is run S2's, with the same database hash (3_5_place_dp 994daffc). The tree step moved the buffers of the two register files that run S2 left far
 from their clocks::
 
     Register file clock buffer u_tx_staging.bank\[1\].memory.u_macro_clock_buffer moved 28.4 um to its pins at (11.9, 93.2)
