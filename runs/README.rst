@@ -473,3 +473,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,537
      - R15-signing-run.rst
+   * - T1
+     - 72041aa
+     - clock tree of releases 2.0 and 2.1, TX skew analysis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - T1-tx-skew.rst

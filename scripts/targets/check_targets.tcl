@@ -62,7 +62,8 @@ proc first { session kind } {
 # Each kind of line has a fixed list of fields: w a word, n a number, i a count, or a list of the words allowed.
 set formats {
   sink {w {register macro} n n w}
-  tx_data {i n w}
+  tx_edge {i {rise fall} n n w w}
+  tx_node {w n}
   capture {i n n w}
   session {w w}
   database {w}
@@ -288,8 +289,23 @@ foreach session { func_SS func_FF } {
 }
 
 # TX slices
-# Each data port counts from the launching core_clk edge, and the strobe from its own ideal rising edge, half
-# a core_clk period later.
+# The output skew spans every edge of the 128 data bits and the strobe, from the earliest early arrival to the latest
+# late one. For each pair of edges the clock path that both take is credited with the pessimism that it adds, so two
+# edges differ only by what lies below their last shared clock pin. Data edges count from the launching core_clk
+# edge, strobe edges from their own ideal edge (the rise half a core_clk period after the launch). The strobe lag is
+# the plan's figure, between late arrivals.
+proc shared_credit { first second } {
+  global node_credit
+  set credit 0.0
+  foreach a [split $first ,] b [split $second ,] {
+    if { $a != $b || $a == "" } {
+      break
+    }
+    set credit $node_credit($a)
+  }
+  return $credit
+}
+
 foreach session { func_SS func_FF } {
   set corner [lindex [split $session _] 1]
   set core_period ""
@@ -298,31 +314,94 @@ foreach session { func_SS func_FF } {
       set core_period [lindex $item 1]
     }
   }
+  array unset node_credit
+  foreach item [fact $session tx_node] {
+    set node_credit([lindex $item 0]) [lindex $item 1]
+  }
   foreach slice { 0 1 2 3 } {
-    set data [lmap item [fact $session tx_data] { expr { [lindex $item 0] == $slice ? [lindex $item 1] : [continue] } }]
-    set strobe [lmap item [fact $session tx_strobe] { expr { [lindex $item 0] == $slice ? [lrange $item 1 2] : [continue] } }]
-    if { [llength $data] != $slice_bits || [llength $strobe] != 1 || $core_period == "" } {
-      say FAIL tx_skew "$session: slice $slice has [llength $data] data arrivals and [llength $strobe] strobe arrivals, expected $slice_bits and 1"
+    set edges [lmap item [fact $session tx_edge] { expr { [lindex $item 0] == $slice ? [lrange $item 1 end] : [continue] } }]
+    set strobe [lmap item [fact $session tx_strobe] { expr { [lindex $item 0] == $slice ? [lrange $item 1 3] : [continue] } }]
+    set strobe_edges [lmap edge $edges { expr { [lindex $edge 3] == "tx_fwd_clk$slice" ? $edge : [continue] } }]
+    set data_edges [lmap edge $edges { expr { [lindex $edge 3] == "tx_fwd_clk$slice" ? [continue] : $edge } }]
+    set ports [lsort -unique [lmap edge $data_edges { lindex $edge 3 }]]
+    if { [llength $data_edges] != 2 * $slice_bits || [llength $ports] != $slice_bits || [llength $strobe_edges] != 2 \
+      || [llength $strobe] != 1 || $core_period == "" } {
+      say FAIL tx_skew "$session: slice $slice has [llength $data_edges] data edges on [llength $ports] ports and [llength $strobe_edges] strobe edges, expected [expr { 2 * $slice_bits }] on $slice_bits and 2"
       continue
     }
-    lassign [lindex $strobe 0] strobe_late strobe_edge
-    if { abs($strobe_edge - $core_period / 2.0) > 0.05 } {
-      say FAIL tx_skew "$session: tx_fwd_clk$slice rises at [ps $strobe_edge] ps, not half of core_clk's [ps $core_period] ps"
+    lassign [lindex $strobe 0] strobe_rise strobe_fall
+    if { abs($strobe_rise - $core_period / 2.0) > 0.05 || abs($strobe_fall - $core_period) > 0.05 } {
+      say FAIL tx_skew "$session: tx_fwd_clk$slice rises at [ps $strobe_rise] ps and falls at [ps $strobe_fall] ps, not at half and all of core_clk's [ps $core_period] ps"
       continue
     }
-    set outputs [concat $data [list $strobe_late]]
-    set output_skew [spread $outputs]
-    set data_spread [spread $data]
-    set lag [expr { $strobe_late - [tcl::mathfunc::max {*}$data] }]
+    set unknown [lsort -unique [lmap edge $edges {
+      set missing [lmap node [split [lindex $edge 4] ,] { expr { [info exists node_credit($node)] ? [continue] : $node } }]
+      expr { [llength $missing] ? [lindex $missing 0] : [continue] }
+    }]]
+    if { [llength $unknown] } {
+      say FAIL tx_skew "$session: slice $slice's clock paths name [llength $unknown] pins without a measured pessimism, such as [lindex $unknown 0]"
+      continue
+    }
+
+    set overcredited [lmap edge $edges {
+      lassign $edge transition late early port path
+      expr { [shared_credit $path $path] > $late - $early + 0.01 ? "$port $transition" : [continue] }
+    }]
+    if { [llength $overcredited] } {
+      say FAIL tx_skew "$session: slice $slice: [llength $overcredited] edges, such as [lindex $overcredited 0], have a clock path credit above their own late-early window"
+      continue
+    }
+
+    # Worst pair: the latest late edge against the earliest early one, less their shared path's credit. Edges
+    # behind the same clock path are taken together.
+    set by_path {}
+    foreach edge $edges {
+      lassign $edge transition late early port path
+      if { ![dict exists $by_path $path] } {
+        dict set by_path $path [list $late "$port $transition" $early "$port $transition"]
+        continue
+      }
+      lassign [dict get $by_path $path] latest latest_name earliest earliest_name
+      if { $late > $latest } {
+        set latest $late
+        set latest_name "$port $transition"
+      }
+      if { $early < $earliest } {
+        set earliest $early
+        set earliest_name "$port $transition"
+      }
+      dict set by_path $path [list $latest $latest_name $earliest $earliest_name]
+    }
+    set output_skew ""
+    dict for { late_path late_figures } $by_path {
+      lassign $late_figures late late_name
+      dict for { early_path early_figures } $by_path {
+        lassign $early_figures - - early early_name
+        set value [expr { $late - $early - [shared_credit $late_path $early_path] }]
+        if { $output_skew == "" || $value > $output_skew } {
+          set output_skew $value
+          set pair "$late_name late against $early_name early"
+        }
+      }
+    }
     dict set slice_skew TX$slice $corner $output_skew
     check tx_skew [expr { $output_skew <= $tx_skew_max }] \
-      "TX$slice $corner: the [llength $outputs] outputs spread over [ps $output_skew] ps (strobe [ps $strobe_late], data [ps [tcl::mathfunc::min {*}$data]] to [ps [tcl::mathfunc::max {*}$data]]), at most $tx_skew_max"
-    if { $data_spread > $tx_data_spread_goal } {
-      say WARN tx_data_spread "TX$slice $corner: data bits spread over [ps $data_spread] ps, planned about $tx_data_spread_goal"
-    } else {
-      say INFO "" "TX$slice $corner: data bits spread over [ps $data_spread] ps"
+      "TX$slice $corner: the 128 data bits and the strobe spread over [ps $output_skew] ps with OCV ($pair), at most $tx_skew_max"
+
+    set data_late {}
+    foreach port $ports {
+      dict set data_late $port [tcl::mathfunc::max {*}[lmap edge $data_edges { expr { [lindex $edge 3] == $port ? [lindex $edge 1] : [continue] } }]]
     }
-    set text "TX$slice $corner: strobe [ps [expr { abs($lag) }]] ps [expr { $lag < 0 ? "before" : "after" }] the latest data bit"
+    set data [dict values $data_late]
+    set strobe_late [lindex [lmap edge $strobe_edges { expr { [lindex $edge 0] == "rise" ? [lindex $edge 1] : [continue] } }] 0]
+    set data_spread [spread $data]
+    set lag [expr { $strobe_late - [tcl::mathfunc::max {*}$data] }]
+    if { $data_spread > $tx_data_spread_goal } {
+      say WARN tx_data_spread "TX$slice $corner: data bits spread over [ps $data_spread] ps late, planned about $tx_data_spread_goal"
+    } else {
+      say INFO "" "TX$slice $corner: data bits spread over [ps $data_spread] ps late"
+    }
+    set text "TX$slice $corner: strobe [ps [expr { abs($lag) }]] ps [expr { $lag < 0 ? "before" : "after" }] the latest data bit, late arrivals"
     if { $lag < $strobe_lag_min || $lag > $strobe_lag_max } {
       say WARN strobe_lag "$text, planned $strobe_lag_min to $strobe_lag_max after"
     } else {

@@ -243,31 +243,105 @@ if { $mode == "func" } {
   }
 }
 
-# TX slices: each data port's latest arrival after the launching core_clk edge, and the strobe's rising edge
-# at its port after its own ideal edge, which is half a core_clk period after that launching edge
-foreach slice { 0 1 2 3 } {
-  set strobe [sta::find_pin tx_fwd_clk$slice]
-  if { $strobe != "NULL" && $strobe != "" } {
-    set found [arrivals $strobe rise clock]
-    if { [dict exists $found tx_fwd_clk$slice,rise max] } {
-      set ideal [[sta::find_clock tx_fwd_clk$slice] time rise]
-      set late [ps [dict get $found tx_fwd_clk$slice,rise max]]
-      puts $out "tx_strobe $slice $late [ps $ideal] tx_fwd_clk$slice"
+# TX slices
+# Every edge at the pins, early and late, with the clock path behind it: each data port's rise and fall after the
+# launching core_clk edge, and each strobe edge after its own ideal edge. The path lists the clock network's
+# driver pins from the root down, so that the check can credit the part that two edges share.
+proc driver_of { net } {
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
     }
   }
-  foreach port [get_ports tx${slice}_data[*]] {
-    set pin [sta::find_pin [get_full_name $port]]
-    set late ""
-    foreach transition { rise fall } {
-      set found [arrivals $pin $transition data]
-      if { [dict exists $found core_clk,rise max] } {
-        set time [dict get $found core_clk,rise max]
-        set late [expr { $late == "" ? $time : max($late, $time) }]
+  return ""
+}
+
+# Driver pins from the clock root down to a pin's net, through buffers, inverters and clock gates
+proc clock_path { net } {
+  set path {}
+  set driver [driver_of $net]
+  while { $driver != "" } {
+    set instance [$driver getInst]
+    set path [linsert $path 0 [string map {\\ {}} "[$instance getName]/[[$driver getMTerm] getName]"]]
+    set master [[$instance getMaster] getName]
+    set input ""
+    foreach { pattern pin } { BUF* A INV* A ICG* CLK } {
+      if { [string match $pattern $master] } {
+        set input [$instance findITerm $pin]
       }
     }
-    if { $late != "" } {
-      puts $out "tx_data $slice [ps $late] [get_full_name $port]"
+    if { $input == "" || $input == "NULL" } {
+      break
     }
+    set driver [driver_of [$input getNet]]
+  }
+  return [join $path ,]
+}
+
+# The pessimism that a clock pin adds up to its output: late minus early arrival, the smaller of its transitions
+set node_pessimism {}
+proc note_nodes { path } {
+  global node_pessimism
+  foreach name [split $path ,] {
+    if { [dict exists $node_pessimism $name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set credit ""
+    foreach transition { rise fall } {
+      dict for { key times } [arrivals $pin $transition clock] {
+        if { [string match core_clk,* $key] && [dict exists $times min] && [dict exists $times max] } {
+          set width [expr { [dict get $times max] - [dict get $times min] }]
+          set credit [expr { $credit == "" ? $width : min($credit, $width) }]
+        }
+      }
+    }
+    if { $credit != "" } {
+      dict set node_pessimism $name [ps $credit]
+    }
+  }
+}
+
+if { $mode == "func" } {
+  foreach slice { 0 1 2 3 } {
+    set strobe [sta::find_pin tx_fwd_clk$slice]
+    if { $strobe != "NULL" && $strobe != "" } {
+      set clock [sta::find_clock tx_fwd_clk$slice]
+      puts $out "tx_strobe $slice [ps [$clock time rise]] [ps [$clock time fall]] tx_fwd_clk$slice"
+      set path [clock_path [[[ord::get_db_block] findBTerm tx_fwd_clk$slice] getNet]]
+      note_nodes $path
+      foreach transition { rise fall } {
+        set found [arrivals $strobe $transition clock]
+        set key tx_fwd_clk$slice,$transition
+        if { [dict exists $found $key max] && [dict exists $found $key min] } {
+          puts $out "tx_edge $slice $transition [ps [dict get $found $key max]] [ps [dict get $found $key min]] tx_fwd_clk$slice $path"
+        }
+      }
+    }
+    foreach port [get_ports tx${slice}_data[*]] {
+      set pin [sta::find_pin [get_full_name $port]]
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      set path ""
+      if { [llength $ends] } {
+        set clock [clock_pin [get_cells -of_objects [get_property [lindex $ends 0] startpoint]]]
+        if { $clock != "" } {
+          set path [clock_path [[sta::sta_to_db_pin $clock] getNet]]
+        }
+      }
+      note_nodes $path
+      foreach transition { rise fall } {
+        set found [arrivals $pin $transition data]
+        if { $path != "" && [dict exists $found core_clk,rise max] && [dict exists $found core_clk,rise min] } {
+          puts $out "tx_edge $slice $transition [ps [dict get $found core_clk,rise max]] [ps [dict get $found core_clk,rise min]] [get_full_name $port] $path"
+        }
+      }
+    }
+  }
+  dict for { name credit } $node_pessimism {
+    puts $out "tx_node $name $credit"
   }
 }
 
