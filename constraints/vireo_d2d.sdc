@@ -227,20 +227,23 @@ if {$::sdc_mode eq "func"} {
 }
 
 # Resets
-# core_rst_n and cfg_rst_n are asynchronous. In functional mode they reach only the reset synchronizers, and in shift
-# mode every register behind the scan bypass.
+# In functional mode core_rst_n and cfg_rst_n are asynchronous and reach only the reset synchronizers. In shift mode
+# the synchronizers are bypassed, so the pins act directly on the registers behind them (synchronous resets of the
+# scan flops, the RX write pointers' asynchronous clears and the handshake gates) and are timed on scan_clk like
+# every other data port.
 set resets [get_ports {core_rst_n cfg_rst_n}]
 
-# Assertion reaches every register it drives within one core_clk cycle
-set_max_delay $grade(core) -ignore_clock_latency -from $resets
+if {$::sdc_mode eq "func"} {
+  # Assertion reaches the synchronizers within one core_clk cycle
+  set_max_delay $grade(core) -ignore_clock_latency -from $resets
 
-# The synchronizers time the release, so the raw pins get no hold or removal check
-set_false_path -hold -from $resets
+  # The synchronizers time the release, so the raw pins get no hold or removal check
+  set_false_path -hold -from $resets
+}
 
 if {$shift} {
-  # Through the scan bypass the raw resets also gate the handshake outputs. These paths get the same bound inside
-  # the block, with the outputs' 4 ns scan budget added because the bound counts to the far side of it.
-  set_max_delay [expr {$grade(core) + 4000}] -ignore_clock_latency -from $resets -to [all_outputs]
+  set_input_delay {*}$scan -max 4000 $resets
+  set_input_delay {*}$scan -min 0 $resets
 }
 
 if {$functional} {

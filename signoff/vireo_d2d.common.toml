@@ -1,6 +1,6 @@
-# Settings shared by release 1.1's configuration (vireo_d2d.toml), ECO 1's (vireo_d2d_eco1.toml) and the 9.6 Gb/s
-# grade's (vireo_d2d_9g6.toml): the register-file macro, the allowed constants and unread inputs, the crossings and
-# the inserted scan ports. Each configuration names its own modes, whose files set its speed grade.
+# Settings shared by every release's configuration: the register-file macro, the allowed constants and unread
+# inputs, the crossings and the inserted scan ports. Each configuration names its own modes, whose files set its
+# speed grade.
 
 # cfg_clk is core_clk divided by two with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -9,9 +9,10 @@ related_clocks = [["core_clk", "cfg_clk"]]
 [timing]
 max_fanout = 48
 
-# Functional ports in scan shift, against scan_clk with the scan ports' budget
+# Functional ports and resets in scan shift, against scan_clk with the scan ports' budget
 [[timing.port]]
-name = ["fab_tx_*", "fab_rx_*", "s_axi_*", "rx0_data*", "rx1_data*", "tx0_data*", "tx1_data*", "tx2_data*", "tx3_data*"]
+name = ["fab_tx_*", "fab_rx_*", "s_axi_*", "rx0_data*", "rx1_data*", "tx0_data*", "tx1_data*", "tx2_data*", "tx3_data*",
+  "core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
@@ -59,7 +60,7 @@ reason = "asynchronous reset pins, each taken through its domain's reset synchro
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "in scan mode the reset synchronizers are bypassed, and the raw pins drive the registers' resets and the handshake outputs as test inputs"
+reason = "in scan mode the reset synchronizers are bypassed, and the raw pins drive the registers' resets and the handshake outputs as test inputs timed on scan_clk"
 
 # RX write pointers into core_clk
 # The words themselves cross inside the register file macros, which the crossing search does not enter. rx_deskew
