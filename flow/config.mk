@@ -75,6 +75,9 @@ export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/clock_plan.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC := $(SDC_FILE)
+# Strobe lag after each TX slice's latest data bit at the slow corner, in ps: the low side of the plan's 40 to 50 ps,
+# since the lag is most of the slice's output skew with OCV
+export TX_STROBE_LAG = 42.5
 # The tree is built of large SLVT buffers, to keep core_clk's insertion at the slow corner under 350 ps with about
 # 9,000 sinks. They are a few hundred of some 50,000 cells. Leaf clusters of 16 sinks within 25 um keep the last
 # stage, which took 84 ps with clusters of 24, short.

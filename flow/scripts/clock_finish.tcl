@@ -362,8 +362,8 @@ repair_timing_helper
 detailed_placement
 
 # TX strobe delay
-# Each slice's strobe gets a chain of buffers after its clock gate that brings its rising edge 45 ps after the
-# slice's latest data bit at the slow corner, the middle of the plan's 40 to 50 ps. A session with both corners
+# Each slice's strobe gets a chain of buffers after its clock gate that brings its rising edge TX_STROBE_LAG after
+# the slice's latest data bit at the slow corner. A session with both corners
 # mixes them in the strobe's latency, so a session of its own with the slow corner alone measures the lag, and the
 # chains are sized from its figures in up to three rounds.
 set strobe_odb $::env(RESULTS_DIR)/4_1_strobe.odb
@@ -392,7 +392,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   set added 0
   dict for { slice lag } $lags {
-    set count [expr { int(round((45.0 - $lag) / $buffer_delay)) }]
+    set count [expr { int(round(($::env(TX_STROBE_LAG) - $lag) / $buffer_delay)) }]
     puts [format "TX slice %d: strobe %.1f ps after the latest data bit at the slow corner, %d buffers added" \
       $slice $lag [expr { max($count, 0) }]]
     set gate [[ord::get_db_block] findInst u_tx_slice$slice.strobe_gate.u_icg]
@@ -408,15 +408,15 @@ for { set round 0 } { $round < 4 } { incr round } {
   detailed_placement
   estimate_parasitics -placement
 }
-# Each chain buffer is worth 18 ps, so the chains end up to 9 ps either side of 45. A chain buffer swapped to the
-# next faster or slower Vt of its cell moves the strobe by about 5 ps, and up to three rounds of such swaps bring
-# each lag within about 3 ps of 45 where the chain has buffers to swap.
+# Each chain buffer is worth 18 ps, so the chains end up to 9 ps either side of the target. A chain buffer swapped
+# to the next faster or slower Vt of its cell moves the strobe by about 5 ps, and up to three rounds of such swaps
+# bring each lag within about 3 ps of it where the chain has buffers to swap.
 set flavours { SL L R }
 for { set round 0 } { $round < 3 } { incr round } {
   set swapped 0
   dict for { slice lag } $lags {
-    set count [expr { int(round(abs($lag - 45.0) / 5.0)) }]
-    set step [expr { $lag > 45.0 ? -1 : 1 }]
+    set count [expr { int(round(abs($lag - $::env(TX_STROBE_LAG)) / 5.0)) }]
+    set step [expr { $lag > $::env(TX_STROBE_LAG) ? -1 : 1 }]
     foreach inst [[ord::get_db_block] getInsts] {
       if { $count == 0 } {
         break

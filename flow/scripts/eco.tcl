@@ -233,17 +233,23 @@ set swaps {}
 # The tree stage sizes each strobe chain on placement estimates, which put the lag after the slice's latest data bit
 # up to 8 ps off the routed one (run R6). Here it is measured on the extracted routing, in a session with the slow
 # corner alone because a generated clock's latency mixes the corners otherwise, and chain buffers are swapped to the
-# next faster or slower Vt, about 5 ps each, to bring it within 3 ps of 45 ps.
+# next faster or slower Vt, about 5 ps each, to bring it within 3 ps of TX_STROBE_LAG. The same session gives each
+# data bit's late arrival (tx_data_late).
 set strobe_odb $::env(RESULTS_DIR)/5_4_strobe.odb
+set strobe_target $::env(TX_STROBE_LAG)
 proc strobe_lags {} {
   write_db $::strobe_odb
   set output [exec env STROBE_ODB=$::strobe_odb STROBE_SPEF=$::spef_file $::env(OPENROAD_EXE) -no_init -no_splash \
     -threads 4 -exit $::env(FLOW_SCRIPTS)/strobe_measure.tcl 2>@1]
   file delete $::strobe_odb
   set lags {}
+  set ::tx_data_late {}
   foreach line [split $output \n] {
     if { [regexp {^STROBE (\d) (\S+)$} $line -> slice lag] } {
       dict set lags $slice $lag
+    }
+    if { [regexp {^DATA (\d) (\S+) (\S+)$} $line -> slice port late] } {
+      dict set ::tx_data_late $slice $port $late
     }
   }
   if { [dict size $lags] != 4 } {
@@ -256,8 +262,8 @@ proc strobe_swaps { lags } {
   set flavours { SL L R }
   set planned {}
   dict for { slice lag } $lags {
-    set count [expr { int(round(abs($lag - 45.0) / 5.0)) }]
-    set step [expr { $lag > 45.0 ? -1 : 1 }]
+    set count [expr { int(round(abs($lag - $::strobe_target) / 5.0)) }]
+    set step [expr { $lag > $::strobe_target ? -1 : 1 }]
     foreach inst [get_cells tx_slice${slice}_strobe_delay*] {
       if { $count == 0 } {
         break
@@ -286,7 +292,112 @@ proc has_misses { figures setup_bound } {
          || [dict get $figures slew] > 0 || [dict get $figures capacitance] > 0 || [dict get $figures fanout] > 0 }
 }
 
-if { ![has_misses $before $setup_margin] && [llength [strobe_swaps $strobe_before]] == 0 } {
+# TX data bits
+# The output skew runs from a slice's earliest data edge to its strobe, which follows the latest bit, so the bits'
+# late arrivals are drawn into as narrow a band as Vt swaps allow. A port buffer's faster flavour takes about 6 ps
+# off a bit and its slower one adds about 8, a flop's take 16 off and add 28 (record T1). For each slice the band
+# is the narrowest window that every bit can reach with one such swap or none, and each bit outside it takes the
+# swap that brings it in, where the flop's setup keeps the guard. Up to three rounds, each measured on the
+# extracted routing, stop once a round narrows no slice by more than 0.5 ps.
+set tx_data_moves {
+  BUF { SL { L 6.0 } L { SL -6.0 R 8.0 } R { L -8.0 } }
+  SDFH { SL { L 16.0 } L { SL -16.0 R 28.0 } R { L -28.0 } }
+}
+
+# The port buffer and the flop behind a TX data pin, found by their nets, since the flow's constraints leave the
+# TX pins untimed. The inverter between them is held against resizing.
+proc output_cells { port } {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for { set depth 0 } { $depth < 3 && $net != "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set cell [sta::find_instance [string map {\\ {}} [$driver getName]]]
+    if { $cell != "NULL" && [swappable $cell] && [regexp {^(BUF|SDFH)} [[$driver getMaster] getName]] } {
+      lappend cells $cell
+    }
+    set input [$driver findITerm A]
+    set net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
+  }
+  return $cells
+}
+
+# Each bit's choices: {late arrival, cell, master}, none first
+proc bit_choices { port late } {
+  set choices [list [list $late "" ""]]
+  foreach cell [output_cells $port] {
+    set master [[$cell liberty_cell] name]
+    if { ![regexp {^((BUF|SDFH).*_ASAP7_75t_)(R|L|SL)$} $master -> base kind vt] } {
+      continue
+    }
+    foreach { flavour change } [dict get $::tx_data_moves $kind $vt] {
+      lappend choices [list [expr { $late + $change }] $cell $base$flavour]
+    }
+  }
+  return $choices
+}
+
+# The narrowest window that holds one choice of every bit, and each bit's choice in it
+proc narrowest_band { bits } {
+  set lows [lsort -real -unique [concat {*}[lmap { port choices } $bits { lmap choice $choices { lindex $choice 0 } }]]]
+  set best ""
+  foreach low $lows {
+    set high $low
+    set picks {}
+    foreach { port choices } $bits {
+      set pick ""
+      foreach choice $choices {
+        lassign $choice late
+        if { $late >= $low && ($pick == "" || $late < [lindex $pick 0]) } {
+          set pick $choice
+        }
+      }
+      if { $pick == "" } {
+        set high ""
+        break
+      }
+      set high [expr { max($high, [lindex $pick 0]) }]
+      lappend picks $port $pick
+    }
+    if { $high != "" && ($best == "" || $high - $low < [lindex $best 0]) } {
+      set best [list [expr { $high - $low }] $picks]
+    }
+  }
+  return $best
+}
+
+proc tx_data_swaps {} {
+  set planned {}
+  dict for { slice lates } $::tx_data_late {
+    set bits {}
+    dict for { port late } $lates {
+      lappend bits $port [bit_choices $port $late]
+    }
+    lassign [narrowest_band $bits] width picks
+    set spread [expr { [tcl::mathfunc::max {*}[dict values $lates]] - [tcl::mathfunc::min {*}[dict values $lates]] }]
+    if { $spread - $width <= 0.5 } {
+      continue
+    }
+    foreach { port pick } $picks {
+      lassign $pick late cell master
+      if { $cell ne "" } {
+        lappend planned [list $cell $master]
+      }
+    }
+    puts [format "ECO: TX%d data bits spread over %.1f ps late, band %.1f ps" $slice $spread $width]
+  }
+  return $planned
+}
+
+if { ![has_misses $before $setup_margin] && [llength [strobe_swaps $strobe_before]] == 0 \
+  && [llength [tx_data_swaps]] == 0 } {
   puts "ECO: nothing to repair, 5_4_eco.odb is a copy of 5_3_fillcell.odb"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   report_misses "After repair (no repair needed, database copied)" $report_file
@@ -404,6 +515,21 @@ while { 1 } {
   }
 }
 
+# TX data bits, then the strobe lag against the latest bit
+for { set round 0 } { $round < 3 } { incr round } {
+  set planned [tx_data_swaps]
+  if { [llength $planned] == 0 } {
+    break
+  }
+  set count 0
+  foreach item $planned {
+    lassign $item inst master
+    incr count [swap_if tx_data $inst $master max $setup_guard]
+  }
+  set strobe_before [strobe_lags]
+  puts "ECO: TX data round, $count of [llength $planned] swaps kept"
+}
+
 # Strobe lag
 set strobe_lags $strobe_before
 for { set round 0 } { $round < 3 } { incr round } {
@@ -430,7 +556,7 @@ dict for { slice lag } $strobe_lags {
   puts $out [format "  %-36s %10.1f" "TX$slice strobe lag, slow (ps)" $lag]
 }
 puts $out [format "  %-36s %10d" "Vt swaps" [llength $swaps]]
-foreach kind {hold max_slew max_capacitance setup strobe} {
+foreach kind {hold max_slew max_capacitance setup tx_data strobe} {
   puts $out [format "  %-36s %10d" "  for $kind" [llength [lsearch -all -index 0 $swaps $kind]]]
 }
 puts $out [format "  %-36s %10.1f" "run time (min)" [expr { ([clock seconds] - $start) / 60.0 }]]

@@ -1,4 +1,5 @@
-# Strobe lag after each TX slice's latest data bit with the slow corner alone, for clock_finish.tcl and eco.tcl
+# Late arrival of each TX data bit and strobe lag after each slice's latest bit with the slow corner alone, for
+# clock_finish.tcl and eco.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -23,7 +24,9 @@ foreach slice { 0 1 2 3 } {
   set latest -inf
   foreach port [get_ports tx${slice}_data*] {
     set pin [sta::find_pin [get_full_name $port]]
-    set latest [expr { max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+    set late [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+    puts "DATA $slice [get_full_name $port] $late"
+    set latest [expr { max($latest, $late) }]
   }
   puts "STROBE $slice [expr { $strobe - $latest }]"
 }
