@@ -85,3 +85,43 @@ about 5 ps, so a lag of 40 to 45 ps gives up to about 78 ps. Changes taken into 
   data bits' late spread stay as plan figures.
 - flow/config.mk: TX_STROBE_LAG = 42.5, the low side of the plan's window (clock_finish.tcl and eco.tcl).
 - flow/scripts/eco.tcl: the TX data step before the strobe trim, on the extracted routing.
+
+Trial on the routed database
+----------------------------
+
+Release 2.0's database rebuilt from 72041aa to 5_3_fillcell, with the new ECO stage run on it (``make GRADE=9g6
+do-eco`` with this commit's eco.tcl, strobe_measure.tcl and config.mk) and measured on the ECO's extraction:
+
+.. list-table:: Slow corner, before and after the ECO stage
+   :header-rows: 1
+
+   * - Slice
+     - Skew before (ps)
+     - Skew after (ps)
+     - Strobe lag after (ps)
+     - Skew at FF after (ps)
+   * - TX0
+     - 81.3
+     - 74.1
+     - 44.8
+     - 41.9
+   * - TX1
+     - 79.2
+     - 72.4
+     - 42.4
+     - 40.6
+   * - TX2
+     - 82.9
+     - 72.7
+     - 43.6
+     - 45.9
+   * - TX3
+     - 75.3
+     - 73.1
+     - 43.7
+     - 44.5
+
+The stage made 184 data swaps in two rounds and 8 strobe swaps. Its first version trimmed only the strobe's chain
+buffers, which were all SLVT in TX2 after the data step had drawn in its latest bits, and left that lag at 48.2 ps
+(skew 77.3 ps); the strobe's port buffer is now the last trim candidate. 82.9 ps before the stage is the figure of
+R13's database, so the rebuilt database repeats it.

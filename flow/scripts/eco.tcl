@@ -258,13 +258,26 @@ proc strobe_lags {} {
   return $lags
 }
 
+# The strobe's chain buffers, then its port buffer, which the TX data step may leave the only cell with a faster
+# flavour once the latest bits have been drawn in
+proc strobe_cells { slice } {
+  set cells [get_cells tx_slice${slice}_strobe_delay*]
+  foreach iterm [[[[ord::get_db_block] findBTerm tx_fwd_clk$slice] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+      lappend cells [sta::find_instance [$inst getName]]
+    }
+  }
+  return $cells
+}
+
 proc strobe_swaps { lags } {
   set flavours { SL L R }
   set planned {}
   dict for { slice lag } $lags {
     set count [expr { int(round(abs($lag - $::strobe_target) / 5.0)) }]
     set step [expr { $lag > $::strobe_target ? -1 : 1 }]
-    foreach inst [get_cells tx_slice${slice}_strobe_delay*] {
+    foreach inst [strobe_cells $slice] {
       if { $count == 0 } {
         break
       }
