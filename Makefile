@@ -6,8 +6,8 @@ SHELL := /bin/bash
 CONFIG  := signoff/vireo_d2d.toml
 THREADS ?= 4
 
-# Speed grade: 8g5 for releases 1.x, 9g6 for release 2.0 (make 9g6-TARGET, see flow/grade.mk). OUTLINE=south at the
-# 9.6 Gb/s grade is derivative S, release 2.1 (make s-TARGET, see flow/s.mk).
+# Speed grade: 8g5 for release 1.3, 9g6 for release 2.2 (make 9g6-TARGET, see flow/grade.mk). OUTLINE=south at the
+# 9.6 Gb/s grade is derivative S, release 2.3 (make s-TARGET, see flow/s.mk).
 GRADE ?= 8g5
 OUTLINE ?= east
 ifeq ($(OUTLINE),south)
@@ -16,6 +16,10 @@ TARGETS_WORK := $(CURDIR)/build/s/targets
 else ifeq ($(GRADE),9g6)
 CONFIG  := signoff/vireo_d2d_9g6.toml
 TARGETS_WORK := $(CURDIR)/build/9g6/targets
+else
+TARGETS_WORK := $(CURDIR)/build/8g5/targets
+RESET_DESIGN ?= build/8g5/design.json
+export RESET_DESIGN
 endif
 
 include flow/flow.mk
@@ -23,26 +27,36 @@ include tb/checks.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets/targets.mk
-include eco/eco1.mk
+include eco/repair.mk
 include flow/grade.mk
 include flow/s.mk
+
+# The checks of tb/checks.mk read the release's repaired sources, which its sources target writes first. The
+# unpacker reset proof runs on the repaired unpacker.
+reset-sim reset-sim-fault: $(FLOW_SOURCES)
+unpacker-proof unpacker-proof-fault: base-sources
+export UNPACKER_SOURCES := $(BASE_DIR)/repair/src
+ifeq ($(GRADE)$(OUTLINE),8g5east)
+SIMCHECK_DIR := build/8g5/simcheck
+endif
 
 .PHONY: help test test-function test-flow test-early check-floorplan signoff signoff-run hold-classes hold-classes-fault
 
 help:
 	@echo "make test       CI, in five chains side by side: lock, design, bench, coverage and mutants of both grades;"
 	@echo "                the flows of both grades and of derivative S to global placement and their early sign-off;"
-	@echo "                the 8.5 Gb/s grade's constraints written back against the frozen ones; unpacker reset proof;"
-	@echo "                floorplan and scan check of release 1.1 and S; four-state reset simulations; ECO 1's benches"
+	@echo "                the constraints written back against the last release's; unpacker reset proof; floorplan"
+	@echo "                and scan check of releases 1.3 and 2.3; four-state reset simulations; the repair's tests on"
+	@echo "                ECO 1's RTL, which must fail"
 	@echo "make bench-local  the testbench runs with Verilator, outside signoff"
 	@echo "make model      Murphi models of the credit protocol (outside CI)"
 	@echo "make place      synthesis, floorplan, scan swap, placement"
 	@echo "make gds        clock trees, routing, the ECO stage on the routed database, finishing and the GDS"
-	@echo "make 9g6-TARGET the same TARGET for the 9.6 Gb/s grade (release 2.0), in build/flow-9g6 and build/9g6"
-	@echo "make s-TARGET   the same TARGET for derivative S (release 2.1), in build/flow-s and build/s"
-	@echo "make signoff    everything from a clean checkout to the four GDS (release 1.1, ECO 1's release 1.2,"
-	@echo "                release 2.0 and S), then each one's whole sign-off, the own target checks, scan and reset"
-	@echo "                simulations and the hold buffers by class against their bounds (SIGNOFF_ARGS=--record records)"
+	@echo "make 9g6-TARGET the same TARGET for the 9.6 Gb/s grade (release 2.2), in build/flow-9g6 and build/9g6"
+	@echo "make s-TARGET   the same TARGET for derivative S (release 2.3), in build/flow-s and build/s"
+	@echo "make signoff    everything from a clean checkout to the three GDS (releases 1.3, 2.2 and 2.3), then each"
+	@echo "                one's whole sign-off, the own target checks, scan and reset simulations and the hold"
+	@echo "                buffers by class against their bounds (SIGNOFF_ARGS=--record records)"
 	@echo "make views      hand-off views: GDS, LEF, late and early Liberty per corner, netlist, SPEF and SDC, each read"
 	@echo "                back, and the models timed against the flat block on every port (views-compare)"
 	@echo "make scan-sim   scan shift through every chain of SCAN_NETLIST (default 6_final.v)"
@@ -57,16 +71,17 @@ test-function: $(FLOW_SOURCES)
 test-flow: gpl
 	signoff run $(CONFIG) --early $(GPL_ODB) --out build/signoff-early$(GRADE_SUFFIX)
 
-# CI runs four chains side by side, each in the background with its own log; every part of a chain runs even when
-# an earlier one fails. The chains share no build folder: the flow chain builds release 1.1's placement, the grade
-# chain release 2.0's, and the function and ECO chains only read sources. The last line counts every part.
-TEST_CHAINS := flow grade s function eco1
+# CI runs five chains side by side, each in the background with its own log; every part of a chain runs even when
+# an earlier one fails. The chains share no build folder: the flow chain builds release 1.3's placement, the grade
+# chain release 2.2's, the s chain release 2.3's, and the function and repair chains only read sources. The last
+# line counts every part.
+TEST_CHAINS := flow grade s function repair
 TEST_CHAIN_flow     := test-flow check-floorplan check-floorplan-fault sdc-compare sdc-compare-fault
 TEST_CHAIN_grade    := 9g6-test-flow
 TEST_CHAIN_s        := s-lock s-test-flow s-check-floorplan s-check-floorplan-fault
 TEST_CHAIN_function := test-function 9g6-test-function unpacker-proof unpacker-proof-fault reset-sim reset-sim-fault \
   9g6-reset-sim
-TEST_CHAIN_eco1     := eco1-bench eco1-cross eco1-baseline eco1-reset-sim
+TEST_CHAIN_repair   := repair-cross
 
 # Runs each part of $(1) and prints the count
 define PART_LOOP
@@ -163,48 +178,32 @@ hold-classes-fault: hold-classes
 	  grep '^FAIL hold buffers' $(HOLD_CLASSES)/fault.txt || { echo "hold-classes-fault: no FAIL line with $$bound"; exit 1; }; \
 	done; echo "hold-classes-fault: 2 faults caught"
 
-# Release 1.1 and then ECO 1 (eco/eco1.mk): each part runs even when an earlier one fails, and the last line counts
-# them. The ECO's parts start its own flow variant from release 1.1's final database.
-# Runs each part of $(1), skipping those on the ECO database once eco1-gds has failed
-define SIGNOFF_LOOP
-	@passed=0; failed=0; database=yes; \
-	for part in $(1); do \
-	  if [ $$database = no ] && echo " $(ECO1_DATABASE_PARTS) " | grep -q " $$part "; then \
-	    echo "FAILED: make $$part (no ECO database)"; failed=$$((failed + 1)); continue; fi; \
-	  if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	  else echo "FAILED: make $$part"; failed=$$((failed + 1)); [ $$part = eco1-gds ] && database=no; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-endef
-
-# The whole sign-off runs three chains side by side, each with its own log in build/chains: releases 1.1 and 1.2
-# (release 1.1's flow, then its checks and ECO 1's), release 2.0 (the grade's flow, then its checks) and release 2.1
-# (derivative S's flow, then its checks). Each chain's checks wait for the final database that its frozen table
-# starts from: release 2.0's for release 1.1's, S's for release 2.0's. A chain whose GDS fails counts one failed part.
-# Late stages run on 8, 7 and 8 threads.
-.PHONY: signoff-chain-releases-1 signoff-chain-release-2 signoff-chain-release-2-1 signoff-8g5
+# The whole sign-off runs three chains side by side, each with its own log in build/chains: release 1.3 (the 8.5
+# Gb/s grade's flow, then its checks), release 2.2 (the 9.6 Gb/s grade's) and release 2.3 (derivative S's). Each
+# chain's checks wait for the final database that its frozen table starts from: release 1.3's for release 2.2's,
+# release 2.2's for S's. A chain whose GDS fails counts one failed part. Late stages run on 8, 7 and 8 threads.
+.PHONY: signoff-chain-release-1-3 signoff-chain-release-2-2 signoff-chain-release-2-3 signoff-8g5
 signoff-8g5:
-	$(call SIGNOFF_LOOP,$(SIGNOFF_PARTS) $(ECO1_SIGNOFF_PARTS))
+	$(call PART_LOOP,$(SIGNOFF_PARTS))
 
-signoff-chain-releases-1:
+signoff-chain-release-1-3:
 	@rm -f build/chains/gds-8g5.status
-	@$(MAKE) --no-print-directory $(FINAL_GDS); status=$$?; echo $$status > build/chains/gds-8g5.status; \
+	@$(MAKE) --no-print-directory gds; status=$$?; echo $$status > build/chains/gds-8g5.status; \
 	  if [ $$status -ne 0 ]; then echo "FAILED: make gds"; echo "0 passed, 1 failed"; exit 1; fi
 	@$(MAKE) --no-print-directory signoff-8g5
 
-signoff-chain-release-2:
+signoff-chain-release-2-2:
 	@rm -f build/chains/gds-9g6.status
 	@$(GRADE_MAKE) gds; status=$$?; echo $$status > build/chains/gds-9g6.status; \
 	  if [ $$status -ne 0 ]; then echo "FAILED: make 9g6-gds"; echo "0 passed, 1 failed"; exit 1; fi
 	@until [ -s build/chains/gds-8g5.status ]; do sleep 30; done
 	@$(GRADE_MAKE) signoff-grade
 
-signoff-chain-release-2-1:
+signoff-chain-release-2-3:
 	@$(S_MAKE) gds || { echo "FAILED: make s-gds"; echo "0 passed, 1 failed"; exit 1; }
 	@until [ -s build/chains/gds-9g6.status ]; do sleep 30; done
 	@$(S_MAKE) signoff-s
 
 signoff:
 	@mkdir -p build/chains; rm -f build/chains/gds-8g5.status build/chains/gds-9g6.status
-	$(call CHAIN_RUN,releases-1 release-2 release-2-1,signoff-chain-)
+	$(call CHAIN_RUN,release-1-3 release-2-2 release-2-3,signoff-chain-)

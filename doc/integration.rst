@@ -493,6 +493,10 @@ Chains            Clock domain  Flops per chain   Flops
    * - scan_out[15:0]
      - last flop of each chain, unused
      - 4.0 ns outside the block on scan_clk.
+   * - core_rst_n, cfg_rst_n
+     - asynchronous, through the reset synchronisers
+     - 4.0 ns outside the block on scan_clk. With the synchronisers bypassed each acts directly on the registers
+       behind it, the RX write pointers' asynchronous clears included (recovery and removal are timed).
 
 In test mode every other data port is also timed on scan_clk with the 4.0 ns budget, so the capture cycle is
 timed at the pins. Clock gates take scan_en on their test pin, so gated flops shift. Every SDFH passes on its QN
@@ -894,8 +898,9 @@ A flat analysis of the block inside the top must keep its exceptions:
 
 * From rx_clkN to core_clk only the Gray write pointers cross, into their synchronisers. These paths get at most
   one core_clk period and no hold check.
-* The assertion of core_rst_n and cfg_rst_n reaches every register within one core_clk period. The raw pins get
-  no hold or removal check, since the synchronisers time the release.
+* In functional mode the assertion of core_rst_n and cfg_rst_n reaches the synchronisers within one core_clk
+  period, and the raw pins get no hold or removal check, since the synchronisers time the release. In shift mode
+  both are data inputs on scan_clk.
 * In functional mode scan_out is bounded to one core_clk period.
 * Fanout is at most 48, OCV is 5% on cells and nets, and 10% on the register files.
 

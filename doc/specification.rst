@@ -896,8 +896,27 @@ with no flop, port, pin, clock-tree cell or scan chain added or removed. The fro
 values, and the change is applied to a copy of it. The low byte of the ID register gives the ECO level, so
 software can tell an ECO 1 part from a release 1.1 part.
 
-Release 2.0 is the 9.6 Gb/s grade (section Speed grades). It has release 1.2's function and therefore its ECO
-level, ID and return threshold. The ID does not tell the speed grades apart.
+Release 2.0 is the 9.6 Gb/s grade (section Speed grades) and release 2.1 its south-edge derivative (section
+Derivative S). Both have release 1.2's function and therefore its ECO level, ID and return threshold. The ID does
+not tell the speed grades or the outlines apart.
+
+Releases 1.3, 2.2 and 2.3 carry four repairs of the RTL on top of ECO 1's function, one release for each part
+offered to the chip: 1.3 at 8.5 Gb/s and 2.2 at 9.6 Gb/s on the east-edge outline, and 2.3 as derivative S. The
+repairs make the RTL follow this specification and the interface document where it did not:
+
+* At a stop of the link (LINK_ENABLE clear, cfg reset, or a link-down cause other than CRC) the RX drops every beat
+  that has not been presented, except the last beat of a frame whose CRC failed, which still ends its frame with
+  the error. A frame in progress at the output then ends with the error beat alone (section Reset of one domain).
+* A credit return applied in the cycle of a reserve row repays that reserve at once (section Reserve row and
+  return-only rows).
+* The base of the return test is the freed count that the last header sent carried (section Reserve row and
+  return-only rows).
+* In a row of IDLE headers any word other than the IDLE header is a type error when it is an unknown type, and
+  a CRC error otherwise (section Frames).
+
+The repairs are patches in eco/ applied, after ECO 1's, to a copy of the frozen sources (eco/repair_sources.sh), and
+each release is implemented from synthesis of that copy. They add no register field and leave the ID as release
+1.2's, so software cannot tell a repaired part from an earlier part of the same ECO level by the ID.
 
 .. list-table::
    :header-rows: 1
@@ -915,7 +934,11 @@ level, ID and return threshold. The ID does not tell the speed grades apart.
      - 1
      - 0x56440101
      - 4
-   * - 2.0 (9.6 Gb/s grade)
+   * - 2.0, 2.1
+     - 1
+     - 0x56440101
+     - 4
+   * - 1.3, 2.2, 2.3 (repaired)
      - 1
      - 0x56440101
      - 4
@@ -928,8 +951,8 @@ The chiplet has a second part, whose compute die runs the link at 9.6 Gb/s per w
 keeps its 8:1 ratio, so core_clk runs at 1.2 GHz in that part instead of 1.0625 GHz. Release 2.0 is the block for
 it. It has the function of release 1.2 (the frozen RTL with ECO 1's patch), the same outline, pin shapes, pin order
 and macros, and the same targets. It therefore drops into the same place as the 8.5 Gb/s grade, and the chiplet top
-takes either. The 8.5 Gb/s grade stays a product, so releases 1.1 and 1.2 stay buildable, and ``make signoff``
-builds all three databases (release 1.1, release 1.2 and release 2.0).
+takes either. The 8.5 Gb/s grade stays a product, and ``make signoff`` builds the three repaired releases (1.3, 2.2
+and 2.3). The earlier releases are built at their own commits.
 
 Clocks and budgets by speed grade
 ---------------------------------
@@ -1012,12 +1035,12 @@ pins are 614.4 Gb/s on TX (512 bits at 1.2 GHz) and 153.6 Gb/s on RX (2 x 128 bi
 Implementation of the 9.6 Gb/s grade
 ------------------------------------
 
-Release 2.0 is a full implementation and not an ECO. It has its own synthesis, placement, clock trees, scan order,
-hold repair and routing at 1.2 GHz, on release 1.1's floorplan, macro places, pin placement and supply pins.
-scripts/grade_sources.sh writes ECO 1's patched copy of the frozen RTL and a design description with the grade's
-clocks. The frozen synthesis script gives 48,069 cells for that copy, the same count as ECO 1's synthesis of the
-patched RTL (synthesis statistics of the grade's flow in build/flow-9g6). ECO 1's gate patch is not run, since its
-change is already in the grade's sources, and only the post-route Vt-swap repair stage runs.
+The 9.6 Gb/s grade is a full implementation and not an ECO. It has its own synthesis, placement, clock trees, scan
+order, hold repair and routing at 1.2 GHz, on the 8.5 Gb/s grade's floorplan, macro places, pin placement and
+supply pins. scripts/grade_sources.sh writes the release's copy of the sources (ECO 1's patched copy of the frozen
+RTL for release 2.0, with the repairs for release 2.2) and a design description with the grade's clocks. ECO 1's
+gate patch is not run, since its change is already in the grade's sources, and only the post-route Vt-swap repair
+stage runs.
 
 The testbench of the grade runs with +period_ns=0.833333, so the workload's activity for the power and IR drop
 checks is that of 1.2 GHz. A testbench at 941 ps would give those checks about 11% too little activity.
@@ -1025,11 +1048,10 @@ checks is that of 1.2 GHz. A testbench at 941 ps would give those checks about 1
 constraints/vireo_d2d.sdc holds a table of each grade's periods and budgets, with every number given once. The
 mode files func.sdc and shift.sdc select the 8.5 Gb/s grade, and func_9g6.sdc and shift_9g6.sdc the 9.6 Gb/s grade.
 The flow takes the grade from VIREO_GRADE, which the Makefile sets. The grade's sign-off configuration,
-signoff/vireo_d2d_9g6.toml (vireo_d2d-9g6), carries this section's limits, and its frozen table starts from
-release 1.1's final database and keeps the ports, pins, pin order and outline. ``make 9g6-TARGET`` runs any
-target for the grade, with the flow in build/flow-9g6 (flow variant 9g6) and the checks under build/9g6.
-
-The grade's sign-off run has not been made yet, so these documents give no routed figure of release 2.0.
+signoff/vireo_d2d_9g6.toml (vireo_d2d-9g6), carries this section's limits, and its frozen table starts from the
+8.5 Gb/s grade's final database and keeps the ports, pins, pin order and outline. ``make 9g6-TARGET`` runs any
+target for the grade, with the flow in build/flow-9g6 (flow variant 9g6) and the checks under build/9g6. The
+grade's routed figures are in the README and the run records.
 
 
 Derivative S
@@ -1038,15 +1060,16 @@ Derivative S
 The chiplet's second link serves a compute die on the chiplet's south edge, so its PHY strip must lie on a
 horizontal edge of the block. The east-edge block cannot be turned to suit it. Its rows run east to west, and a
 quarter turn would make them run north to south, which the kit's rows cannot do, while a mirror keeps the strip on a
-vertical edge. Derivative S (release 2.1) is therefore a new implementation of release 2.0's design on another
-outline. It has release 2.0's function, speed grade, sources, 12 macros, ports, clocks, modes, constraints and
-targets, and only its floorplan differs. Its ECO level and ID (0x56440101) are release 2.0's, so software cannot
-tell the two apart by the ID.
+vertical edge. Derivative S is therefore a new implementation of the east-edge 9.6 Gb/s design on another
+outline: release 2.1 of release 2.0's, and release 2.3 of release 2.2's, with the repairs. It has that release's
+function, speed grade, sources, 12 macros, ports, clocks, modes, constraints and targets, and only its floorplan
+differs. Its ECO level and ID (0x56440101) are the east-edge release's, so software cannot tell the two apart by
+the ID.
 
-S's sources are made by release 2.0's rule. scripts/grade_sources.sh writes the frozen RTL with ECO 1's patch into
-build/s, with the grade's design description. S needs no patch of its own. Its synthesis gives release 2.0's
-netlist, as the two 1_2_yosys.v files differ only in their ``(* src`` attribute lines, and S's synthesized database
-in run S1 has the stage hash fa56acfe that release 2.0's has in run R13.
+S's sources are made by the east-edge release's rule. scripts/grade_sources.sh writes that release's copy of the
+sources into build/s, with the grade's design description. S needs no patch of its own. In run S1 its synthesis
+gave release 2.0's netlist, as the two 1_2_yosys.v files differ only in their ``(* src`` attribute lines, and S's
+synthesized database had the stage hash fa56acfe that release 2.0's has in run R13.
 
 Floorplan lines for S
 ---------------------
@@ -1366,19 +1389,19 @@ from their pins (review row R35).
 Flow and sign-off of S
 ----------------------
 
-S is flow variant s, in build/flow-s, with flow/config_s.mk on top of release 2.0's settings. Its geometry is in
+S is flow variant s, in build/flow-s, with flow/config_s.mk on top of the 9.6 Gb/s grade's settings. Its geometry is in
 scripts of its own (footprint_s.tcl, macro_place_s.tcl, pins_s.tcl, detail_place_s.tcl with tx_output_place_s.tcl
 and synchronizer_place_s.tcl, clock_plan_s.tcl and clock_finish_s.tcl in flow/scripts), and the shared scripts
 that rebuild the earlier releases stay as they are (review row R33).
 ``make s-TARGET`` runs any target for S (flow/s.mk). S's sign-off configuration, signoff/vireo_d2d_s.toml
 (vireo_d2d-s), carries the locked limits of signoff/vireo_d2d_s.limits.toml, and its frozen table starts from
-release 2.0's final database and keeps the ports alone, since S's pins, pin order and outline differ by design.
+the east-edge 9.6 Gb/s final database and keeps the ports alone, since S's pins, pin order and outline differ by design.
 
 S's hand-off views name the cell vireo_d2d_s, so that one chip can hold both links. scripts/rename_views.py renames
 the views as built, and their read-back and the model comparison run on the renamed files. The integration notes
 list the files (section East-edge and south-edge links).
 
-S's routed figures are in the README and in the records of runs S1, S2 and the signing run R15.
+S's routed figures are in the README and in the records of runs S1, S2, R15 and the later signing runs.
 
 
 Protocol model results

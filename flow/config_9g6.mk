@@ -1,5 +1,5 @@
-# Vireo-D2D on ASAP7, 9.6 Gb/s grade (release 2.0): release 1.1's settings (config.mk) with the grade's own on top.
-# The grade keeps release 1.1's outline, macro places, pins and supply pins, and is built again from synthesis at
+# Vireo-D2D on ASAP7, 9.6 Gb/s grade (release 2.2): the 8.5 Gb/s settings (config.mk) with the grade's own on top.
+# The grade keeps the 8.5 Gb/s grade's outline, macro places, pins and supply pins, and is built again from synthesis at
 # core_clk 833.333 ps. Each section below holds only what differs, under the same heading as in config.mk, since
 # the stage hashes read the files section by section.
 

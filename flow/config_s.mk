@@ -1,4 +1,4 @@
-# Vireo-D2D on ASAP7, derivative S (release 2.1): release 2.0's settings (config_9g6.mk) on the south-edge outline.
+# Vireo-D2D on ASAP7, derivative S (release 2.3): release 2.2's settings (config_9g6.mk) on the south-edge outline.
 # S is the same design with the PHY strip on the south edge, the router's notch at the northeast corner, and AXI,
 # clocks, resets and scan on the west edge. Its geometry lives in scripts of its own (the *_s.tcl hooks below); every
 # other script is shared with the east-edge releases. Each section holds only what differs, under the same heading
@@ -7,7 +7,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_9g6.mk
 
 # Synthesis
-# Release 2.0's, unchanged
+# Release 2.2's, unchanged
 
 # Parasitics
 

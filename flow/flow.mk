@@ -1,12 +1,15 @@
 # Flow from RTL through placement on OpenROAD-flow-scripts
 
 # Speed grade and outline
-# GRADE=8g5 (the default) builds releases 1.x at 8.5 Gb/s a wire, GRADE=9g6 release 2.0 at 9.6 Gb/s, each in a build
+# GRADE=8g5 (the default) builds release 1.3 at 8.5 Gb/s a wire, GRADE=9g6 release 2.2 at 9.6 Gb/s, each in a build
 # folder and flow variant of its own. The constraints take the grade from VIREO_GRADE. OUTLINE=south with GRADE=9g6
-# builds derivative S (release 2.1), the south-edge link, in a third (flow/s.mk).
+# builds derivative S (release 2.3), the south-edge link, in a third (flow/s.mk). All three take the repaired sources,
+# each with its grade's clocks (scripts/grade_sources.sh).
 GRADE ?= 8g5
 OUTLINE ?= east
 export VIREO_GRADE := $(GRADE)
+BASE_DIR := build/8g5
+BASE_DESIGN := $(BASE_DIR)/design.json
 GRADE_DIR := build/9g6
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 S_DIR := build/s
@@ -16,8 +19,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_SCRIPTS := $(CURDIR)/flow/scripts
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 
-# The RTL list is design.json's, the one that sign-off reads. The grade's is the same list in its copy of the
-# sources, which grade-sources writes before synthesis reads it.
+# The RTL list is design.json's. Each release reads the same list in its repaired copy of the sources, which its
+# sources target writes before synthesis reads it.
 FLOW_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(OUTLINE),south)
 ifneq ($(GRADE),9g6)
@@ -27,7 +30,7 @@ FLOW_VARIANT := s
 FLOW_WORK    ?= $(CURDIR)/build/flow-s
 FLOW_CONFIG  := $(CURDIR)/flow/config_s.mk
 FLOW_CONFIG_FILES := $(CURDIR)/flow/config.mk $(CURDIR)/flow/config_9g6.mk $(FLOW_CONFIG)
-FLOW_RTL     ?= $(addprefix $(CURDIR)/$(S_DIR)/eco1/src/,$(FLOW_RTL_LIST))
+FLOW_RTL     ?= $(addprefix $(CURDIR)/$(S_DIR)/repair/src/,$(FLOW_RTL_LIST))
 FLOW_SOURCES := s-sources
 FLOW_THREADS := 4
 FLOW_LATE_THREADS := 8
@@ -40,19 +43,19 @@ FLOW_VARIANT := base
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 FLOW_CONFIG_FILES := $(FLOW_CONFIG)
-FLOW_RTL     ?= $(addprefix $(CURDIR)/,$(FLOW_RTL_LIST))
-FLOW_SOURCES :=
+FLOW_RTL     ?= $(addprefix $(CURDIR)/$(BASE_DIR)/repair/src/,$(FLOW_RTL_LIST))
+FLOW_SOURCES := base-sources
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 4
 FLOW_LATE_THREADS := 8
 PART_NAME := vireo_d2d
-PART_DIR  := build
+PART_DIR  := $(BASE_DIR)
 else ifeq ($(GRADE),9g6)
 FLOW_VARIANT := 9g6
 FLOW_WORK    ?= $(CURDIR)/build/flow-9g6
 FLOW_CONFIG  := $(CURDIR)/flow/config_9g6.mk
 FLOW_CONFIG_FILES := $(CURDIR)/flow/config.mk $(FLOW_CONFIG)
-FLOW_RTL     ?= $(addprefix $(CURDIR)/$(GRADE_DIR)/eco1/src/,$(FLOW_RTL_LIST))
+FLOW_RTL     ?= $(addprefix $(CURDIR)/$(GRADE_DIR)/repair/src/,$(FLOW_RTL_LIST))
 FLOW_SOURCES := grade-sources
 # Beside the 8.5 Gb/s grade's flow, the two late stages share the 15 cores.
 FLOW_THREADS := 4
@@ -66,9 +69,12 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/vireo_d2d/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/vireo_d2d/$(FLOW_VARIANT)
 FLOW_SDC ?= $(CURDIR)/constraints/vireo_d2d.sdc
 
-.PHONY: grade-sources
+.PHONY: base-sources grade-sources
+base-sources:
+	scripts/grade_sources.sh $(BASE_DIR) 8g5 flow/config.mk
+
 grade-sources:
-	scripts/grade_sources.sh $(GRADE_DIR)
+	scripts/grade_sources.sh $(GRADE_DIR) 9g6 flow/config_9g6.mk
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds when given on make's command line.
 # DFFHQx4 and DFFLQx4 have no scan twin; every flop must map to a DFFHQN or DFFLQN for the scan swap.

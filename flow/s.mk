@@ -1,12 +1,12 @@
-# Derivative S (release 2.1): the 9.6 Gb/s grade on the south-edge outline
+# Derivative S (release 2.3): the 9.6 Gb/s grade on the south-edge outline
 # make s-TARGET runs TARGET with GRADE=9g6 OUTLINE=south: S's flow (build/flow-s, flow variant s), its sign-off
 # (signoff/vireo_d2d_s.toml) and the project's checks, each in folders of its own under build/s. Its sources and
-# design description are release 2.0's, written by the same rule under S's flow configuration (s-sources).
+# design description are release 2.2's, written by the same rule under S's flow configuration (s-sources).
 S_MAKE = $(MAKE) --no-print-directory GRADE=9g6 OUTLINE=south SIMCHECK_DIR=$(S_DIR)/simcheck RESET_DESIGN=$(S_DESIGN)
 
 .PHONY: s-sources signoff-s s-lock layout-s
 s-sources:
-	scripts/grade_sources.sh $(S_DIR) flow/config_s.mk
+	scripts/grade_sources.sh $(S_DIR) 9g6 flow/config_s.mk
 
 s-%: s-sources
 	+$(S_MAKE) $*

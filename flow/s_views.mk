@@ -1,7 +1,7 @@
 # Hand-off views of derivative S
 # S's views name the cell vireo_d2d_s, so that one chip can hold both links. make_views.sh renames the views after
 # building them and before the read-back and the model comparison, and every view rule then reads them under
-# that name. Releases 1.1 and 2.0 keep vireo_d2d.
+# that name. The east-edge releases keep vireo_d2d.
 ifeq ($(FLOW_VARIANT),s)
 VIEW_CELL := vireo_d2d_s
 VIEW_ENV += VIEW_CELL=$(VIEW_CELL)

@@ -1,22 +1,26 @@
 #!/bin/bash
-# Sources and design description of the 9.6 Gb/s grade (release 2.0): release 1.2's function, ECO 1's patched copy of
-# the sources (eco/eco1_sources.sh), with the grade's clocks. Derivative S (release 2.1) takes the same sources by the
-# same rule, under its own flow configuration.
+# Sources and design description of one release: the repaired sources (eco/repair_sources.sh) with the speed
+# grade's clocks and the release's flow configuration.
 #
-#   scripts/grade_sources.sh OUT [FLOW_CONFIG]
+#   scripts/grade_sources.sh OUT GRADE FLOW_CONFIG
 #
-# OUT/eco1/src holds the patched rtl/ and tb/. OUT/design.json names them, with core_clk at 833.333 ps and cfg_clk
-# and rx_clkN at 1666.667 ps; sign-off hands the first clock's period to every bench run (+period_ns=0.833333), so
-# that the workload's activity for power and IR drop is that of 1.2 GHz. Files are rewritten only when their content
-# changes.
+# OUT/repair/src holds the repaired rtl/ and tb/. OUT/design.json names them with the grade's core_clk, cfg_clk and
+# rx_clkN periods; sign-off hands the first clock's period to every bench run (+period_ns), so that the workload's
+# activity for power and IR drop is that of the grade. Files are rewritten only when their content changes.
 set -euo pipefail
 out=$1
-flow_config=${2:-flow/config_9g6.mk}
+grade=$2
+flow_config=$3
+case $grade in
+    8g5) core=0.941177 slow=1.882353 ;;
+    9g6) core=0.833333 slow=1.666667 ;;
+    *) echo "grade_sources.sh: unknown grade '$grade'"; exit 1 ;;
+esac
+
 # Parallel callers (CI's chains) take turns
 mkdir -p "$out"
 exec 9> "$out/.lock"
 flock 9
-eco/eco1_sources.sh "$out/eco1"
-eco/design_json.py "$out/eco1/src/design.json" "$out/design.json" --rtl "$out/eco1/src" --tb "$out/eco1/src" \
-  --clock core_clk=0.833333 --clock cfg_clk=1.666667 --clock rx_clk0=1.666667 --clock rx_clk1=1.666667 \
-  --flow-config "$flow_config"
+eco/repair_sources.sh "$out/repair"
+eco/design_json.py "$out/repair/src/design.json" "$out/design.json" --rtl "$out/repair/src" --tb "$out/repair/src" \
+  --clock core_clk=$core --clock cfg_clk=$slow --clock rx_clk0=$slow --clock rx_clk1=$slow --flow-config "$flow_config"

@@ -2,9 +2,11 @@
 # Induction proof that the unpacker's frame flag needs no reset, and its fault cases
 set -euo pipefail
 
+# UNPACKER_SOURCES names a copy of the sources (rtl/ and design.json), such as the repaired one
 root=$(cd "$(dirname "$0")/.." && pwd)
 harness=$root/formal/unpacker_reset_equiv.sv
-rtl=$root/rtl
+sources=$(cd "${UNPACKER_SOURCES:-$root}" && pwd)
+rtl=$sources/rtl
 macro_model=$root/sim/fakeregfile_128x64.sv
 
 fail() {
@@ -27,7 +29,7 @@ case "$mode" in
   faults) [ $# -eq 3 ] || fail "usage: $0 faults WORK_DIR FAULT_FILE" ;;
   *) fail "usage: $0 check|faults ..." ;;
 esac
-for file in "$harness" "$root/design.json" "$macro_model" $cell_libs "$rtl/vireo_d2d_pkg.sv" "$rtl/link_control.sv" \
+for file in "$harness" "$sources/design.json" "$macro_model" $cell_libs "$rtl/vireo_d2d_pkg.sv" "$rtl/link_control.sv" \
     "$rtl/rx_unpacker.sv" "$rtl/vireo_d2d.sv" ${3:+"$3"}; do
   [ -f "$file" ] || fail "$file not found"
 done
@@ -42,9 +44,9 @@ check_wiring() {
   local top_file=$1 dir=$2
   local files
   mkdir -p "$dir"
-  files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  files=$(cd "$sources" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
   files=$(echo "$files" | sed "s|rtl/vireo_d2d\.sv|$top_file|")
-  (cd "$root" && yosys -q -l "$dir/wiring.log" -p "
+  (cd "$sources" && yosys -q -l "$dir/wiring.log" -p "
     read_liberty -lib $cell_libs
     read_slang --top vireo_d2d $files $macro_model
     select -module vireo_d2d

@@ -1,5 +1,5 @@
-# Release 2.0: the 9.6 Gb/s grade, core_clk at 1.2 GHz. Release 1.2's function (the frozen RTL with ECO 1's patch,
-# scripts/grade_sources.sh) implemented again from synthesis on release 1.1's outline, macro places and pins.
+# Release 2.2: the 9.6 Gb/s grade, core_clk at 1.2 GHz, with the repaired sources (scripts/grade_sources.sh), on the
+# east-edge outline, macro places and pins of release 1.3.
 include = ["signoff/vireo_d2d_9g6.limits.toml", "signoff/vireo_d2d.common.toml"]
 name = "vireo_d2d-9g6"
 design = "build/9g6/design.json"
@@ -13,7 +13,7 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# Release 1.1's final database is the start: the grade drops into the same place, with the same ports, pin shapes,
+# Release 1.3's final database is the start: the grade drops into the same place, with the same ports, pin shapes,
 # pin order and outline.
 [frozen]
 start = "$start/6_final.odb"

@@ -1,5 +1,5 @@
-# Release 2.1, derivative S: the south-edge link at 9.6 Gb/s. Release 2.0's design (the frozen RTL with ECO 1's
-# patch, scripts/grade_sources.sh) implemented again from synthesis on the south-edge outline (flow/config_s.mk).
+# Release 2.3, derivative S: the south-edge link at 9.6 Gb/s. Release 2.2's design (the repaired sources,
+# scripts/grade_sources.sh) implemented again from synthesis on the south-edge outline (flow/config_s.mk).
 include = ["signoff/vireo_d2d_s.limits.toml", "signoff/vireo_d2d.common.toml"]
 name = "vireo_d2d-s"
 design = "build/s/design.json"
@@ -13,7 +13,7 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# Release 2.0's final database is the start for the ports alone: S has the same port list, while its pins, pin
+# Release 2.2's final database is the start for the ports alone: S has the same port list, while its pins, pin
 # order and outline differ by design.
 [frozen]
 start = "$start/6_final.odb"
