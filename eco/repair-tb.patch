@@ -12,7 +12,7 @@ index 19c3cf3..daf79b6 100644
        "+test=errors",
        "+test=link_enable",
 diff --git a/tb/vireo_d2d_tb.sv b/tb/vireo_d2d_tb.sv
-index 7d9329e..28f4ba8 100644
+index 7d9329e..199a456 100644
 --- a/tb/vireo_d2d_tb.sv
 +++ b/tb/vireo_d2d_tb.sv
 @@ -2620,6 +2620,393 @@ module vireo_d2d_tb;
@@ -409,14 +409,15 @@ index 7d9329e..28f4ba8 100644
    initial begin
      string test;
      int seed;
-@@ -2652,12 +3039,34 @@ module vireo_d2d_tb;
+@@ -2652,11 +3039,30 @@ module vireo_d2d_tb;
      case (test)
        "workload": test_workload();
        "mixed": test_mixed();
 -      "single_rows": test_single_rows();
 -      "rx_stall": test_rx_stall();
 +      // Sign-off takes at most twelve runs, so the tests of the credit return in a reserve row's cycle, the return
-+      // report base, the IDLE row's type check and the RX stop run at the end of four of them
++      // report base, the IDLE row's type check and the RX stop run at the end of four of them. Each is called from
++      // one place only, since Verilator builds a copy of a task's body at every call.
 +      "single_rows": begin
 +        test_single_rows();
 +        $display("then test return_threshold");
@@ -441,10 +442,5 @@ index 7d9329e..28f4ba8 100644
 +        test_rx_stop();
 +      end
        "resets": test_resets();
-+      "reserve_return": test_reserve_return();
-+      "return_threshold": test_return_threshold();
-+      "rx_stop": test_rx_stop();
-+      "idle_type": test_idle_type();
        default: report_error($sformatf("unknown test %s", test));
      endcase
-     finish_bench();

@@ -126,7 +126,7 @@ module unpacker_reset_equiv
   `define UNPACKER_STATE(u) { \
     u.position, u.remaining, u.residue_count, u.flush_pending, u.rotate_amount, u.residue, \
     u.frame_first, u.frame_type, u.frame_credit, u.frame_expected, u.halted, u.draining, u.timeout_count, \
-    u.idle_pending, u.idle_word, u.idle_repeat, \
+    u.idle_pending, u.idle_word, u.idle_repeat, u.idle_unknown, \
     u.beat_valid, u.beat_new, u.beat_data, \
     u.part_valid, u.part_low, u.part_high, u.part_full, u.part_first, u.part_last, u.checked_bad, u.crc_state, \
     u.output_valid, u.out_open, \
