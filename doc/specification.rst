@@ -904,15 +904,15 @@ Releases 1.3, 2.2 and 2.3 carry four repairs of the RTL on top of ECO 1's functi
 offered to the chip: 1.3 at 8.5 Gb/s and 2.2 at 9.6 Gb/s on the east-edge outline, and 2.3 as derivative S. The
 repairs make the RTL follow this specification and the interface document where it did not:
 
-* At a stop of the link (LINK_ENABLE clear, cfg reset, or a link-down cause other than CRC) the RX drops every beat
-  that has not been presented, except the last beat of a frame whose CRC failed, which still ends its frame with
-  the error. A frame in progress at the output then ends with the error beat alone (section Reset of one domain).
+* At a stop of the link (LINK_ENABLE clear, cfg reset or any link-down cause) the RX drops every beat that has not
+  been presented, except the last beat of a frame whose CRC failed, which still ends its frame with the error. A
+  frame in progress at the output then ends with the error beat alone (section Reset of one domain).
 * A credit return applied in the cycle of a reserve row repays that reserve at once (section Reserve row and
   return-only rows).
 * The base of the return test is the freed count that the last header sent carried (section Reserve row and
   return-only rows).
-* In a row of IDLE headers any word other than the IDLE header is a type error when it is an unknown type, and
-  a CRC error otherwise (section Frames).
+* In the IDLE part of a row a word of type 0 with a length is a type error like any other unknown type, and only a
+  bad IDLE CRC or another word that does not repeat the IDLE header is a CRC error (section Frames).
 
 The repairs are patches in eco/ applied, after ECO 1's, to a copy of the frozen sources (eco/repair_sources.sh), and
 each release is implemented from synthesis of that copy. They add no register field and leave the ID as release
