@@ -435,7 +435,7 @@ relies on it. The widths of the two dies must match crosswise.
      - 128 rows assumed by our limit
    * - Credit limit
      - CREDIT_LIMIT, 16 to 120 rows of the far FIFO, 120 after reset
-     - 16 to 120 rows of our FIFO
+     - 12 to 120 rows of our FIFO from release 1.2 (16 to 120 in releases 1.0 to 1.1)
    * - Return threshold
      - a return-only row after 4 freed rows from release 1.2 (8 in releases 1.0 to 1.1)
      - 2 to 8, so that our lowest limit of 16 stays at least 8 above it

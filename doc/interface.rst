@@ -346,9 +346,10 @@ of a frame. Payload word j of a frame (j = 0 to 4n - 1) is bits [(j%4)*32 +: 32]
 
 Type 0 is reserved for the link. A fabric frame of type 0 is taken and discarded.
 
-fab_tx_ready is high while the link is active and the staging and header queue have room, whatever the TX state.
-Frames taken before the link has trained wait in staging. fab_tx_ready is a register output and does not depend on
-fab_tx_valid in the same cycle. It may fall between the two beats of a frame. While the link is not active it is
+fab_tx_ready is a register output. At each edge it is set high while the link is active and the staging has room
+for two more beats and the header queue for two more frames, a beat taken at that edge not counted, whatever the TX
+state. Frames taken before the link has trained wait in staging. fab_tx_ready does not depend on fab_tx_valid in
+the same cycle. It may fall between the two beats of a frame. While the link is not active it is
 low, except that a frame in progress when the link stops is taken to its last beat and discarded. A frame whose
 last beat has been taken but which has not been sent when the link stops is lost. The protocol above the link
 owns recovery of such frames.
@@ -369,9 +370,13 @@ fab_rx_error is 0 except on the last beat of a frame:
 * When the link goes down for another cause, or LINK_ENABLE clears, or cfg_rst_n is asserted, while a frame is in
   progress at the output, the frame ends with an extra beat that has fab_rx_last = 1, fab_rx_error = 1 and
   fab_rx_keep = 2'b00. Its data are undefined. A frame is in progress at the output from the cycle its first beat
-  is presented until its last beat is taken. A beat already presented is completed first, and no further beat of
+  is presented until its last beat is presented. A beat already presented is completed first, and no further beat of
   that frame follows the error beat.
 * A frame none of whose beats has been presented is dropped without any beat.
+
+A beat presented when the link stops, and the beat that then ends its frame with fab_rx_error = 1 (the error beat,
+or the last beat of a frame whose CRC failed), may be passed after the link has started again, ahead of every frame
+of the new session.
 
 Under core_rst_n fab_rx_valid falls without an error beat, since the fabric shares that reset.
 
@@ -405,7 +410,9 @@ width) keep their strobe low.
 Each RX slice is captured on the rising edge of rx_clkN, and the falling edge that follows writes the row into the
 slice's FIFO, so the clock must return low after each row. The data change between 150 ps and 850 ps after a
 rising edge at the pin, at both grades. rx_clkN is timed at the grade's rx_clk period with a 50% duty cycle, and a
-slice receives at most one row per rx_clk period. The rx_clk of an inactive slice may stay low.
+slice receives at most one row per rx_clk period. rx_clkN may be up to 0.2% away from its nominal frequency. The
+rx_clk of an inactive slice may stay low. The RX aligns the two slices for any skew between rx_clk0 and rx_clk1 of
+up to 4 rows.
 
 The per-slice pin timing table is handed to the PHY owner with the other hand-off views. For every slice and
 corner (SS and FF) it gives the setup margin, the hold margin and the output skew (TX) or capture spread (RX),
@@ -756,7 +763,7 @@ and ignore writes, and unlisted bits read as 0. s_axi_wstrb is honoured per byte
      - ID
      - 31:0
      - RO
-     - 0x56440101 (constant) in releases 1.2, 2.0 and 2.1, 0x56440100 in releases 1.0 to 1.1
+     - 0x56440101 (constant) from release 1.2 on, 0x56440100 in releases 1.0 to 1.1
    * - 0x004
      - LINK_CTRL
      - LINK_ENABLE
@@ -890,9 +897,9 @@ them as they are.
 
 The fields behave as follows:
 
-* The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1 (release 1.2) and for
-  release 2.0, which has release 1.2's function. Bits 31:8 read 0x564401 in every release. The ID does not tell
-  the speed grades apart.
+* The low byte of ID gives the ECO level, 0 for releases 1.0 to 1.1 and 1 for ECO 1 (release 1.2) and for every
+  later release (2.0, 2.1 and the repaired 1.3, 2.2 and 2.3). Bits 31:8 read 0x564401 in every release. The ID
+  does not tell the speed grades, the outlines or the repaired releases apart.
 * TX_WIDTH 3 reads back as 3 and works as 4 slices.
 * A write to CREDIT_LIMIT takes the 7-bit field from bits 6:0 (bits 31:7 are ignored), clamps it into 16 to 120,
   and the register reads back the clamped value. A write of 200 (0xC8) therefore gives 72.
@@ -900,11 +907,18 @@ The fields behave as follows:
   active.
 * RX_ALIGNED is 1 while the RX is ALIGNED or in TRAFFIC. TX_TRAINING and TX_ACTIVE show the TX state, and both
   are 0 while the TX is IDLE or the link is not active.
+* RX_TRAFFIC is 1 while the RX is in TRAFFIC. It clears at the first core_clk edge after the link stops being
+  active, so one read can show it together with LINK_DOWN.
 * The cause bits are sticky with LINK_DOWN. LINK_DOWN and the cause bits clear on a rising edge of LINK_ENABLE.
   LINK_DOWN set with no cause bit means a core reset.
-* The error counters saturate at 255. A write to ERROR_COUNT clears each byte whose s_axi_wstrb bit is set,
-  whatever the data. The clear takes effect at the first core_clk edge after the cfg_clk edge at which the write
-  completes.
+* The error counters saturate at 255. A counter counts once for each core_clk edge at which its cause is detected,
+  also after LINK_DOWN is set, so a CRC check already under way when the link goes down still counts. A write to
+  ERROR_COUNT clears each byte whose s_axi_wstrb bit is set, whatever the data. The clear takes effect at the first
+  core_clk edge after the cfg_clk edge at which the write completes.
+* A LINK_ENABLE clear acts in the core at the first core_clk edge after the cfg_clk edge at which the write
+  completes, or at which a cfg reset takes effect. No TX row starts after the second core_clk edge that follows,
+  and after it the RX presents no beat but one that ends its frame with fab_rx_error = 1 (the error beat, or the
+  last beat of a frame whose CRC failed).
 * CREDIT_STATUS shows the TX credit counter (0 to 120), the reserve flag, and the running count of freed RX rows
   that goes into our headers.
 
@@ -916,7 +930,7 @@ the later of the two is taken, and the register changes at that edge. s_axi_bval
 slave holds one write at a time, so s_axi_awready and s_axi_wready stay low from their handshake until the B
 handshake. A read's address is taken at an edge, and s_axi_rvalid rises at the next edge with s_axi_rdata sampled
 there. s_axi_arready stays low from the AR handshake until the R handshake. Reads and writes proceed
-independently.
+independently. s_axi_awready, s_axi_wready and s_axi_arready are high while the slave is idle.
 
 
 Resets at the ports

@@ -344,7 +344,9 @@ bit flipped towards a longer frame on an otherwise idle link hangs the RX with n
 payload words that do not come, the CRC is not checked because the frame does not end, and the far die sends
 nothing more because nothing is freed. On a busy link the same fault shows up as a CRC error when the next
 frame's words are taken as payload. A correct frame does not wait that long, because its rows leave back to back
-and cross into core_clk within a few cycles.
+and cross into core_clk within a few cycles. With the fabric taking every beat, LINK_DOWN is set at the 75th
+core_clk edge after the rising strobe edge of the last row received, or at the 76th when the write pointer is
+synchronised an edge late.
 
 
 Units and pipeline
@@ -529,8 +531,8 @@ rising edge. The read address is sampled at the read clock's rising edge and the
 (typical), to be registered by the user at the next edge.
 
 The staging uses 8 macros side by side as one bank of 128 entries of 512 bits, one fabric beat per entry, with
-both ports on core_clk. The header queue has 64 entries, one per frame, so the staging holds up to 64 two-beat
-frames. Frames wait there until the far die's credits allow a send, and a frame is read once.
+both ports on core_clk. The header queue has 64 entries, one per frame, so the staging holds 63 two-beat frames
+and the first beat of a 64th. Frames wait there until the far die's credits allow a send, and a frame is read once.
 
 Each RX slice writes a pair of macros (128 rows of 128 bits) on the falling edge of its rx_clk, which is also where
 its Gray write pointer advances. The pointers have 8 bits for 128 rows. The write pointer crosses into core_clk
