@@ -13,7 +13,7 @@ GRADE_SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault
 
 .PHONY: signoff-grade sdc-compare sdc-compare-fault
 signoff-grade: grade-sources
-	$(call SIGNOFF_LOOP,$(GRADE_SIGNOFF_PARTS))
+	$(call PART_LOOP,$(GRADE_SIGNOFF_PARTS))
 
 # Constraints by grade
 # The 8.5 Gb/s grade's constraints against those of release 2.1 (a3b12f0), whose func and shift files equal those

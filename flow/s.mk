@@ -13,7 +13,7 @@ s-%: s-sources
 
 # S's checks of a sign-off, run with GRADE=9g6 OUTLINE=south (make s-signoff-s)
 signoff-s: s-sources
-	$(call SIGNOFF_LOOP,$(GRADE_SIGNOFF_PARTS))
+	$(call PART_LOOP,$(GRADE_SIGNOFF_PARTS))
 
 # The locked limits of S against the lock, with its design description, for CI. Without the lock's folder the lock
 # check has nothing to judge, and the design check keeps the run from judging nothing.
