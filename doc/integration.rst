@@ -6,18 +6,16 @@ Vireo-D2D integration notes
 its long east leg against the PHY strip and wraps round the fabric router, which the top places in the notch at the
 block's northwest corner. The hand-off views are GDS, a LEF abstract, a late and an early Liberty timing model per
 corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pin timing table of the interface
-document. They are built by ``make views`` from the routed block; release 1.1 holds the views of run R9 as ``make
-views`` builds them at that release. ECO 1 (release 1.2, return threshold 4 and ID 0x56440101) has views of its own,
-built by ``make eco1-views`` from the ECO database of run R11 and compared with the flat block the same way. Its
-sign-off is open on one item of the sign-off tool's equivalence check (README, section ECO 1), so release 1.2 is not
-signed off: a top that needs a signed-off block integrates release 1.1 (tag v1.1, views of R9, ID 0x56440100), and
-one that needs the new threshold takes release 1.2's views on that understanding. Release 1.2 keeps release 1.1's
-ports, pins, outline, clock tree and cell placement, and its signal nets are routed again, so its models, netlist,
-SPEF, hand-off constraints and pin timing table replace release 1.1's together.
+document. They are built by ``make views`` (and ``make 9g6-views``, ``make s-views``) from the routed block of each
+release. The releases offered to the chip are 1.3 (8.5 Gb/s), 2.2 (9.6 Gb/s) and 2.3 (derivative S at 9.6 Gb/s).
+They carry four repairs of the RTL (the specification, section Releases and ECO levels) and were signed off in run
+R16, whose databases their views are built on. Each replaces the earlier release of its part (1.1 or 1.2, 2.0, 2.1)
+as a set: its models, netlist, SPEF, hand-off constraints and pin timing table all change together. The earlier
+releases keep their views at their own tags; by the TX output skew with OCV (the interface document, section Slice
+pin timing), releases 2.0 and 2.1 exceed 80 ps on some slices at SS, and releases 1.1 and 1.2 reach 79.7 ps.
 
-Release 1.1 is signed off: run R9 took commit 4b9501e from a clean checkout to GDS, and its whole sign-off run passed.
-Release 2.0 is the block's 9.6 Gb/s grade, with views of its own (section Speed grades). Figures below are from run
-R9, at 8.5 Gb/s, unless another run is named.
+Figures below are from run R9, at 8.5 Gb/s, unless another run is named. They describe the structure, which the
+later releases keep; each release's own figures are in the README and its run record.
 
 
 Speed grades
@@ -78,39 +76,34 @@ hand-off constraints name the grade in their header.
      - Built by
      - Folder
      - Database and status
-   * - 1.1
-     - 8.5 Gb/s
-     - 0x56440100
-     - ``make views``
-     - build/views
-     - run R9, signed off
-   * - 1.2 (ECO 1)
+   * - 1.3
      - 8.5 Gb/s
      - 0x56440101
-     - ``make eco1-views``
-     - build/views-eco1
-     - ECO database of run R11, sign-off open on the equivalence check
-   * - 2.0
+     - ``make views``
+     - build/8g5/views
+     - run R16, signed off
+   * - 2.2
      - 9.6 Gb/s
      - 0x56440101
      - ``make 9g6-views``
      - build/9g6/views
-     - the grade's own routed block (flow in build/flow-9g6), signed off in run R13
+     - run R16, signed off
 
-``make 9g6-TARGET`` runs any target of the project for the 9.6 Gb/s grade, and ``make signoff`` builds the
-databases of every release. The grade's timing and clock tree figures are in the README and record R13, and its pin
-timing table is in the interface document, section Pin timing at 9.6 Gb/s. The figures of release 1.1 do not stand
-in for them. Releases 1.2, 2.0 and 2.1 read the same ID, so software cannot tell the grades apart by it.
+Releases 1.1 (run R9, tag v1.1), 1.2 (ECO 1, run R11, sign-off open on the equivalence check) and 2.0 (run R13, tag
+v2.0) are built at their own commits. ``make 9g6-TARGET`` runs any target of the project for the 9.6 Gb/s grade,
+and ``make signoff`` builds the databases of the three current releases. Each grade's timing and clock tree figures
+are in the README and its run record, and its pin timing table is in the interface document. Every release from
+1.2 on reads the same ID, so software cannot tell the grades, the outlines or the repaired releases apart by it.
 
 
 East-edge and south-edge links
 ==============================
 
 The chiplet has two links, one for each compute die. The east-edge block ``vireo_d2d`` has its PHY strip on its
-east edge and serves the compute die at the chiplet's east edge. Derivative S, ``vireo_d2d_s`` (release 2.1), is
-release 2.0's design at 9.6 Gb/s with its PHY strip on its south edge, and serves the compute die at the chiplet's
-south edge. S has release 2.0's function, ports, clocks and budgets, and differs in its outline, its pin sides and
-its cell name (the specification, section Derivative S).
+east edge and serves the compute die at the chiplet's east edge. Derivative S, ``vireo_d2d_s`` (release 2.3, and
+2.1 before the repairs), is the 9.6 Gb/s east-edge design with its PHY strip on its south edge, and serves the
+compute die at the chiplet's south edge. S has that design's function, ports, clocks and budgets, and differs in its
+outline, its pin sides and its cell name (the specification, section Derivative S).
 
 .. list-table::
    :header-rows: 1
@@ -123,30 +116,29 @@ its cell name (the specification, section Derivative S).
      - Cell
      - Views (built by, folder)
      - Status
-   * - 1.1
+   * - 1.3
      - 8.5 Gb/s
      - east edge
      - northwest
      - vireo_d2d
-     - ``make views``, build/views
-     - signed off, run R9
-   * - 2.0
+     - ``make views``, build/8g5/views
+     - signed off, run R16
+   * - 2.2
      - 9.6 Gb/s
      - east edge
      - northwest
      - vireo_d2d
      - ``make 9g6-views``, build/9g6/views
-     - signed off, run R13
-   * - 2.1 (derivative S)
+     - signed off, run R16
+   * - 2.3 (derivative S)
      - 9.6 Gb/s
      - south edge
      - northeast
      - vireo_d2d_s
      - ``make s-views``, build/s/views
-     - signed off, run R15
+     - SIGNOFF PASS in run R16; hold-buffer area over the project's bound
 
-Release 1.2 (ECO 1) is an east-edge block at 8.5 Gb/s as well (section Speed grades). S is built at 9.6 Gb/s
-alone, so none of these releases gives the 8.5 Gb/s part a south-edge link.
+S is built at 9.6 Gb/s alone, so no release gives the 8.5 Gb/s part a south-edge link.
 
 Views of S
 ----------
@@ -154,8 +146,8 @@ Views of S
 ``make s-views`` builds S's views from S's routed block and renames them to the cell vireo_d2d_s
 (scripts/rename_views.py) before they are read back and compared with the flat block, so the checks see the files
 as they are handed off. ``make s-views-rename-check`` checks the names in the folder again without changing them.
-The views belong to release 2.1, signed off in run R15, and were built on that run's database. S's figures are in
-the README and record R15, and its pin timing table in the interface document, section Pins and pin timing of
+The views belong to release 2.3, signed off in run R16, and were built on that run's database. S's figures are in
+the README and record R16, and its pin timing table in the interface document, section Pins and pin timing of
 derivative S.
 
 .. list-table::
@@ -203,8 +195,9 @@ under its module name with the same port names. Their libraries are named differ
 (vireo_d2d_SS and vireo_d2d_s_SS, for example), so a timer can read both of a corner in one session. In one GDS the
 top structures vireo_d2d and vireo_d2d_s stay apart. Both files also hold the kit's cells, the register file
 fakeregfile_128x64 and the vias that the flow generates (named ``VIA_...``) under the same structure names, and the
-merge must keep one structure of each name. In R15's GDS of release 2.0 and of S, the 183 structures that share a
-name (14 of them vias) hold the same shapes on the same layers.
+merge must keep one structure of each name. In R15's GDS of releases 2.0 and 2.1, the 183 structures that share a
+name (14 of them vias) hold the same shapes on the same layers; this comparison was not repeated on R16's GDS of
+releases 2.2 and 2.3.
 
 Each block has separate supply pins, the M8 and M9 straps over its core, drawn by the same grid script (section
 Power gives the layers, widths and pitch). The script counts its offsets from the core, which both blocks inset
@@ -213,7 +206,7 @@ floorplan database of run S1 the M8 and M9 straps of VSS start at 2.28 + 10.8 k 
 5.48 + 10.8 k µm, as on the east block. Two blocks placed unmirrored, with their origins a multiple of 10.8 µm
 apart in both directions, therefore have their straps on one grid. Neither block puts a strap in its notch. The
 IR-drop limit of 3% per rail holds for the chip, and each block's drop below its straps takes its share of it.
-S's drop is 2.66% (18.6 mV, VSS) with 155.7 mW in all (run R15).
+S's drop is 2.66% (18.6 mV) with 155.4 mW in all (release 2.3, run R16).
 
 Each block wraps round its fabric router, which the top places in that block's notch, under the block's
 placement and routing blockage on every layer. The east block's notch is at its northwest corner, with the fabric

@@ -822,9 +822,10 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
      - The trees use BUFx24 and BUFx12f in SLVT, with leaf clusters of at most 16 sinks within 25 µm and the M5
        wire model.
    * - TX strobes
-     - A chain of BUFx4f after each strobe's clock gate brings the strobe 45 ps after the slice's latest data bit
+     - A chain of BUFx4f after each strobe's clock gate brings the strobe 42.5 ps after the slice's latest data bit
        at the slow corner, measured in a session with that corner alone. Each buffer adds about 18 ps, and swaps
-       of chain buffers to the next faster or slower Vt then trim the lag by about 5 ps at a time. Without the
+       of chain buffers, and last of the strobe's port buffer, to the next faster or slower Vt then trim the lag by
+       about 5 ps at a time, after the tree and again on the extracted routing. Without the
        chain the strobe left 20 to 50 ps before the latest data bit (run R1), since a flop's clock-to-output path
        with its inverter is longer than the clock gate's.
    * - RX write clocks
@@ -835,7 +836,9 @@ The structure is set up before the tree builder runs (flow/scripts/clock_plan.tc
    * - TX output cells
      - Each data bit's output flop, its QN inverter (an INVx3 held against resizing) and its port buffer are placed
        in the row of the bit's pin before detailed placement, the flops in two columns by bit parity. Flops left up
-       to 25 µm from their pins spread a slice's data bits over 34 ps at SS (run R4).
+       to 25 µm from their pins spread a slice's data bits over 34 ps at SS (run R4). On the routed database the ECO
+       stage swaps port buffers (about -6 or +8 ps) or flops (-16 or +28 ps) to the neighbouring Vt, so that every
+       bit of a slice lies in the narrowest band that one such swap reaches (record T1).
 
 Before the tree the strobes are ideal clocks, which leave out their own inverter, clock gate and port buffer. The
 constraints give them 50 ps of latency then, so that placement does not chase a TX setup miss that the tree
@@ -854,18 +857,20 @@ TX strobe timing
 The data of a slice are launched by the rising edge of core_clk, and the strobe is the inverted clock, so its rising
 edge comes half a period later, in the middle of the row. The figures in this section are those of the 8.5 Gb/s
 grade, and section Speed grades gives the window at 9.6 Gb/s. Half a period is 470.6 ps, the PHY needs 376 ps of
-setup, and the setup uncertainty is 28.2 ps, so the data may lag the strobe by 470.6 - 376 - 28.2 = 66 ps before
-OCV. The strobe is a clock that leaves as data, and we take OCV as 5% of both whole paths with no credit for their
-common part, which is 40 to 45 ps at about 300 ps of insertion.
+setup, and the setup uncertainty is 28.2 ps, so the data may lag the strobe by 470.6 - 376 - 28.2 = 66 ps.
 
-We therefore keep each slice's data bits within about 25 ps of each other and place the strobe 40 to 50 ps after
-the latest of them at the slow corner, so a slice spans at most 75 ps of the 80 ps allowed for its 129 outputs.
-The lag is a difference of cell delays and scales with the corner, so at FF it is about 25 to 30 ps. Holding 40 ps
-at FF as well would need about 70 ps at SS, and the slice would then span more than 80 ps there. Setup binds at SS
-only, where the 40 to 50 ps hold. Setup margin is then
-66 + (40 to 50) - (40 to 45), about 60 to 75 ps. For hold, the next data leave at the next rising edge, 470.6 ps
-after the strobe's launching edge. Less the PHY's 60 ps, 10 ps of uncertainty, up to 75 ps of strobe lag over the
-earliest bit and 45 ps of OCV, at least about 280 ps of hold margin is left, and over 300 ps for the latest bits.
+The slice's output skew is measured as the requirement defines it: every edge of the 128 data bits and of the
+strobe at the pins, each early and late with 5% OCV, from the earliest early edge to the latest late one, with the
+clock path that the two edges share credited. The strobe comes last, so the skew splits into the strobe's lag after
+the latest data bit at the late derate, the data bits' late spread, and the rest of one bit's early-to-late window
+below its slice's clock branch, about 25 ps at SS (run record T1). The lag is set to 42.5 ps at the slow corner, the
+low side of the planned 40 to 50 ps, and after routing the ECO stage draws each slice's data bits into a band of
+about 6 to 8 ps by Vt swaps of their port buffers or flops, so a slice spans about 75 ps of the 80 ps allowed. The
+lag is a difference of cell delays and scales with the corner, so at FF it is about 25 to 30 ps and the skew about
+45 ps. Setup binds at SS only. Setup margin is then 66 ps plus the lag less the OCV between the strobe's early
+edge and the latest bit's late one, about 60 to 70 ps. For hold, the next data leave at the next rising edge,
+470.6 ps after the strobe's launching edge, so the hold margin is 470.6 ps less the PHY's 60 ps, 10 ps of
+uncertainty and the skew, over 300 ps.
 
 RX capture hold
 ---------------

@@ -6,11 +6,13 @@
 
 REPAIR_DIR   := $(BASE_DIR)/repair
 REPAIR_TESTS := return_threshold reserve_return idle_type rx_stop
+# The description run. The repaired one (build/8g5/design.json) is the check's bad input, on which it must fail.
+REPAIR_CROSS_DESIGN ?= $(REPAIR_DIR)/eco1-rtl.json
 
 .PHONY: repair-cross
 repair-cross: base-sources
 	@out=build/signoff/repair-cross; log=$(BASE_DIR)/repair-cross.log; \
-	signoff run $(CONFIG) -D design=$(REPAIR_DIR)/eco1-rtl.json --only design,bench --out $$out > $$log 2>&1; \
+	signoff run $(CONFIG) -D design=$(REPAIR_CROSS_DESIGN) --only design,bench --out $$out > $$log 2>&1; \
 	grep -q '^PASS  design' $$log || { echo "FAIL repair-cross: the design check did not pass"; exit 1; }; \
 	status=0; failed_tests=""; \
 	for run in $$out/bench/run.*.log; do \

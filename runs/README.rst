@@ -483,3 +483,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - \-
      - \-
      - T1-tx-skew.rst
+   * - R16
+     - 2a0fe63
+     - signing run of releases 1.3, 2.2 and 2.3 (2.2 and 2.3's parts with 87ed88f)
+     - +5.7
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 7,515 to 7,538
+     - R16-signing-run.rst

@@ -7,158 +7,150 @@ strobe. In the other direction it captures two RX slices on their forwarded cloc
 through SRAM FIFOs, aligns the slices, checks the CRC and hands 256-bit beats back to the fabric. Credits ride in
 the frame headers. It has about 48,000 cells and 12 SRAM macros in an L-shaped outline around the fabric router's
 notch, and comes in two speed grades on the same outline, pins and macros: 8.5 Gb/s a wire with core_clk at
-1.0625 GHz (releases 1.x) and 9.6 Gb/s with core_clk at 1.2 GHz (release 2.0), both at the slow corner. Derivative
-S (release 2.1, cell `vireo_d2d_s`) is the 9.6 Gb/s design on a second outline, with the PHY strip on the south
-edge, for the chiplet's link to its south compute die.
+1.0625 GHz and 9.6 Gb/s with core_clk at 1.2 GHz, both at the slow corner. Derivative S (cell `vireo_d2d_s`) is the
+9.6 Gb/s design on a second outline, with the PHY strip on the south edge, for the chiplet's link to its south
+compute die.
 
-<img src="doc/images/layout.png" alt="Routed vireo_d2d at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="220"> <img src="doc/images/layout-9g6.png" alt="Routed vireo_d2d at 9.6 Gb/s, the same floorplan" width="220"> <img src="doc/images/layout-s.png" alt="Routed derivative S: the notch in the northeast, the staging row across the west leg, RX macro pairs in the south leg's east third" width="300">
+<img src="doc/images/layout.png" alt="Routed release 1.3 at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="220"> <img src="doc/images/layout-9g6.png" alt="Routed release 2.2 at 9.6 Gb/s, the same floorplan" width="220"> <img src="doc/images/layout-s.png" alt="Routed release 2.3, derivative S: the notch in the northeast, the staging row across the west leg, RX macro pairs in the south leg's east third" width="300">
 
-The pictures are the routed block of the signing run R9 (8.5 Gb/s, left), of the 9.6 Gb/s grade from the working
-build of commit fddb32e (middle, the same database as the signing run R13) and of derivative S from the signing run
-R15 on commit 83bee92 (right), without the supply mesh above M7, made by `make doc/images/layout.png`, `make
-layout-9g6` and `make layout-s`.
+The pictures are the routed blocks of the signing run R16 on commit 2a0fe63 (release 1.3 left, 2.2 middle, 2.3
+right), without the supply mesh above M7, made by `make doc/images/layout.png`, `make layout-9g6` and `make
+layout-s`.
 
-Release 1.1 is **signed off**: one `make signoff` from a clean checkout of commit 4b9501e (run R9) took the frozen
-RTL to GDS, and the whole sign-off run on that GDS ended `SIGNOFF PASS vireo_d2d: 28 passed`. The project's own
-target checks, the scan shift simulation of the final netlist, the four-state reset simulation and the hold-buffer
-bounds passed in the same run, each with its fault cases. The RTL is frozen at commit 1610bef. Release 1.1 hands
-the block to chip integration with the views of run R9 (section Release 1.1).
+## Releases
 
-ECO 1 (release 1.2) lowers the return threshold to 4 rows and sets the ID to 0x56440101, as a 5-cell gate patch on
-release 1.1's routed database with every signal net routed again (section ECO 1). Every ECO target is met and every
-check of its sign-off passes but one: the command's equivalence check leaves 83 CRC registers undecided, which our
-own BDD proof settles and signoff/pending lists as a tool item. Release 1.2 therefore ends SIGNOFF OPEN and is **not
-signed off**.
+The releases offered to the chip are 1.3, 2.2 and 2.3, one for each part. They carry four repairs of the RTL on top
+of ECO 1's function (section Releases 1.3, 2.2 and 2.3) and were each implemented again from synthesis.
 
-Release 2.0 is the 9.6 Gb/s grade: release 1.2's function implemented again from synthesis at 833.333 ps on release
-1.1's floorplan (section Release 2.0). It is **signed off**: one `make signoff` from a clean checkout of commit
-fddb32e (run R13) built all three databases and ended `SIGNOFF PASS vireo_d2d-9g6: 29 passed`, with every project
-script of the grade passing with its fault cases, release 1.1 passing again with R9's figures and release 1.2 open
-on its tool row alone.
+| Release | Grade and outline | Function | Status | Commit | Signing run |
+|---|---|---|---|---|---|
+| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | the commit that records R16 (local tag v1.3) | R16 |
+| 2.2 | 9.6 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | the same (v2.2) | R16 |
+| 2.3 | 9.6 Gb/s, derivative S | ECO 1 with the repairs | SIGNOFF PASS; **open**: hold-buffer area 170.6 µm² over the project's bound of 168.6 | the same (v2.3) | R16 |
+| 2.1 | 9.6 Gb/s, derivative S | ECO 1 | signed off; TX skew with OCV up to 84.2 ps | a3b12f0 (v2.1) | R15 |
+| 2.0 | 9.6 Gb/s, east edge | ECO 1 | signed off; TX skew with OCV up to 82.9 ps | 8c33f62 (v2.0) | R13 |
+| 1.2 | 8.5 Gb/s, east edge | ECO 1 gate patch on 1.1 | not signed off: equiv tool row | 2d22cf2 | R11 |
+| 1.1 | 8.5 Gb/s, east edge | frozen RTL | signed off | 91fc951 (v1.1) | R9 |
+| 1.0.1, 1.0 | 8.5 Gb/s, east edge | frozen RTL | signed off, views only in 1.0.1 | 412aee9, 7e3ff79 | R7 |
 
-Release 2.1, derivative S, is **signed off**: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 83bee92 (run R15) built all four databases and ended `SIGNOFF PASS vireo_d2d-s: 29 passed`, with every project
-script of S passing with its fault cases, releases 1.1 and 2.0 passing again with the figures of R9 and R13, and
-release 1.2 open on its tool row alone (section Release 2.1).
+The signing run R16 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 2a0fe63 with an empty
+build) built all three databases in about 90 minutes and signed release 1.3 off: `SIGNOFF PASS vireo_d2d: 28
+passed`, with its targets, scan shift, reset simulation and hold classes passing with their fault cases. The chains
+of releases 2.2 and 2.3 ended after their GDS, because their sign-off recipe still called a loop that had left the
+Makefile with ECO 1's parts. With that fixed (commit 87ed88f, picked onto 2a0fe63), their sign-off parts ran on
+R16's databases: `SIGNOFF PASS vireo_d2d-9g6: 29 passed` and `SIGNOFF PASS vireo_d2d-s: 29 passed`, every project
+script of release 2.2 passing with its fault cases, and every one of release 2.3 but the hold classes, whose area of
+170.59 µm² is 2.0 µm² over the project's own bound (signoff/pending). No stage of the flow reads the fixed files,
+so the databases are those that the fixed commit builds.
+
+Releases 2.0 and 2.1 were signed off against a TX output skew that took one edge of each bit at the late derate
+alone. Judged by the requirement's own definition, every edge of the 128 data bits and the strobe at both derates
+with the shared clock path credited (record T1 shows the project's measure equal to what each slice's hold margin
+gives), release 2.0's TX2 reaches 82.9 ps and release 2.1's TX1 to TX3 81.6 to 84.2 ps at SS, over the 80 ps limit;
+releases 1.1 and 1.2 reach 79.7 ps. Releases 2.2 and 2.3 replace them.
 
 ## Targets and results
 
-Release 1.1's figures are from run R9 on commit 4b9501e, release 2.0's from the signing run R13 on commit fddb32e
-(equal to those of the working build in record R12) and derivative S's from the signing run R15 on commit 83bee92,
-all recorded in runs/signoff.csv, unless the row names another run. Release 1.2's are in section
-ECO 1. Figures marked as estimates rest on the register files' Liberty, which is typical only (sign-off derates it
-by 10%). Where the grades' targets differ, the 9.6 Gb/s one follows in brackets.
+The figures are those of the signing run R16 (runs/signoff.csv and record R16). Figures marked as estimates rest on
+the register files' Liberty, which is typical only (sign-off derates it by 10%). Where the grades' targets differ,
+the 9.6 Gb/s one follows in brackets.
 
-| Target | Specification | Release 1.1, 8.5 Gb/s | Release 2.0, 9.6 Gb/s | Release 2.1, derivative S |
+| Target | Specification | Release 1.3, 8.5 Gb/s | Release 2.2, 9.6 Gb/s | Release 2.3, derivative S |
 |---|---|---|---|---|
 | core_clk period at SS | 941.176 ps (833.333 ps) | met | met | met |
 | TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | 1032, bench at 0.833333 ns | 1032 |
 | RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | 2062 | 2062 |
 | TX latency, idle link with credits | at most 11 core cycles | 9 | 9 | 9 |
-| Cell count | about 48,000 | 47,757 after synthesis (Yosys), 51,555 standard cells routed | 48,057 after synthesis, 51,335 routed | 48,057 after synthesis (release 2.0's netlist), 51,824 routed |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.2 ps (func at SS) | met, worst +6.8 ps (func at SS) | met, worst +8.4 ps (func at SS) |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.6 ps (at FF) | met, worst +4.2 ps (at FF) | met, worst +2.9 ps (at FF) |
-| Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met; core_clk's 1,307 port registers up to 27.1 ps from their mean at SS and 29.2 ps at FF (sign-off); up to 30.2 and 32.5 ps from the mean of all core_clk sinks (`make 9g6-targets`) | met; core_clk's 1,307 port registers up to 27.2 ps from their mean at SS and 20.5 ps at FF (sign-off) |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 331.6 ps and 61.2 ps | 328.0 ps and 58.7 ps | 335.4 ps and 58.5 ps |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 293.1 ps and 2.6 ps, mean 0.3 ps from core_clk's | 293.5 ps and 2.8 ps, mean 1.6 ps from core_clk's | 288.0 ps and 3.9 ps, mean 20.7 ps before core_clk's |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 164.7 and 194.4 ps; 16.1 and 13.5 ps | 154.4 and 192.6 ps; 15.0 and 17.9 ps | 160.8 and 171.8 ps; 18.1 and 11.5 ps |
-| TX per-slice output skew | at most 80 ps at SS and FF | 51.2 to 56.7 ps at SS, 29.1 to 34.4 ps at FF | 50.3 to 59.1 ps at SS, 28.7 to 36.7 ps at FF | 55.7 to 60.9 ps at SS, 30.9 to 38.9 ps at FF |
-| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 42.7 to 46.6 ps at SS; 24.4 to 28.7 ps at FF | 42.5 to 46.8 ps at SS; 24.3 to 29.7 ps at FF | 43.1 to 46.5 ps at SS; 21.1 to 29.8 ps at FF |
-| SLVT share of cells | at most 32% | 4.9% | 6.2% | 6.2% |
+| Cell count | about 48,000 | 47,743 after synthesis (Yosys), 51,569 routed | 47,743 after synthesis (the same netlist as release 1.3's), 51,599 routed | 47,743 after synthesis, 51,804 routed |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.0 ps (func at SS) | met, worst +5.7 ps (func at SS) | met, worst +5.8 ps (func at SS) |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.3 ps (at FF) | met, worst +3.3 ps (at FF) | met, worst +3.3 ps (at FF) |
+| Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met | met |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 56.9 ps | 325.9 ps and 56.7 ps | 346.8 ps and 65.5 ps |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 3.3 ps, mean 29.5 ps after core_clk's | 290.9 ps and 3.4 ps, mean 3.6 ps before core_clk's | 285.8 ps and 4.2 ps, mean 25.1 ps before core_clk's |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 161.7 and 195.9 ps; 10.9 and 15.7 ps | 167.5 and 188.4 ps; 6.8 and 15.0 ps | 156.7 and 172.8 ps; 14.2 and 8.4 ps |
+| TX per-slice output skew, every edge with OCV | at most 80 ps at SS and FF | 70.5 to 75.5 ps at SS, 38.3 to 39.7 ps at FF | 72.5 to 74.2 ps at SS, 41.0 to 42.5 ps at FF | 72.2 to 73.5 ps at SS, 42.6 to 45.7 ps at FF |
+| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 41.8 to 44.7 ps at SS; 20.2 to 21.8 ps at FF | 43.4 to 44.8 ps at SS; 23.8 to 25.7 ps at FF | 42.4 to 43.7 ps at SS; 24.7 to 26.9 ps at FF |
+| SLVT share of cells | at most 32% | 5.6% | 5.7% | 5.8% |
 | Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | 27,483 µm², the same outline | 27,483 µm² (195.75 x 140.4 µm box) |
-| Utilization of the L | 52% at RTL freeze | 51.2% (10,187.7 of 19,896 µm²); 55.3% routed | 55.2% routed | 55.4% routed |
-| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.6 mW, an estimate | 2.72% (19.1 mV) at 156.2 mW, an estimate | 2.66% (18.6 mV) at 155.7 mW, an estimate |
+| Utilization of the L | 52% at RTL freeze | 55.3% routed | 55.3% routed | 55.4% routed |
+| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.4 mW, an estimate | 2.73% (19.1 mV) at 156.1 mW, an estimate | 2.66% (18.6 mV) at 155.4 mW, an estimate |
 | Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | met | met |
 | Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | met | met |
 | DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | the same | the same |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
-| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,537 (147.3 µm²) | 1,239 (121.1 µm²) | 1,632 (163.0 µm²) |
-| Power at the workload | release 1.1: at most R7's 139.53 mW; release 2.0: recorded | 138.59 mW | 156.24 mW (+12.7%) | 155.67 mW (0.4% below release 2.0) |
+| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,529 (151.3 µm²) | 1,273 (125.6 µm²) | 1,716 (170.6 µm²): **over the area bound** (signoff/pending) |
+| Power at the workload | at most release 1.1's R7 figure of 139.53 mW at 8.5 Gb/s; recorded at 9.6 Gb/s | 138.36 mW | 156.10 mW, bench at 0.833333 ns | 155.39 mW |
 
 ## What is closed and what is open
 
 Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the
-RTL (frozen at commit 1610bef, die area 140.4 x 195.75 µm = 27,483.3 µm² with the notch of 77.76 x 88.29 µm), the
-testbench, coverage, the constraints for both modes, the flow to GDS with the project's own clock structure, scan
-chains ordered by clock leaf after the tree, hold repair with the kit's hold cells and an ECO stage on the routed
-database, the sign-off of run R9 with release 1.1's hold-buffer and power bounds, the hand-off views built from it
-with their read-back check and the comparison of the timing models with the flat block on every port, and the
-integration notes. signoff/pending holds one tool row, for ECO 1's equiv check, which was run again on release
-1.2's database with signoff 1.6d and still leaves the same 83 registers undecided (record R12). For release 2.0:
-the constraints by grade, the grade's sources, bench and flow, its sign-off in the signing run R13 and its release
-run, and its views with their comparison (records R12 and R13). For release 2.1 (derivative S): its own floorplan,
-pin, macro, synchronizer and clock scripts on the south-edge outline, its sign-off and every project script in the
-signing run R15, its release run, and its renamed views with their read-back, comparison and fault cases (records
-S1, S2 and R15).
+frozen RTL (commit 1610bef) with ECO 1's patch and the four repairs applied to a copy, the testbench with the
+repair's tests, coverage, the constraints for both modes with the resets timed in shift mode, the flow to GDS with
+the project's own clock structure, scan chains ordered by clock leaf after the tree, hold repair with the kit's hold
+cells, the ECO stage on the routed database with the TX data band and the strobe trim, and releases 1.3, 2.2 and 2.3:
+their sign-off in run R16, every project script with its fault cases, and their hand-off views with their read-back
+and comparison. signoff/pending holds one tool row, for ECO 1's equiv check of release 1.2, which is not rebuilt
+here; it was last run with signoff 1.6d, the installed version, in record R12 and R15.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
-induction proof in `make test`. The core reset sets LINK_DOWN on the same edge, so the flag it keeps is cleared
-one cycle later while the unpacker is held idle. Sign-off still counts it as a survivor, because its own proof
-does not finish in time.
+induction proof in `make test`, now on the repaired unpacker. The core reset sets LINK_DOWN on the same edge, so
+the flag it keeps is cleared one cycle later while the unpacker is held idle. Sign-off still counts it as a
+survivor, because its own proof does not finish in time.
 
 The ECO stage (flow/scripts/eco.tcl) repairs hold below 3 ps, slew, capacitance and setup below 5 ps on the
-extracted routing by swapping cells to another Vt of the same footprint, and trims the TX strobe lag the same
-way. It does not buffer. Incremental global routing after buffering crashed the detailed router on a net that
-repair had split, and a full re-route lost 36 ps of setup, so a miss that swaps cannot mend stops the flow with
-its name. In R9 it made 7 swaps (5 hold, 2 strobe).
+extracted routing by swapping cells to another Vt of the same footprint, draws each TX slice's data bits into a
+narrow band and trims the strobe lag the same way. It does not buffer: incremental global routing after buffering
+crashed the detailed router on a net that repair had split, and a full re-route lost 36 ps of setup, so a miss that
+swaps cannot mend stops the flow with its name.
 
 Hold repair takes the kit's hold cells, which the platform's dont-use list bars with every other *xp* cell. They
-are freed for hold repair alone (flow/scripts/hold_cells.tcl), and DRC and LVS pass with them in place (R9).
+are freed for hold repair alone (flow/scripts/hold_cells.tcl), and DRC and LVS pass with them in place.
 
 Open:
 
-- The fabric input registers still take 1,025 of the 1,537 hold cells (100.8 µm²), two HB4xp67 on most fab_tx_data
-  bits. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on the early
-  derate, against the capturing register's late clock path with no reconvergence credit, so each bit needs about
-  42 ps of padding at FF. Clocking those registers earlier would move that padding to the staging macros' data
-  inputs, which they launch into; it was not tried (runs R5 and R8).
-- The strobe lag of 40 to 50 ps holds at SS. At FF it is 24 to 29 ps, since the lag is a difference of cell
-  delays; holding 40 ps at FF would take the SS skew past 80 ps (review row R12).
+- Release 2.3's hold buffers take 170.59 µm² against the project's own bound of 168.6 µm² (release 1.1's, half of
+  R7's), with 1,716 buffers against 2,313 (signoff/pending, row hold-classes-s); release 2.1 held 163.03 µm² on
+  the same floorplan. The register file inputs take 367 buffers and the fabric inputs 1,074. No layout change was
+  tried for it, so the bound's fault cases did not run for this database (they pass on releases 1.3 and 2.2).
+- Run R16's chains of releases 2.2 and 2.3 ended after their GDS (section Releases), so their sign-off parts ran
+  afterwards with the fixed Makefile on the same databases; the whole `make signoff` has not been run again on one
+  commit.
+- release 2.3's core_clk insertion is 346.8 ps at SS, 3.2 ps under the limit of 350 ps.
+- The ID register reads 0x56440101 in releases 1.3, 2.2 and 2.3 as in 1.2, 2.0 and 2.1, so software cannot tell a
+  repaired part by it; no new ID was asked for.
+- The strobe lag at FF is about 20 to 22 ps, since the lag is a difference of cell delays; holding 40 ps at FF would
+  take the SS skew past 80 ps (review row R12).
+- The strobe lag's trim moves in steps of about 5 ps, and its swap loop can swap the same chain buffer back in the
+  next round, so a lag ends within about 2.5 ps of 42.5 ps where the steps allow, and the tree stage left lags of
+  35 to 45 ps before the ECO stage trimmed them.
+- The far die's RX rates at low credit limits with our TX idle are slower than in release 1.2 (limit 16 at width 1:
+  5146 cycles per 1000 beats against 4530), since return-only rows now wait for 4 rows beyond the count that the
+  far die has seen, and for a header row on its way. No limit applies to these figures.
+- The interface document's Concurrent requests row "two errors of different causes at one edge: both counters
+  count" does not hold where an IDLE check fails at the edge of a type error, which the unpacker then suppresses;
+  this was found while checking the documents and is not changed here.
+- The fabric input registers take most of the hold cells (993 of 1,529 in release 1.3), two HB4xp67 on most
+  fab_tx_data bits. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on
+  the early derate, against the capturing register's late clock path with no reconvergence credit. Clocking those
+  registers earlier was not tried (runs R5 and R8).
 - Through the timing models the TX setup and hold slacks read 20 to 37 ps worse than the routed block timed flat,
-  because separate arcs for the strobe and its data cannot carry the reconvergence credit of the core_clk path
-  that they share (views-tx-crpr gives the same ranges). scan_out reads 81 to 296 ps worse, because its func-mode
-  bound leaves the clock tree out and the model's arc includes it. Both are pessimism, never credit (run record
-  R9, views of release 1.1).
-- The models are exact for the sign-off driver, a BUFx4_ASAP7_75t_L at each input: core_clk's pin wire (20.8 fF)
-  makes that driver's delay 42.2 ps flat against 32.0 ps into the model's lumped pin (late, SS), and the
-  difference sits in the arcs. How far another driver at a clock pin moves them has not been measured.
-- The models carry the block's derates, so the top sets derate 1.0 on the instance; a top that does not times the
-  block more pessimistically than sign-off.
-- Release 1.2 is not signed off: sign-off's equiv check leaves 83 CRC registers of the ECO netlist undecided
-  (signoff/pending, a tool row), so vireo_d2d-eco1 ends SIGNOFF OPEN and its `signoff run --release` fails. `make
-  eco1-equiv-standin` proves the 83 with BDDs, and the rtl check, which compares with the patched RTL, passes.
-- The ECO's route session stops with DRT-1231 on an untouched flop's SE pin whenever that pin's net keeps its
-  wires, on the flow's own routed database too (record R11, probe P2), so review row R23's bar is not met. The route
-  of release 1.2 reroutes that net with every other signal net and does not meet the error.
-- The gate patch's cells sit in free runs up to 40 um from their fan-in, a placement made for the R10 trials. The
-  return test into the credit counter is now the worst setup path, at +10.5 ps at SS against +128.0 before.
-- The plan finds E1's changed registers from the changed comparison, not by simulation: biased random values
-  reached read data bit 0's change but not the return test's, which needs a waiting frame with a small unreported
-  count.
-- `duplicates` pairs eco/eco1_paths.tcl's opening (read Liberty, database, parasitics and constraints) with
-  flow/scripts/strobe_measure.tcl's, and eco/eco1_probe.tcl's (database, route session, report) with
-  eco/eco1_reroute.tcl's, by shape; each loads a different session.
-
-- The strobe lag at FF is 24 to 30 ps in release 2.0 as in release 1.1 (review row R12).
+  because separate arcs for the strobe and its data cannot carry the reconvergence credit of the core_clk path that
+  they share, and scan_out reads worse because its func-mode bound leaves the clock tree out; both are pessimism,
+  never credit (run record R9).
+- The models are exact for the sign-off driver, a BUFx4_ASAP7_75t_L at each input; how far another driver at a clock
+  pin moves them has not been measured. The models carry the block's derates, so the top sets derate 1.0 on the
+  instance.
 - The target script's port-register spread is measured from the mean of all of a clock's sinks; sign-off's clocks
   check measures it from the port registers' own mean, and only sign-off's figure is held to the 5% window.
-- In the signing run R15 release 1.1's stage hashes equal R13's at every stage, but release 2.0's only from
-  1_synth to 4_1_cts, and ECO 1's final database differs too. From release 2.0's 5_1_grt on the database files
-  differ, although at 5_1_grt the instances, their places, cells and orientations and every net's route guides are
-  equal, and the final DEF and netlist are byte for byte R13's, the GDS equal by KLayout's layout comparison and
-  every recorded figure equal. What differs inside the files was not found, so review row R33's bar of equal stage
-  hashes is met for release 2.0 only up to the tree (record R15).
-- S's strobe lag at FF is 21.1 to 29.8 ps, as in release 2.0 (review row R12).
-- S's fabric inputs take 1,066 hold buffers (108.7 µm²), against 697 in release 2.0, and its hold-buffer area of
-  163.0 µm² leaves 5.6 µm² under release 1.1's bound. The cause was not analysed.
-- `duplicates` pairs S's geometry scripts with the east block's (macro_place_s.tcl, footprint_s.tcl, pins_s.tcl),
-  since review row R33 keeps the shared scripts unchanged, and scripts/views_rename_fault.sh with the other view
-  fault runners.
-- The views' read-back does not check the SPEF's design name; only the rename check catches a SPEF left as
+- `duplicates` pairs S's geometry scripts with the east block's, scripts/views_rename_fault.sh with the other view
+  fault runners, and eco/eco1_paths.tcl's and eco1_probe.tcl's openings with other scripts' (ECO 1's scripts run at
+  commit 72041aa).
+- The views' read-back does not check the SPEF's design name; only S's rename check catches a SPEF left as
   vireo_d2d.
-- No picture of the congestion map was made for S; records S1 and S2 give global route's congestion by layer (no
-  overflow).
+- No picture of the congestion map was made for S; records S1 and S2 give global route's congestion by layer.
+- Release 1.2 is not signed off (equiv tool row), and releases 2.0 and 2.1 exceed the TX skew as now measured
+  (section Releases); releases 1.3, 2.2 and 2.3 replace them.
 
 The design review table names a test or run for each finding. The bench runs named there pass, the Murphi
 models pass, R12's pin timing table is in the interface document (run R9), R13's hold at both corners holds
@@ -176,7 +168,72 @@ equal in R15 (their stage hashes only up to the tree, see Open), R34 by the spec
 R35 by S's TX bands with their skew of at most 60.9 ps and strobe lag of 43.1 to 46.5 ps at SS, and R36 by the
 face-to-face staging pairs with the credit check at +90.4 ps at placement (record S2); R37 needs no test.
 
+## Releases 1.3, 2.2 and 2.3 (the repairs)
+
+Tests written from the interface document and the specification showed four places where the RTL of every earlier
+release breaks them. The repairs are in eco/repair-rtl.patch, applied after ECO 1's patch to a copy of the frozen
+sources (eco/repair_sources.sh), and scripts/grade_sources.sh writes each release's copy with its grade's clocks
+into build/8g5, build/9g6 and build/s.
+
+| Repair | Rule | RTL |
+|---|---|---|
+| RX stop | At a LINK_ENABLE clear, a cfg reset or a link-down cause other than CRC, a beat already presented is completed, and no further beat of its frame follows the error beat; a frame none of whose beats was presented is dropped (interface document, Fabric RX beats) | rx_unpacker.sv: at a stop the CRC stage's beat is dropped, except the last beat of a frame whose CRC failed; before, it moved to the output once that was free, and across a restart an old-session beat could reach the new session |
+| Reserve repayment | A credit return applied in the cycle of a reserve row repays that reserve first (interface document, Concurrent requests) | tx_credit_check.sv: the row is charged a credit and the reserve freed when a return comes in the cycle of the reserve take; before, the reserve stayed in use and a data row then passed the limit by one |
+| Return report base | A return-only row goes out once the freed count has moved on by 4 rows from the count that the last header sent carried (specification, Reserve row and return-only rows) | tx_credit_check.sv: the base is taken at the edge where the packer writes the count into a header, including headers in residue rows and IDLE fill, and no return-only row is decided while a header row is on its way; before, the base was the count at the decision, up to 3 rows older |
+| IDLE row type | A type-0 word with a length is an unknown type and a type error (specification, Frames) | rx_unpacker.sv: such a word in the IDLE part of a row raises TYPE_ERROR; before, it counted as a CRC error |
+
+The repair's tests are in the project's bench (eco/repair-tb.patch). Sign-off takes at most twelve bench runs, so
+each runs at the end of an existing run after a line `then test NAME`: return_threshold after single_rows,
+reserve_return after rx_stall, idle_type after both errors runs and rx_stop after link_enable. `make repair-cross`
+(in CI) runs the repaired bench on ECO 1's RTL and holds each repair test to a failure after its marker, and every
+other part to a pass:
+
+    fails as it should: test=single_rows, return_threshold: return-only row in cycle 22837 carries 12, 3 rows beyond the last header sent
+    fails as it should: test=rx_stall,watchdog=250000, reserve_return: reserve trial: delta 1 on far row 2 of 1-flit frames: 1 credits, reserve 1, expected 0 and 0
+    fails as it should: test=errors, idle_type: word 6 of a row with 4 data words: LINK_STATUS 00000102, expected LINK_DOWN with cause bit 9 alone
+    fails as it should: test=errors,seed=2, idle_type: (the same line)
+    fails as it should: test=link_enable, rx_stop: RX stop, LINK_ENABLE clear in a 2-beat frame: beat 1 after the stop is keep 11 last 1 type 15 error 0 word0 e166e8b2, expected keep 00 last 1 type 15 error 1 word0 00000000
+
+Run on the repaired RTL instead (`make repair-cross REPAIR_CROSS_DESIGN=build/8g5/design.json`), the check fails,
+naming each test that passed.
+
+The workload's figures stay as before (TX latency 9 cycles, 1032 TX and 2062 RX cycles per 1000 beats). The bench's
+far-die runs at low credit limits, which no limit bounds, read slower RX rates with our TX idle, since return-only
+rows now go out 4 rows after the count that the far die has actually seen, and not while a header row is on its way
+(cycles per 1000 beats at limit 16, width 1 and 2, then limit 12):
+
+| Far TX credit limit and RX width | Release 1.2 (R11) | Release 1.3 | Releases 2.2 and 2.3 (bench at 0.833333 ns) |
+|---|---|---|---|
+| 16, width 1 | 4530 | 5146 | 5500 |
+| 16, width 2 | 2062 | 2080 | 2078 |
+| 12, width 1 | 6754 | 8244 | 8220 |
+| 12, width 2 | 2611 | 2594 | 2562 |
+
+TX output skew. scripts/targets/measure_targets.tcl now writes every edge of each slice's 128 data pins and its
+strobe, early and late, with the clock path behind it, and check_targets.tcl takes the worst pair less the pessimism
+of the clock path that both share. The figure equals the one that the slice's hold margin gives (record T1). The
+skew is the strobe lag after the latest bit (the plan's 40 to 50 ps), the data bits' late spread and about 25 ps of
+one bit's own window, so the ECO stage on the routed database now draws each slice's data bits into the narrowest
+band that one port buffer or flop Vt swap reaches, and then trims the strobe lag to 42.5 ps, the low side of the
+plan's window (flow/scripts/eco.tcl, TX_STROBE_LAG in flow/config.mk). On release 2.0's rebuilt database this took
+the skew from 75.3 to 82.9 ps to 72.4 to 74.1 ps at SS (T1).
+
+Resets in shift mode. With scan_mode the reset synchronisers are bypassed, so core_rst_n and cfg_rst_n act directly
+on the scan flops' resets, the RX write pointers' clears and the handshake gates. constraints/vireo_d2d.sdc now
+times them in shift mode (and in the flow) as scan_clk inputs with the scan ports' 0 and 4000 ps, so setup, hold,
+recovery and removal are checked; the functional max delay and its hold false path apply in func mode alone,
+where their reason holds. `make sdc-compare` holds every other statement equal to release 2.1's.
+
+Each release's views were built by `make views`, `make 9g6-views` and `make s-views` on R16's databases (S's renamed
+to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948 values each, no credit above
+1 ps), and their fault cases were caught (record R16). The pin timing tables in the interface document are R16's,
+from the new measure. No `signoff run --release` was made for these releases in this session.
+
 ## Release 2.0 (9.6 Gb/s grade)
+
+The sections from here to Using the repository describe earlier releases as they were built at their own commits.
+At the current commit the same rules build releases 2.2 and 2.3 from the repaired sources, and ECO 1's targets
+(`make eco1-*`) run at commit 72041aa.
 
 The chiplet's second part runs the link at 9.6 Gb/s a wire, so core_clk is 1.2 GHz (833.333 ps) and cfg_clk and
 rx_clkN 600 MHz. Release 2.0 has release 1.2's function (the frozen RTL with ECO 1's patch) and the same outline,
@@ -438,24 +495,25 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, in five chains side by side (logs in build/chains): signoff's lock, design, bench, coverage and mutants checks for release 1.1 and the 9.6 Gb/s grade, and the lock and design checks for derivative S; the flows of both grades and of S through global placement with `signoff run --early` on each placed database, and S's floorplan and scan check with its fault cases; the 8.5 Gb/s grade's constraints written back against the frozen ones (`make sdc-compare`); the unpacker reset proof, the floorplan and scan check, and the four-state reset simulations, each with its fault cases; ECO 1's bench, its cross checks, release 1.1's figures from the ECO bench and the reset simulation of the patched RTL |
-| `make bench-local` | The bench runs with Verilator outside signoff, from random flop states |
+| `make test` | The CI test, in five chains side by side (logs in build/chains): signoff's lock, design, bench, coverage and mutants checks for releases 1.3 and 2.2 (the repaired sources at each grade), and the lock and design checks for derivative S; the flows of both grades and of S through global placement with `signoff run --early` on each placed database, and the floorplan and scan check of releases 1.3 and 2.3 with their fault cases; the 8.5 Gb/s grade's constraints written back against release 2.1's (`make sdc-compare`); the unpacker reset proof and the four-state reset simulations, each with its fault cases; the repair's tests on ECO 1's RTL (`make repair-cross`) |
+| `make bench-local` | The bench runs of design.json with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
-| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to the four GDS, in three chains side by side: release 1.1's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases, then the same for ECO 1 (`make eco1-signoff`); release 2.0's flow and the same parts for it (`make 9g6-signoff-grade`); and derivative S's flow and the same parts for it (`make s-signoff-s`). `SIGNOFF_ARGS=--record` records the figures |
-| `make 9g6-TARGET` | Any target for the 9.6 Gb/s grade (release 2.0): `make 9g6-gds`, `9g6-signoff-run`, `9g6-targets`, `9g6-views`, `9g6-views-compare` and so on, in build/flow-9g6 and build/9g6 |
-| `make s-TARGET` | Any target for derivative S (release 2.1): `make s-gds`, `s-signoff-run`, `s-targets`, `s-views` (built, renamed to vireo_d2d_s, read back and compared), `s-views-rename-check`, `s-views-rename-fault`, `s-check-floorplan` and so on, in build/flow-s and build/s; `make layout-s` makes S's picture |
-| `make sdc-compare`, `make sdc-compare-fault` | The 8.5 Gb/s grade's func and shift constraints, written back by the timer, against those frozen at commit 0a36989, and a changed budget that must differ |
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages of release 1.3; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
+| `make signoff` | Everything from a clean checkout to the three GDS, in three chains side by side: release 1.3's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; release 2.2's flow and the same parts for it (`make 9g6-signoff-grade`); and release 2.3's (`make s-signoff-s`). `SIGNOFF_ARGS=--record` records the figures |
+| `make 9g6-TARGET` | Any target for the 9.6 Gb/s grade (release 2.2): `make 9g6-gds`, `9g6-signoff-run`, `9g6-targets`, `9g6-views`, `9g6-views-compare` and so on, in build/flow-9g6 and build/9g6 |
+| `make s-TARGET` | Any target for derivative S (release 2.3): `make s-gds`, `s-signoff-run`, `s-targets`, `s-views` (built, renamed to vireo_d2d_s, read back and compared), `s-views-rename-check`, `s-views-rename-fault`, `s-check-floorplan` and so on, in build/flow-s and build/s; `make layout-s` makes S's picture |
+| `make base-sources`, `make repair-cross` | The repaired copy of the sources with the 8.5 Gb/s clocks in build/8g5 (eco/repair_sources.sh through scripts/grade_sources.sh); the repaired bench on ECO 1's RTL, where each repair test must fail after its marker line and every other part pass |
+| `make sdc-compare`, `make sdc-compare-fault` | The 8.5 Gb/s grade's func and shift constraints, written back by the timer, against release 2.1's, with the resets' shift timing checked on its own, and two changed budgets that must fail |
 | `make path-classes` | The worst setup path of each class at SS with its depth and span (`CLASS_STAGE=4_cts` and so on for later stages) |
-| `make eco1-sources`, `make eco1-bench`, `make eco1-cross`, `make eco1-baseline` | ECO 1's patched copy in build/eco1; its bench through signoff; each bench on the other RTL, which must fail; release 1.1's figures from the ECO bench |
-| `make eco1-gds`, `make eco1-signoff`, `make eco1-paths`, `make eco1-views` | ECO 1's gate patch on release 1.1's final database (flow variant eco1), the re-route of its signal nets (`make eco1-route`, in build/eco1/route) and the Vt-swap repair, to GDS; its sign-off parts; the changed paths' slack on both databases; its hand-off views in build/views-eco1 |
-| `make eco1-equiv-standin`, `make eco1-equiv-standin-fault` | The BDD proof of the registers that the command's equiv check leaves undecided, and its fault case |
-| `make eco1-probe` | The route session's probe: 20 nets of release 1.1's final database routed again in the flow's route session (`ECO1_PROBE_START`, `ECO1_PROBE_EXTRA` for its variants) |
-| `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX skew, SLVT share, utilization, clock-path slew, and the pin timing table |
-| `make views` | Hand-off views in build/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
+| `make targets` | The project's own target checks on the routed database: clock insertion and skew, RX capture spread, TX output skew with OCV, SLVT share, utilization, clock-path slew, and the pin timing table |
+| `make views` | Hand-off views in build/8g5/views from the final database: GDS; the LEF abstract with the L as an OVERLAP shape and obstructions over the L alone; a late and an early Liberty model at SS, TT and FF, measured on the routed block (scripts/views.tcl, scripts/pin_drive.tcl, scripts/finish_timing_model.py); netlist; SPEF; self-contained SDCs for func and shift at SS, TT and FF. Every view is then read back (scripts/read_views.sh), and the models are timed against the flat block on every port (`make views-compare`). `make views-read-fault` and `make views-compare-fault` check that broken copies fail; `make views-tx-crpr` gives the TX reconvergence credit that the models cannot carry; `make views-compare-old OLD_VIEWS=DIR` times an earlier release's views the same way (report only) |
 | `make scan-sim`, `make reset-sim` | Scan shift through every chain of the final netlist; four-state reset simulation of the RTL in Icarus |
 | `make hold-classes` | The hold buffers of the final database by class of path, and those that global route added (scripts/hold_classes.tcl); fails above 2,313 buffers or 168.6 µm². `make hold-classes-fault` checks that bounds just below the count and the area fail |
-| `make unpacker-proof` | Induction proof in SymbiYosys that the unpacker's frame flag needs no reset (about 70 s) |
+| `make unpacker-proof` | Induction proof in SymbiYosys that the repaired unpacker's frame flag needs no reset (about three minutes) |
+
+ECO 1's gate patch, its route session, probe, path report, equivalence stand-in and views (`make eco1-*`, eco/eco1.mk
+and the scripts in eco/) are not needed by the current releases and stay in the tree outside the build and CI. They
+run at commit 72041aa, where release 1.1's frozen build is still `make gds`.
 
 The build folder is `build/`. It can be a link to a cache folder, and it is never committed.
 
@@ -473,8 +531,8 @@ models need Rumur (Debian package rumur) and a C compiler. The documents are reS
 | model/ | Murphi models of the credit protocol |
 | constraints/ | the SDC for the flow with each grade's periods and budgets, and the mode files of each grade |
 | flow/ | the OpenROAD-flow-scripts configuration of each grade and of derivative S, and the project's Tcl hooks, clock structure included (S's own hooks end in _s.tcl) |
-| eco/ | ECO 1: the RTL and testbench patches, the copy and description scripts, the gate patch plan and stage, the route session and re-route, the equivalence stand-in |
-| signoff/ | the sign-off configurations of release 1.1, ECO 1, the 9.6 Gb/s grade and derivative S, their shared settings, the locked limits of each and the pending list |
+| eco/ | ECO 1's RTL and testbench patches and the repair's (applied after them), the copy and description scripts; ECO 1's gate patch plan and stage, route session and re-route, and equivalence stand-in (run at commit 72041aa) |
+| signoff/ | the sign-off configurations of releases 1.3 (vireo_d2d), 2.2 (vireo_d2d-9g6) and 2.3 (vireo_d2d-s), ECO 1's (release 1.2), their shared settings, the locked limits of each and the pending list |
 | scripts/ | the project's own checks, target measurements, views and report scripts |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, the recorded sign-off figures and a record of each run that decided something |
