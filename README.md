@@ -227,7 +227,7 @@ where their reason holds. `make sdc-compare` holds every other statement equal t
 Each release's views were built by `make views`, `make 9g6-views` and `make s-views` on R16's databases (S's renamed
 to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948 values each, no credit above
 1 ps), and their fault cases were caught (record R16). The pin timing tables in the interface document are R16's,
-from the new measure. No `signoff run --release` was made for these releases in this session.
+from the new measure. No `signoff run --release` was made for these releases.
 
 ## Release 2.0 (9.6 Gb/s grade)
 
