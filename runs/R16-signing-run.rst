@@ -108,5 +108,17 @@ marker, every other part passing) and failed, as it must, with ``REPAIR_CROSS_DE
 repair test passing on the repaired RTL). ``.ci/run`` on a clean checkout of 7bdf358 with an empty HOME passed
 18 of 18 parts, at the lowest priority beside this run (56 minutes).
 
-Not made: ``signoff run --release`` for the three releases, and the comparison of the GDS structures that releases
-2.2 and 2.3 share by name.
+``.ci/run`` on a clean checkout of the release commit a30986e passed 18 of 18 parts again (22.6 minutes beside the
+release runs).
+
+Release runs on a clean checkout of a30986e reading R16's build (``signoff run signoff/NAME.toml --release``, 4
+threads each, side by side)::
+
+    SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vireo_d2d-9g6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vireo_d2d-s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record check passed 22 of 22 figures. The release commit's repair bench differs from 2a0fe63's only in the
+dispatch of the four repair tests (one call site each); the runs and their figures are the same.
+
+Not made: the comparison of the GDS structures that releases 2.2 and 2.3 share by name.

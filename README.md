@@ -24,7 +24,7 @@ of ECO 1's function (section Releases 1.3, 2.2 and 2.3) and were each implemente
 
 | Release | Grade and outline | Function | Status | Commit | Signing run |
 |---|---|---|---|---|---|
-| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | the commit that records R16 (local tag v1.3) | R16 |
+| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | a30986e (local tag v1.3) | R16 |
 | 2.2 | 9.6 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | the same (v2.2) | R16 |
 | 2.3 | 9.6 Gb/s, derivative S | ECO 1 with the repairs | SIGNOFF PASS; **open**: hold-buffer area 170.6 µm² over the project's bound of 168.6 | the same (v2.3) | R16 |
 | 2.1 | 9.6 Gb/s, derivative S | ECO 1 | signed off; TX skew with OCV up to 84.2 ps | a3b12f0 (v2.1) | R15 |
@@ -227,7 +227,11 @@ where their reason holds. `make sdc-compare` holds every other statement equal t
 Each release's views were built by `make views`, `make 9g6-views` and `make s-views` on R16's databases (S's renamed
 to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948 values each, no credit above
 1 ps), and their fault cases were caught (record R16). The pin timing tables in the interface document are R16's,
-from the new measure. No `signoff run --release` was made for these releases.
+from the new measure. On a clean checkout of the release commit a30986e (local tags v1.3, v2.2, v2.3) reading R16's
+build, `signoff run --release` ended `SIGNOFF PASS vireo_d2d: 29 passed`, `SIGNOFF PASS vireo_d2d-9g6: 30 passed` and
+`SIGNOFF PASS vireo_d2d-s: 30 passed`, each with its record check passing 22 of 22 figures. Release 2.3's open item
+is the project's own hold-area bound, which the command does not judge. `.ci/run` on a clean checkout of a30986e with
+an empty HOME passed 18 of 18 parts.
 
 ## Release 2.0 (9.6 Gb/s grade)
 
