@@ -143,7 +143,7 @@ PLACE_INPUTS     = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tc
 ifeq ($(FLOW_VARIANT),s)
 FLOORPLAN_INPUTS += $(addprefix $(FLOW_SCRIPTS)/,footprint_s.tcl pins_s.tcl macro_place_s.tcl)
 PLACE_INPUTS     += $(addprefix $(FLOW_SCRIPTS)/,detail_place_s.tcl tx_output_place_s.tcl synchronizer_place_s.tcl)
-CTS_INPUTS_S     := $(addprefix $(FLOW_SCRIPTS)/,clock_plan_s.tcl clock_finish_s.tcl)
+CTS_INPUTS_S     := $(addprefix $(FLOW_SCRIPTS)/,clock_plan_s.tcl clock_finish_s.tcl hold_trim.tcl)
 endif
 CTS_INPUTS       = $(FLOW_CONFIG_FILES) $(FLOW_SDC) $(addprefix $(FLOW_SCRIPTS)/,clock_plan.tcl clock_finish.tcl \
                    strobe_measure.tcl netlist_trace.tcl parasitics.tcl scan_order.tcl hold_cells.tcl) $(CTS_INPUTS_S)

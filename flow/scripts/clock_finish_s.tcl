@@ -61,3 +61,14 @@ if { $moved > 0 } {
   estimate_parasitics -placement
   check_placement -verbose
 }
+
+# Hold buffer trim (hold_trim.tcl)
+# The fabric TX data bits enter S's west leg beside their frame builder registers, which the tree reaches 40 ps
+# after the register at the mean arrival that their port delays count from (SS). Hold repair gave each bit two
+# HB4xp67, and S's hold buffers took 170.59 um2 in run R16, over the project's bound of 168.6 um2. The trim makes
+# the second cell of each such path a smaller one wherever the margin holds.
+source $::env(FLOW_SCRIPTS)/hold_trim.tcl
+trim_hold_buffers $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
