@@ -374,9 +374,8 @@ fab_rx_error is 0 except on the last beat of a frame:
   that frame follows the error beat.
 * A frame none of whose beats has been presented is dropped without any beat.
 
-A beat presented when the link stops, and the beat that then ends its frame with fab_rx_error = 1 (the error beat,
-or the last beat of a frame whose CRC failed), may be passed after the link has started again, ahead of every frame
-of the new session.
+A beat presented when the link stops, the error beat that then ends its frame, and the last beat of a frame whose
+CRC failed may be passed after the link has started again, ahead of every frame of the new session.
 
 Under core_rst_n fab_rx_valid falls without an error beat, since the fabric shares that reset.
 
@@ -892,6 +891,8 @@ Where two requests meet on one address or resource, the outcome is as below.
      - The byte ends at 1.
    * - Two errors of different causes detected at one core_clk edge
      - Both cause bits are set and both counters count.
+   * - An IDLE check fails while the next row is waiting
+     - The CRC error counts. No word after that row is checked, so an unknown type in the next row is not counted.
    * - A bit error in a length field makes the unpacker read a payload word as the next header
      - That word can carry type 0 with a length, and its unknown type is seen one cycle before the CRC check of
        the frame with the wrong length ends. Both cause bits are then set and both counters count, since the

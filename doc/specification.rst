@@ -908,8 +908,8 @@ Derivative S). Both have release 1.2's function and therefore its ECO level, ID 
 not tell the speed grades or the outlines apart.
 
 Releases 1.3, 2.2 and 2.3 carry four repairs of the RTL on top of ECO 1's function, one release for each part
-offered to the chip: 1.3 at 8.5 Gb/s and 2.2 at 9.6 Gb/s on the east-edge outline, and 2.3 as derivative S. The
-repairs make the RTL follow this specification and the interface document where it did not:
+offered to the chip: 1.3 at 8.5 Gb/s and 2.2 at 9.6 Gb/s on the east-edge outline, and 2.3 as derivative S. With
+the repairs the RTL behaves as follows:
 
 * At a stop of the link (LINK_ENABLE clear, cfg reset or any link-down cause) the RX drops every beat that has not
   been presented, except the last beat of a frame whose CRC failed, which still ends its frame with the error. A

@@ -122,3 +122,25 @@ Each record check passed 22 of 22 figures. The release commit's repair bench dif
 dispatch of the four repair tests (one call site each); the runs and their figures are the same.
 
 Not made: the comparison of the GDS structures that releases 2.2 and 2.3 share by name.
+
+The repairs and the RTL before them
+-----------------------------------
+
+The four repairs that releases 1.3, 2.2 and 2.3 carry, with what the RTL of every earlier release did in their
+place, as the repair tests found it on ECO 1's RTL (``make repair-cross``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Before it
+   * - RX stop (rx_unpacker.sv)
+     - at a stop the CRC stage's beat moved to the output once that was free, and across a restart an old-session
+       beat could reach the new session
+   * - Reserve repayment (tx_credit_check.sv)
+     - a return in the cycle of a reserve take left the reserve in use, and a data row then passed the limit by one
+   * - Return report base (tx_credit_check.sv)
+     - the base of the return test was the freed count at the decision, up to 3 rows older than the count that
+       the last header sent carried
+   * - IDLE row type (rx_unpacker.sv)
+     - a type-0 word with a length in the IDLE part of a row counted as a CRC error

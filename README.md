@@ -127,9 +127,6 @@ Open:
 - The far die's RX rates at low credit limits with our TX idle are slower than in release 1.2 (limit 16 at width 1:
   5146 cycles per 1000 beats against 4530), since return-only rows now wait for 4 rows beyond the count that the
   far die has seen, and for a header row on its way. No limit applies to these figures.
-- The interface document's Concurrent requests row "two errors of different causes at one edge: both counters
-  count" does not hold where an IDLE check fails at the edge of a type error, which the unpacker then suppresses;
-  this was found while checking the documents and is not changed here.
 - The fabric input registers take most of the hold cells (993 of 1,529 in release 1.3), two HB4xp67 on most
   fab_tx_data bits. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on
   the early derate, against the capturing register's late clock path with no reconvergence credit. Clocking those
@@ -170,17 +167,17 @@ face-to-face staging pairs with the credit check at +90.4 ps at placement (recor
 
 ## Releases 1.3, 2.2 and 2.3 (the repairs)
 
-Tests written from the interface document and the specification showed four places where the RTL of every earlier
-release breaks them. The repairs are in eco/repair-rtl.patch, applied after ECO 1's patch to a copy of the frozen
+Releases 1.3, 2.2 and 2.3 carry four repairs of the RTL, each held to a rule of the interface document or the
+specification. The repairs are in eco/repair-rtl.patch, applied after ECO 1's patch to a copy of the frozen
 sources (eco/repair_sources.sh), and scripts/grade_sources.sh writes each release's copy with its grade's clocks
 into build/8g5, build/9g6 and build/s.
 
 | Repair | Rule | RTL |
 |---|---|---|
-| RX stop | At a LINK_ENABLE clear, a cfg reset or a link-down cause other than CRC, a beat already presented is completed, and no further beat of its frame follows the error beat; a frame none of whose beats was presented is dropped (interface document, Fabric RX beats) | rx_unpacker.sv: at a stop the CRC stage's beat is dropped, except the last beat of a frame whose CRC failed; before, it moved to the output once that was free, and across a restart an old-session beat could reach the new session |
-| Reserve repayment | A credit return applied in the cycle of a reserve row repays that reserve first (interface document, Concurrent requests) | tx_credit_check.sv: the row is charged a credit and the reserve freed when a return comes in the cycle of the reserve take; before, the reserve stayed in use and a data row then passed the limit by one |
-| Return report base | A return-only row goes out once the freed count has moved on by 4 rows from the count that the last header sent carried (specification, Reserve row and return-only rows) | tx_credit_check.sv: the base is taken at the edge where the packer writes the count into a header, including headers in residue rows and IDLE fill, and no return-only row is decided while a header row is on its way; before, the base was the count at the decision, up to 3 rows older |
-| IDLE row type | A type-0 word with a length is an unknown type and a type error (specification, Frames) | rx_unpacker.sv: such a word in the IDLE part of a row raises TYPE_ERROR; before, it counted as a CRC error |
+| RX stop | At a LINK_ENABLE clear, a cfg reset or a link-down cause other than CRC, a beat already presented is completed, and no further beat of its frame follows the error beat; a frame none of whose beats was presented is dropped (interface document, Fabric RX beats) | rx_unpacker.sv: at a stop the CRC stage's beat is dropped, except the last beat of a frame whose CRC failed |
+| Reserve repayment | A credit return applied in the cycle of a reserve row repays that reserve first (interface document, Concurrent requests) | tx_credit_check.sv: the row is charged a credit and the reserve freed when a return comes in the cycle of the reserve take |
+| Return report base | A return-only row goes out once the freed count has moved on by 4 rows from the count that the last header sent carried (specification, Reserve row and return-only rows) | tx_credit_check.sv: the base is taken at the edge where the packer writes the count into a header, including headers in residue rows and IDLE fill, and no return-only row is decided while a header row is on its way |
+| IDLE row type | A type-0 word with a length is an unknown type and a type error (specification, Frames) | rx_unpacker.sv: such a word in the IDLE part of a row raises TYPE_ERROR |
 
 The repair's tests are in the project's bench (eco/repair-tb.patch). Sign-off takes at most twelve bench runs, so
 each runs at the end of an existing run after a line `then test NAME`: return_threshold after single_rows,
