@@ -143,7 +143,7 @@ SIGNOFF_ARGS ?=
 # Runs that record write runs/signoff.csv, so two of them never run at once
 SIGNOFF_LOCK = $(if $(filter --record,$(SIGNOFF_ARGS)),flock $(CURDIR)/build/record.lock)
 SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault hold-classes \
-  hold-classes-fault
+  hold-classes-fault $(VIEW_PARTS)
 
 signoff-run: $(FINAL_GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))

@@ -316,6 +316,9 @@ VIEW_FAULTS = $(CURDIR)/tests/cases/read_views_faults.txt
 COMPARE_FAULTS = $(CURDIR)/tests/cases/model_compare_faults.txt
 
 .PHONY: views views-read views-read-fault views-compare views-compare-fault views-compare-old views-tx-crpr
+# The view parts of a sign-off: the views built, read back and compared, then the fault cases of the read and the
+# comparison
+VIEW_PARTS := views views-read-fault views-compare-fault
 views: $(FINAL_GDS)
 	$(VIEW_READ_ENV) VIEW_THREADS=$(VIEW_THREADS) VIEW_SDC_MODES="$(VIEW_MODES)" scripts/make_views.sh $(VIEW_CORNERS)
 

@@ -9,7 +9,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=9g6 SIMCHECK_DIR=$(GRADE_DIR)/si
 
 # The grade's checks of a sign-off, run with GRADE=9g6 (signoff-grade)
 GRADE_SIGNOFF_PARTS := signoff-run targets targets-fault scan-sim scan-sim-fault reset-sim reset-sim-fault \
-  hold-classes hold-classes-fault
+  hold-classes hold-classes-fault $(VIEW_PARTS)
 
 .PHONY: signoff-grade sdc-compare sdc-compare-fault
 signoff-grade: grade-sources

@@ -11,9 +11,9 @@ s-sources:
 s-%: s-sources
 	+$(S_MAKE) $*
 
-# S's checks of a sign-off, run with GRADE=9g6 OUTLINE=south (make s-signoff-s)
+# S's checks of a sign-off, run with GRADE=9g6 OUTLINE=south (make s-signoff-s), and the names of its renamed views
 signoff-s: s-sources
-	$(call PART_LOOP,$(GRADE_SIGNOFF_PARTS))
+	$(call PART_LOOP,$(GRADE_SIGNOFF_PARTS) views-rename-check views-rename-fault)
 
 # The locked limits of S against the lock, with its design description, for CI. Without the lock's folder the lock
 # check has nothing to judge, and the design check keeps the run from judging nothing.
