@@ -493,3 +493,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,515 to 7,538
      - R16-signing-run.rst
+   * - H1
+     - 0567224
+     - derivative S from the tree to GDS on R16's placement (working build), hold classes
+     - +5.1
+     - 0.0
+     - +3.4 at FF
+     - \-
+     - \-
+     - 7,502
+     - H1-hold-trim-s.rst
