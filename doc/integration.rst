@@ -9,7 +9,7 @@ corner (SS, TT and FF), the netlist, SPEF, the constraints, and the per-slice pi
 document. They are built by ``make views`` (and ``make 9g6-views``, ``make s-views``) from the routed block of each
 release. The releases offered to the chip are 1.3 (8.5 Gb/s), 2.2 (9.6 Gb/s) and 2.3 (derivative S at 9.6 Gb/s).
 They carry four repairs of the RTL (the specification, section Releases and ECO levels) and were signed off in run
-R16, whose databases their views are built on. Each replaces the earlier release of its part (1.1 or 1.2, 2.0, 2.1)
+R17, whose databases their views are built on. Each replaces the earlier release of its part (1.1 or 1.2, 2.0, 2.1)
 as a set: its models, netlist, SPEF, hand-off constraints and pin timing table all change together. The earlier
 releases keep their views at their own tags; by the TX output skew with OCV (the interface document, section Slice
 pin timing), releases 2.0 and 2.1 exceed 80 ps on some slices at SS, and releases 1.1 and 1.2 reach 79.7 ps.
@@ -81,13 +81,13 @@ hand-off constraints name the grade in their header.
      - 0x56440101
      - ``make views``
      - build/8g5/views
-     - run R16, signed off
+     - run R17, signed off
    * - 2.2
      - 9.6 Gb/s
      - 0x56440101
      - ``make 9g6-views``
      - build/9g6/views
-     - run R16, signed off
+     - run R17, signed off
 
 Releases 1.1 (run R9, tag v1.1), 1.2 (ECO 1, run R11, sign-off open on the equivalence check) and 2.0 (run R13, tag
 v2.0) are built at their own commits. ``make 9g6-TARGET`` runs any target of the project for the 9.6 Gb/s grade,
@@ -122,21 +122,21 @@ outline, its pin sides and its cell name (the specification, section Derivative 
      - northwest
      - vireo_d2d
      - ``make views``, build/8g5/views
-     - signed off, run R16
+     - signed off, run R17
    * - 2.2
      - 9.6 Gb/s
      - east edge
      - northwest
      - vireo_d2d
      - ``make 9g6-views``, build/9g6/views
-     - signed off, run R16
+     - signed off, run R17
    * - 2.3 (derivative S)
      - 9.6 Gb/s
      - south edge
      - northeast
      - vireo_d2d_s
      - ``make s-views``, build/s/views
-     - SIGNOFF PASS in run R16; hold-buffer area over the project's bound
+     - signed off, run R17
 
 S is built at 9.6 Gb/s alone, so no release gives the 8.5 Gb/s part a south-edge link.
 
@@ -146,8 +146,8 @@ Views of S
 ``make s-views`` builds S's views from S's routed block and renames them to the cell vireo_d2d_s
 (scripts/rename_views.py) before they are read back and compared with the flat block, so the checks see the files
 as they are handed off. ``make s-views-rename-check`` checks the names in the folder again without changing them.
-The views belong to release 2.3, signed off in run R16, and were built on that run's database. S's figures are in
-the README and record R16, and its pin timing table in the interface document, section Pins and pin timing of
+The views belong to release 2.3, signed off in run R17, and were built on that run's database. S's figures are in
+the README and record R17, and its pin timing table in the interface document, section Pins and pin timing of
 derivative S.
 
 .. list-table::
@@ -196,7 +196,7 @@ under its module name with the same port names. Their libraries are named differ
 top structures vireo_d2d and vireo_d2d_s stay apart. Both files also hold the kit's cells, the register file
 fakeregfile_128x64 and the vias that the flow generates (named ``VIA_...``) under the same structure names, and the
 merge must keep one structure of each name. In R15's GDS of releases 2.0 and 2.1, the 183 structures that share a
-name (14 of them vias) hold the same shapes on the same layers; this comparison was not repeated on R16's GDS of
+name (14 of them vias) hold the same shapes on the same layers; this comparison was not repeated on R17's GDS of
 releases 2.2 and 2.3.
 
 Each block has separate supply pins, the M8 and M9 straps over its core, drawn by the same grid script (section
@@ -206,7 +206,7 @@ floorplan database of run S1 the M8 and M9 straps of VSS start at 2.28 + 10.8 k 
 5.48 + 10.8 k µm, as on the east block. Two blocks placed unmirrored, with their origins a multiple of 10.8 µm
 apart in both directions, therefore have their straps on one grid. Neither block puts a strap in its notch. The
 IR-drop limit of 3% per rail holds for the chip, and each block's drop below its straps takes its share of it.
-S's drop is 2.66% (18.6 mV) with 155.4 mW in all (release 2.3, run R16).
+S's drop is 2.66% (18.6 mV) with 155.3 mW in all (release 2.3, run R17).
 
 Each block wraps round its fabric router, which the top places in that block's notch, under the block's
 placement and routing blockage on every layer. The east block's notch is at its northwest corner, with the fabric

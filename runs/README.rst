@@ -503,3 +503,13 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - \-
      - 7,502
      - H1-hold-trim-s.rst
+   * - R17
+     - a541cc7
+     - signing run of releases 1.3, 2.2 and 2.3, with their views
+     - +5.1
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 7,502 to 7,517
+     - R17-signing-run.rst

@@ -66,16 +66,16 @@ vireo_d2d-s,bench_far_limit16_width2_rx_cycles_per_1000_beats,2078
 vireo_d2d-s,bench_rx_cycles_per_1000_beats,2062
 vireo_d2d-s,bench_tx_cycles_per_1000_beats,1032
 vireo_d2d-s,bench_tx_latency_cycles,9
-vireo_d2d-s,cell_area_um2,7537.95
+vireo_d2d-s,cell_area_um2,7501.91
 vireo_d2d-s,core_area_um2,26761.9
 vireo_d2d-s,die_area_um2,27483.3
 vireo_d2d-s,excepted_endpoints,66
 vireo_d2d-s,exceptions,9
-vireo_d2d-s,hold_slack_ns,0.003286
+vireo_d2d-s,hold_slack_ns,0.003475
 vireo_d2d-s,max_delays_ns,0.833333
 vireo_d2d-s,period_ns,0.833333
-vireo_d2d-s,power_mw,155.39
-vireo_d2d-s,setup_slack_ns,0.005849
+vireo_d2d-s,power_mw,155.325
+vireo_d2d-s,setup_slack_ns,0.00513
 vireo_d2d-s,synth_cells,47743
 vireo_d2d-s,timed_endpoints,45465
-vireo_d2d-s,wire_length_um,361767
+vireo_d2d-s,wire_length_um,361831

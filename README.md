@@ -13,7 +13,7 @@ compute die.
 
 <img src="doc/images/layout.png" alt="Routed release 1.3 at 8.5 Gb/s: the notch in the northwest, staging macros along the south edge, RX macro pairs in the northeast" width="220"> <img src="doc/images/layout-9g6.png" alt="Routed release 2.2 at 9.6 Gb/s, the same floorplan" width="220"> <img src="doc/images/layout-s.png" alt="Routed release 2.3, derivative S: the notch in the northeast, the staging row across the west leg, RX macro pairs in the south leg's east third" width="300">
 
-The pictures are the routed blocks of the signing run R16 on commit 2a0fe63 (release 1.3 left, 2.2 middle, 2.3
+The pictures are the routed blocks of the signing run R17 on commit a541cc7 (release 1.3 left, 2.2 middle, 2.3
 right), without the supply mesh above M7, made by `make doc/images/layout.png`, `make layout-9g6` and `make
 layout-s`.
 
@@ -24,24 +24,23 @@ of ECO 1's function (section Releases 1.3, 2.2 and 2.3) and were each implemente
 
 | Release | Grade and outline | Function | Status | Commit | Signing run |
 |---|---|---|---|---|---|
-| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | a30986e (local tag v1.3) | R16 |
-| 2.2 | 9.6 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults | the same (v2.2) | R16 |
-| 2.3 | 9.6 Gb/s, derivative S | ECO 1 with the repairs | SIGNOFF PASS; **open**: hold-buffer area 170.6 µm² over the project's bound of 168.6 | the same (v2.3) | R16 |
+| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the commit that records R17 (local tag v1.3) | R17 |
+| 2.2 | 9.6 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the same (v2.2) | R17 |
+| 2.3 | 9.6 Gb/s, derivative S | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the same (v2.3) | R17 |
 | 2.1 | 9.6 Gb/s, derivative S | ECO 1 | signed off; TX skew with OCV up to 84.2 ps | a3b12f0 (v2.1) | R15 |
 | 2.0 | 9.6 Gb/s, east edge | ECO 1 | signed off; TX skew with OCV up to 82.9 ps | 8c33f62 (v2.0) | R13 |
 | 1.2 | 8.5 Gb/s, east edge | ECO 1 gate patch on 1.1 | not signed off: equiv tool row | 2d22cf2 | R11 |
 | 1.1 | 8.5 Gb/s, east edge | frozen RTL | signed off | 91fc951 (v1.1) | R9 |
 | 1.0.1, 1.0 | 8.5 Gb/s, east edge | frozen RTL | signed off, views only in 1.0.1 | 412aee9, 7e3ff79 | R7 |
 
-The signing run R16 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 2a0fe63 with an empty
-build) built all three databases in about 90 minutes and signed release 1.3 off: `SIGNOFF PASS vireo_d2d: 28
-passed`, with its targets, scan shift, reset simulation and hold classes passing with their fault cases. The chains
-of releases 2.2 and 2.3 ended after their GDS, because their sign-off recipe still called a loop that had left the
-Makefile with ECO 1's parts. With that fixed (commit 87ed88f, picked onto 2a0fe63), their sign-off parts ran on
-R16's databases: `SIGNOFF PASS vireo_d2d-9g6: 29 passed` and `SIGNOFF PASS vireo_d2d-s: 29 passed`, every project
-script of release 2.2 passing with its fault cases, and every one of release 2.3 but the hold classes, whose area of
-170.59 µm² is 2.0 µm² over the project's own bound (signoff/pending). No stage of the flow reads the fixed files,
-so the databases are those that the fixed commit builds.
+The signing run R17 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit a541cc7 with an empty
+build, 132 minutes) built the three databases from synthesis and signed all three releases off: `SIGNOFF PASS
+vireo_d2d: 28 passed`, `SIGNOFF PASS vireo_d2d-9g6: 29 passed` and `SIGNOFF PASS vireo_d2d-s: 29 passed`, and in
+each chain the targets, scan shift simulation, reset simulation and hold classes passed with their fault cases and
+the hand-off views were built, read back, compared and their fault cases caught (S's renamed, with its rename check
+and its faults). The run printed `38 passed, 0 failed` (12, 12 and 14 parts). Releases 1.3 and 2.2 came out as in
+run R16 (the same netlists, DEF and SPEF, and the same recorded figures); release 2.3's layout differs from R16's by
+the hold trim (record H1).
 
 Releases 2.0 and 2.1 were signed off against a TX output skew that took one edge of each bit at the late derate
 alone. Judged by the requirement's own definition, every edge of the 128 data bits and the strobe at both derates
@@ -51,7 +50,7 @@ releases 1.1 and 1.2 reach 79.7 ps. Releases 2.2 and 2.3 replace them.
 
 ## Targets and results
 
-The figures are those of the signing run R16 (runs/signoff.csv and record R16). Figures marked as estimates rest on
+The figures are those of the signing run R17 (runs/signoff.csv and record R17). Figures marked as estimates rest on
 the register files' Liberty, which is typical only (sign-off derates it by 10%). Where the grades' targets differ,
 the 9.6 Gb/s one follows in brackets.
 
@@ -61,37 +60,37 @@ the 9.6 Gb/s one follows in brackets.
 | TX throughput, 8-flit frames at width 4 | at most 1032 cycles per 1000 beats | 1032 | 1032, bench at 0.833333 ns | 1032 |
 | RX throughput, 8-flit frames at width 2 | at most 2063 cycles per 1000 beats | 2062 | 2062 | 2062 |
 | TX latency, idle link with credits | at most 11 core cycles | 9 | 9 | 9 |
-| Cell count | about 48,000 | 47,743 after synthesis (Yosys), 51,569 routed | 47,743 after synthesis (the same netlist as release 1.3's), 51,599 routed | 47,743 after synthesis, 51,804 routed |
-| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.0 ps (func at SS) | met, worst +5.7 ps (func at SS) | met, worst +5.8 ps (func at SS) |
-| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.3 ps (at FF) | met, worst +3.3 ps (at FF) | met, worst +3.3 ps (at FF) |
+| Cell count | about 48,000 | 47,743 after synthesis (Yosys), 51,569 routed | 47,743 after synthesis (the same netlist as release 1.3's), 51,599 routed | 47,743 after synthesis, 51,890 routed |
+| Setup in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +27.0 ps (func at SS) | met, worst +5.7 ps (func at SS) | met, worst +5.1 ps (func at SS) |
+| Hold in func and shift at SS, TT and FF, extracted | no negative slack | met, worst +3.3 ps (at FF) | met, worst +3.3 ps (at FF) | met, worst +3.5 ps (at FF) |
 | Port registers about their clock's mean arrival (sign-off's clocks check) | within 5% of the period: 47.1 ps (41.7 ps) | met | met | met |
-| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 56.9 ps | 325.9 ps and 56.7 ps | 346.8 ps and 65.5 ps |
-| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 3.3 ps, mean 29.5 ps after core_clk's | 290.9 ps and 3.4 ps, mean 3.6 ps before core_clk's | 285.8 ps and 4.2 ps, mean 25.1 ps before core_clk's |
-| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 161.7 and 195.9 ps; 10.9 and 15.7 ps | 167.5 and 188.4 ps; 6.8 and 15.0 ps | 156.7 and 172.8 ps; 14.2 and 8.4 ps |
-| TX per-slice output skew, every edge with OCV | at most 80 ps at SS and FF | 70.5 to 75.5 ps at SS, 38.3 to 39.7 ps at FF | 72.5 to 74.2 ps at SS, 41.0 to 42.5 ps at FF | 72.2 to 73.5 ps at SS, 42.6 to 45.7 ps at FF |
-| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 41.8 to 44.7 ps at SS; 20.2 to 21.8 ps at FF | 43.4 to 44.8 ps at SS; 23.8 to 25.7 ps at FF | 42.4 to 43.7 ps at SS; 24.7 to 26.9 ps at FF |
-| SLVT share of cells | at most 32% | 5.6% | 5.7% | 5.8% |
+| core_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 56.9 ps | 325.9 ps and 56.7 ps | 344.3 ps and 69.7 ps |
+| cfg_clk insertion and skew at SS | at most 350 ps and 80 ps | 313.2 ps and 3.3 ps, mean 29.5 ps after core_clk's | 290.9 ps and 3.4 ps, mean 3.6 ps before core_clk's | 285.9 ps and 4.2 ps, mean 20.9 ps before core_clk's |
+| rx_clk insertion and capture spread at SS | at most 350 ps and 80 ps | 161.7 and 195.9 ps; 10.9 and 15.7 ps | 167.5 and 188.4 ps; 6.8 and 15.0 ps | 154.7 and 172.7 ps; 14.1 and 9.2 ps |
+| TX per-slice output skew, every edge with OCV | at most 80 ps at SS and FF | 70.5 to 75.5 ps at SS, 38.3 to 39.7 ps at FF | 72.5 to 74.2 ps at SS, 41.0 to 42.5 ps at FF | 70.0 to 76.6 ps at SS, 41.3 to 42.8 ps at FF |
+| TX strobe after the latest data bit (plan, review row R12) | 40 to 50 ps | 41.8 to 44.7 ps at SS; 20.2 to 21.8 ps at FF | 43.4 to 44.8 ps at SS; 23.8 to 25.7 ps at FF | 40.8 to 44.8 ps at SS; 22.8 to 24.5 ps at FF |
+| SLVT share of cells | at most 32% | 5.6% | 5.7% | 5.7% |
 | Die area (goal of the locked limits) | at most 27,484 µm² | 27,483 µm² (140.4 x 195.75 µm box) | 27,483 µm², the same outline | 27,483 µm² (195.75 x 140.4 µm box) |
-| Utilization of the L | 52% at RTL freeze | 55.3% routed | 55.3% routed | 55.4% routed |
-| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.4 mW, an estimate | 2.73% (19.1 mV) at 156.1 mW, an estimate | 2.66% (18.6 mV) at 155.4 mW, an estimate |
+| Utilization of the L | 52% at RTL freeze | 55.3% routed | 55.3% routed | 55.2% routed |
+| Static IR drop per rail | at most 3%, with 2.5 mW (2.83 mW) per register file | 2.42% (16.9 mV) at 138.4 mW, an estimate | 2.73% (19.1 mV) at 156.1 mW, an estimate | 2.66% (18.6 mV) at 155.3 mW, an estimate |
 | Clock-pin slew at TT | at most 60 ps | met on every clock pin in both modes | met | met |
 | Slew, capacitance, fanout | Liberty's limits, fanout 48 | met | met | met |
 | DRC, LVS, antennas | clean | DRC and LVS pass, no antenna rules in the kit | the same | the same |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
-| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,529 (151.3 µm²) | 1,273 (125.6 µm²) | 1,716 (170.6 µm²): **over the area bound** (signoff/pending) |
-| Power at the workload | at most release 1.1's R7 figure of 139.53 mW at 8.5 Gb/s; recorded at 9.6 Gb/s | 138.36 mW | 156.10 mW, bench at 0.833333 ns | 155.39 mW |
+| Hold buffers (release 1.1's own bound) | at most 2,313 and 168.6 µm² | 1,529 (151.3 µm²) | 1,273 (125.6 µm²) | 1,799 (133.9 µm²) |
+| Power at the workload | at most release 1.1's R7 figure of 139.53 mW at 8.5 Gb/s; recorded at 9.6 Gb/s | 138.36 mW | 156.10 mW, bench at 0.833333 ns | 155.33 mW |
 
 ## What is closed and what is open
 
-Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the
-frozen RTL (commit 1610bef) with ECO 1's patch and the four repairs applied to a copy, the testbench with the
-repair's tests, coverage, the constraints for both modes with the resets timed in shift mode, the flow to GDS with
-the project's own clock structure, scan chains ordered by clock leaf after the tree, hold repair with the kit's hold
-cells, the ECO stage on the routed database with the TX data band and the strobe trim, and releases 1.3, 2.2 and 2.3:
-their sign-off in run R16, every project script with its fault cases, and their hand-off views with their read-back
-and comparison. signoff/pending holds one tool row, for ECO 1's equiv check of release 1.2, which is not rebuilt
-here; it was last run with signoff 1.6d, the installed version, in record R12 and R15.
+Closed: the specification, interface document and review table, the Murphi models of the credit protocol, the frozen
+RTL (commit 1610bef) with ECO 1's patch and the four repairs applied to a copy, the testbench with the repair's
+tests, coverage, the constraints for both modes with the resets timed in shift mode, the flow to GDS with the
+project's own clock structure, scan chains ordered by clock leaf after the tree, hold repair with the kit's hold
+cells, the ECO stage on the routed database with the TX data band and the strobe trim, and releases 1.3, 2.2 and
+2.3: their sign-off in one run, R17, with every project script and its fault cases, and their hand-off views with
+their read-back, comparison and fault cases. signoff/pending holds one tool row, for ECO 1's equiv check of release
+1.2, which is not rebuilt here; it was last run with signoff 1.6d, the installed version, in record R12 and R15.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`, now on the repaired unpacker. The core reset sets LINK_DOWN on the same edge, so
@@ -106,17 +105,16 @@ swaps cannot mend stops the flow with its name.
 
 Hold repair takes the kit's hold cells, which the platform's dont-use list bars with every other *xp* cell. They
 are freed for hold repair alone (flow/scripts/hold_cells.tcl), and DRC and LVS pass with them in place.
+In derivative S the tree's hold repair is followed by a trim (flow/scripts/hold_trim.tcl): each HB4xp67 is tried
+as HB1xp67, HB2xp67 and HB3xp67, and the first that keeps the 10 ps margin at both corners on its own paths and on
+the cells of the net that feeds it is kept. S's fabric TX data bits enter beside registers that the tree reaches
+27 to 40 ps after the reference register of their port delays, and repair had given each two whole HB4xp67 where
+one and a smaller cell hold (record H1). The east releases' flow has no trim.
 
 Open:
 
-- Release 2.3's hold buffers take 170.59 µm² against the project's own bound of 168.6 µm² (release 1.1's, half of
-  R7's), with 1,716 buffers against 2,313 (signoff/pending, row hold-classes-s); release 2.1 held 163.03 µm² on
-  the same floorplan. The register file inputs take 367 buffers and the fabric inputs 1,074. No layout change was
-  tried for it, so the bound's fault cases did not run for this database (they pass on releases 1.3 and 2.2).
-- Run R16's chains of releases 2.2 and 2.3 ended after their GDS (section Releases), so their sign-off parts ran
-  afterwards with the fixed Makefile on the same databases; the whole `make signoff` has not been run again on one
-  commit.
-- release 2.3's core_clk insertion is 346.8 ps at SS, 3.2 ps under the limit of 350 ps.
+- Release 2.3's core_clk insertion is 344.3 ps at SS, 5.7 ps under the limit of 350 ps, and its TX1 output skew
+  with OCV 76.6 ps at SS, 3.4 ps under 80 ps.
 - The ID register reads 0x56440101 in releases 1.3, 2.2 and 2.3 as in 1.2, 2.0 and 2.1, so software cannot tell a
   repaired part by it; no new ID was asked for.
 - The strobe lag at FF is about 20 to 22 ps, since the lag is a difference of cell delays; holding 40 ps at FF would
@@ -128,7 +126,8 @@ Open:
   5146 cycles per 1000 beats against 4530), since return-only rows now wait for 4 rows beyond the count that the
   far die has seen, and for a header row on its way. No limit applies to these figures.
 - The fabric input registers take most of the hold cells (993 of 1,529 in release 1.3), two HB4xp67 on most
-  fab_tx_data bits. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on
+  fab_tx_data bits in releases 1.3 and 2.2, whose flow has no hold trim; in release 2.3 the trim left 1,146 buffers
+  of 91.2 µm² there. The fabric ports' minimum input delay of 0 counts from the reference register's clock pin on
   the early derate, against the capturing register's late clock path with no reconvergence credit. Clocking those
   registers earlier was not tried (runs R5 and R8).
 - Through the timing models the TX setup and hold slacks read 20 to 37 ps worse than the routed block timed flat,
@@ -221,14 +220,10 @@ times them in shift mode (and in the flow) as scan_clk inputs with the scan port
 recovery and removal are checked; the functional max delay and its hold false path apply in func mode alone,
 where their reason holds. `make sdc-compare` holds every other statement equal to release 2.1's.
 
-Each release's views were built by `make views`, `make 9g6-views` and `make s-views` on R16's databases (S's renamed
-to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948 values each, no credit above
-1 ps), and their fault cases were caught (record R16). The pin timing tables in the interface document are R16's,
-from the new measure. On a clean checkout of the release commit a30986e (local tags v1.3, v2.2, v2.3) reading R16's
-build, `signoff run --release` ended `SIGNOFF PASS vireo_d2d: 29 passed`, `SIGNOFF PASS vireo_d2d-9g6: 30 passed` and
-`SIGNOFF PASS vireo_d2d-s: 30 passed`, each with its record check passing 22 of 22 figures. Release 2.3's open item
-is the project's own hold-area bound, which the command does not judge. `.ci/run` on a clean checkout of a30986e with
-an empty HOME passed 18 of 18 parts.
+Each release's views were built in run R17 by the view parts of `make signoff` (`make views`, `make 9g6-views` and
+`make s-views`, S's renamed to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948
+values each, no credit above 1 ps), and their fault cases were caught (record R17). The pin timing tables in the
+interface document are R17's.
 
 ## Release 2.0 (9.6 Gb/s grade)
 
@@ -500,7 +495,7 @@ timing model per corner from the late analysis, and hand-off SDCs at SS and FF. 
 | `make bench-local` | The bench runs of design.json with Verilator outside signoff, from random flop states |
 | `make model` | The Murphi models of the credit protocol (outside CI, about five minutes) |
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | The flow stages of release 1.3; each rebuilds only when the content of its inputs changes. `make route` ends with the ECO stage on the routed database |
-| `make signoff` | Everything from a clean checkout to the three GDS, in three chains side by side: release 1.3's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases; release 2.2's flow and the same parts for it (`make 9g6-signoff-grade`); and release 2.3's (`make s-signoff-s`). `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Everything from a clean checkout to the three GDS, in three chains side by side: release 1.3's flow, then its whole sign-off run (only `SIGNOFF PASS` passes), `make targets`, the scan shift simulation of the final netlist, the four-state reset simulation and the hold buffers by class against their bounds, each with its fault cases, and the hand-off views built, read back and compared, with the fault cases of the read and the comparison; release 2.2's flow and the same parts for it (`make 9g6-signoff-grade`); and release 2.3's (`make s-signoff-s`), with the rename check of S's views and its fault cases. `SIGNOFF_ARGS=--record` records the figures |
 | `make 9g6-TARGET` | Any target for the 9.6 Gb/s grade (release 2.2): `make 9g6-gds`, `9g6-signoff-run`, `9g6-targets`, `9g6-views`, `9g6-views-compare` and so on, in build/flow-9g6 and build/9g6 |
 | `make s-TARGET` | Any target for derivative S (release 2.3): `make s-gds`, `s-signoff-run`, `s-targets`, `s-views` (built, renamed to vireo_d2d_s, read back and compared), `s-views-rename-check`, `s-views-rename-fault`, `s-check-floorplan` and so on, in build/flow-s and build/s; `make layout-s` makes S's picture |
 | `make base-sources`, `make repair-cross` | The repaired copy of the sources with the 8.5 Gb/s clocks in build/8g5 (eco/repair_sources.sh through scripts/grade_sources.sh); the repaired bench on ECO 1's RTL, where each repair test must fail after its marker line and every other part pass |
