@@ -132,6 +132,19 @@ Pictures and pin tables
 pictures. The interface document's pin timing tables are R17's pin_timing.rst of each release; those of releases
 1.3 and 2.2 equal R16's.
 
+Release runs
+------------
+
+On a clean checkout of the release commit dcd773f reading R17's build (``signoff run signoff/NAME.toml --release``,
+4 threads each, side by side)::
+
+    SIGNOFF PASS vireo_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vireo_d2d-9g6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vireo_d2d-s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record check passed 22 of 22 figures. ``.ci/run`` on a clean checkout of dcd773f with an empty HOME passed
+18 of 18 parts in 30 minutes beside the release runs.
+
 Not made
 --------
 

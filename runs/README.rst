@@ -513,3 +513,14 @@ otherwise, and area is the standard-cell area without taps. A dash means the sta
      - 0
      - 7,502 to 7,517
      - R17-signing-run.rst
+   * - R17 releases 1.3, 2.2, 2.3
+     - dcd773f (clean checkout, R17's build)
+     - signoff run --release: vireo_d2d, vireo_d2d-9g6 and vireo_d2d-s SIGNOFF PASS (29, 30 and 30 passed, record 22
+       of 22 each)
+     - +5.1
+     - \-
+     - +3.3
+     - 0
+     - 0
+     - 7,502 to 7,517
+     - R17-signing-run.rst

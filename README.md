@@ -24,7 +24,7 @@ of ECO 1's function (section Releases 1.3, 2.2 and 2.3) and were each implemente
 
 | Release | Grade and outline | Function | Status | Commit | Signing run |
 |---|---|---|---|---|---|
-| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the commit that records R17 (local tag v1.3) | R17 |
+| 1.3 | 8.5 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | dcd773f (local tag v1.3) | R17 |
 | 2.2 | 9.6 Gb/s, east edge | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the same (v2.2) | R17 |
 | 2.3 | 9.6 Gb/s, derivative S | ECO 1 with the repairs | **signed off**: SIGNOFF PASS, every project check with its faults, views | the same (v2.3) | R17 |
 | 2.1 | 9.6 Gb/s, derivative S | ECO 1 | signed off; TX skew with OCV up to 84.2 ps | a3b12f0 (v2.1) | R15 |
@@ -223,7 +223,10 @@ where their reason holds. `make sdc-compare` holds every other statement equal t
 Each release's views were built in run R17 by the view parts of `make signoff` (`make views`, `make 9g6-views` and
 `make s-views`, S's renamed to vireo_d2d_s), read back and compared with the flat block at SS, TT and FF (4,948
 values each, no credit above 1 ps), and their fault cases were caught (record R17). The pin timing tables in the
-interface document are R17's.
+interface document are R17's. On a clean checkout of the release commit dcd773f (local tags v1.3, v2.2, v2.3)
+reading R17's build, `signoff run --release` ended `SIGNOFF PASS vireo_d2d: 29 passed`, `SIGNOFF PASS vireo_d2d-9g6:
+30 passed` and `SIGNOFF PASS vireo_d2d-s: 30 passed`, each with its record check passing 22 of 22 figures. `.ci/run`
+on a clean checkout of dcd773f with an empty HOME passed 18 of 18 parts.
 
 ## Release 2.0 (9.6 Gb/s grade)
 
