@@ -1352,7 +1352,8 @@ notch. Run S1's floorplan database has 49 straps on M7 to M9 for each net, and n
 Clock structure of S
 --------------------
 
-S's clock structure is release 2.0's (section Tree structure), with four items that follow the outline:
+S's clock structure is release 2.0's (section Tree structure), with four items that follow the outline and the
+hold buffer trim:
 
 .. list-table::
    :header-rows: 1
@@ -1373,6 +1374,11 @@ S's clock structure is release 2.0's (section Tree structure), with four items t
        20 µm from its pins into the pin channel beside them. The staging row's west pair has no register leaf
        near its clock pins (34 and 28 µm away in run S2, where bank 0's write clock reached 359.2 ps at SS), and
        the move brings its clocks level with the other banks'.
+   * - hold buffer trim
+     - clock_finish_s.tcl then runs flow/scripts/hold_trim.tcl on the tree's hold repair: each HB4xp67 is tried as
+       HB1xp67, HB2xp67 and HB3xp67, and the first that keeps the 10 ps margin at both corners is kept. S's fabric
+       TX data registers lie beside their ports, where the tree reaches them 27 to 40 ps after the reference
+       register of the port delays, and repair gave each bit two whole HB4xp67 (run record H1).
    * - reset synchronisers
      - flow/scripts/synchronizer_place_s.tcl places them before detailed placement: the core synchroniser just
        inside the inner corner beside the fabric handshake pins whose outputs it gates, each RX synchroniser just
@@ -1398,7 +1404,7 @@ Flow and sign-off of S
 
 S is flow variant s, in build/flow-s, with flow/config_s.mk on top of the 9.6 Gb/s grade's settings. Its geometry is in
 scripts of its own (footprint_s.tcl, macro_place_s.tcl, pins_s.tcl, detail_place_s.tcl with tx_output_place_s.tcl
-and synchronizer_place_s.tcl, clock_plan_s.tcl and clock_finish_s.tcl in flow/scripts), and the shared scripts
+and synchronizer_place_s.tcl, clock_plan_s.tcl, clock_finish_s.tcl and hold_trim.tcl in flow/scripts), and the shared scripts
 that rebuild the earlier releases stay as they are (review row R33).
 ``make s-TARGET`` runs any target for S (flow/s.mk). S's sign-off configuration, signoff/vireo_d2d_s.toml
 (vireo_d2d-s), carries the locked limits of signoff/vireo_d2d_s.limits.toml, and its frozen table starts from
