@@ -145,6 +145,19 @@ On a clean checkout of the release commit dcd773f reading R17's build (``signoff
 Each record check passed 22 of 22 figures. ``.ci/run`` on a clean checkout of dcd773f with an empty HOME passed
 18 of 18 parts in 30 minutes beside the release runs.
 
+ECO 1's equiv tool row, tried again
+-----------------------------------
+
+Release 1.2 was rebuilt at commit 72041aa in a checkout of its own (``make eco1-gds``: release 1.1's flow, ECO 1's
+gate patch and re-route), beside R17 at a lower priority, and ``signoff run signoff/vireo_d2d_eco1.toml --only
+equiv`` (signoff 1.6d, the installed version) ran on it::
+
+    OPEN  equiv        5 of 6 items passed, 272 s
+    error registers: 83 of 8371 registers' next states are undecided: u_rx_unpacker.part_high[0], ...
+
+83 registers undecided, the count of R11, R12 and R15, among them the unpacker's partial words, so signoff/pending
+keeps the tool row as it is. Only the equiv check ran on this build.
+
 Not made
 --------
 

@@ -90,7 +90,8 @@ project's own clock structure, scan chains ordered by clock leaf after the tree,
 cells, the ECO stage on the routed database with the TX data band and the strobe trim, and releases 1.3, 2.2 and
 2.3: their sign-off in one run, R17, with every project script and its fault cases, and their hand-off views with
 their read-back, comparison and fault cases. signoff/pending holds one tool row, for ECO 1's equiv check of release
-1.2, which is not rebuilt here; it was last run with signoff 1.6d, the installed version, in record R12 and R15.
+1.2, which the current build does not make. It was run again with signoff 1.6d, the installed version, on release
+1.2 rebuilt at commit 72041aa (record R17): the command still leaves the same 83 of 8,371 registers undecided.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`, now on the repaired unpacker. The core reset sets LINK_DOWN on the same edge, so
