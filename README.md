@@ -91,7 +91,7 @@ cells, the ECO stage on the routed database with the TX data band and the strobe
 2.3: their sign-off in one run, R17, with every project script and its fault cases, and their hand-off views with
 their read-back, comparison and fault cases. signoff/pending holds one tool row, for ECO 1's equiv check of release
 1.2, which the current build does not make. It was run again with signoff 1.6d, the installed version, on release
-1.2 rebuilt at commit 72041aa (record R17): the command still leaves the same 83 of 8,371 registers undecided.
+1.2 rebuilt at commit 72041aa (record R17): the command still leaves 83 of 8,371 registers undecided, as before.
 
 The sign-off's one mutant survivor, the unpacker's frame flag without its reset, is proved equivalent by our own
 induction proof in `make test`, now on the repaired unpacker. The core reset sets LINK_DOWN on the same edge, so
